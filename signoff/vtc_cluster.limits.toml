@@ -65,3 +65,8 @@ min = 88.8
 [[goal]]
 figure = "bench_link_busy_pct"
 min = 100.0
+
+# Outline at RTL freeze: about 3:1, channels of 10 um at most
+[[goal]]
+figure = "die_area_um2"
+max = 60100.0

@@ -29,3 +29,8 @@ min = 88.8
 [[goal]]
 figure = "bench_link_busy_pct"
 min = 100.0
+
+# Outline at RTL freeze: square, 68% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3760.0
