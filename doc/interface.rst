@@ -74,7 +74,7 @@ cluster ports:
 receiver                         depth initial pulses
 ================================ ===== ==============================
 tile west channel                4     4, in cycles 17 to 20
-cluster input buffer (``sin_``)  8     8, in cycles 17 to 24
+cluster input buffer (``sin_``)  9     9, in cycles 17 to 25
 cluster output buffer            8     8, toward the last tile
 ================================ ===== ==============================
 
@@ -309,6 +309,12 @@ on the east pins in cycle t+3 at the earliest. The receiver takes the cut
 beats as the head of the next block on that channel, so the controller
 changes ``ctl_run`` and lowers ``ctl_stop`` only when the tile is stopped.
 
+A dropped pass does not swap. After ``ctl_run`` falls, STATUS keeps the
+compute buffer, the input-valid and result-valid flags and the swap count
+that the dropped pass found, and the next start clears them. For example, a
+tile that stops with results in B, starts draining them and then has
+``ctl_run`` lowered reads STATUS.state 0 with result valid of B still set.
+
 Reset of the tile
 -----------------
 
@@ -352,11 +358,18 @@ Row 0 is the south row and column 0 the west end. Cluster channel ``2r+k``
 enters tile (r, 0) on west channel ``k`` and leaves tile (r, 5) on east
 channel ``k``. Tile (r, j) feeds tile (r, j+1).
 
-Each cluster stream port has a buffer of 8 entries. A beat on ``sin_`` in
-cycle t is on the west pins of tile (r, 0) in cycle t+1 when that tile has a
-credit, and a beat on the east pins of tile (r, 5) in cycle t is on
-``sout_`` in cycle t+1 when the frame fabric has a credit. A circuit that
-passes through a whole row takes 14 cycles from ``sin_`` to ``sout_``.
+Each ``sin_`` channel has an input buffer of 9 entries and each ``sout_``
+channel an output buffer of 8. The stream inputs ``sin_valid``, ``sin_last``,
+``sin_data`` and ``sout_credit`` are registered at the pins before any logic
+uses them. A beat on ``sin_`` in cycle t is on the west pins of tile (r, 0)
+in cycle t+2 when that tile has a credit, and a beat on the east pins of
+tile (r, 5) in cycle t is on ``sout_`` in cycle t+1 when the output buffer
+holds a credit. A credit pulse on ``sout_credit`` in cycle t can pay for a
+beat on ``sout_`` in cycle t+2 at the earliest. A circuit that passes
+through a whole row takes 15 cycles from ``sin_`` to ``sout_``.
+
+A beat on ``sin_`` or a pulse on ``sout_credit`` in a cycle in which its
+buffer is in reset is ignored, as at every link.
 
 Ring frames
 -----------
@@ -474,8 +487,13 @@ Integration rules
 - The frame fabric on both sides takes the cluster's core reset, enters
   reset with it and leaves reset within 16 cycles of the cluster's credit
   buffers, which leave it 4 cycles after ``rst_n`` rises.
-- The frame fabric's credit round trip is at most 8 cycles, and its receive
-  FIFO holds at most 15 entries.
+- The frame fabric's own share of each credit round trip is at most 7
+  cycles: from a pulse on ``sin_credit`` to the beat on ``sin_`` that spends
+  it, and from a beat on ``sout_`` to its pulse on ``sout_credit``. The
+  cluster adds 2 cycles on each side, so the loop is 9 cycles.
+- The frame fabric counts up to 9 credits for each ``sin_`` channel. Its
+  receive FIFO on each ``sout_`` channel needs 9 entries to take a beat every
+  cycle and may hold at most 15.
 - The frame fabric sends whole blocks: once a block starts it ends with
   ``last``.
 - The ring master leaves at least one slot in sixteen empty.

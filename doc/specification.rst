@@ -30,8 +30,9 @@ Data flow
 ---------
 
 A block is a run of up to eight beats that ends with ``last``. It enters the
-cluster on one of the four ``sin_`` channels, waits one cycle in that
-channel's input buffer and then moves east tile by tile. Each tile either
+cluster on one of the four ``sin_`` channels, is taken into that channel's
+port register, waits one cycle in its input buffer and then moves east tile
+by tile. Each tile either
 passes the block on unchanged or lands it. A tile that lands blocks runs its
 program on them and drains results onto one of its east channels, where the
 next tile sees them as an ordinary stream. Whatever reaches the east end of
@@ -81,8 +82,9 @@ the hop, and nothing else sits there. Behind the register a beat falls
 through the empty FIFO and the switch into the east output register, which
 drives the east pins directly. A pass-through therefore takes 2 cycles from
 west pin to east pin, against a limit of 3. A circuit through a whole row
-takes 1 cycle in the input buffer, 2 in each of six tiles and 1 in the output
-buffer, which is 1 + 6 x 2 + 1 = 14 cycles against a limit of 20.
+takes 1 cycle in the port register, 1 in the input buffer, 2 in each of six
+tiles and 1 in the output buffer, which is 1 + 1 + 6 x 2 + 1 = 15 cycles
+against a limit of 20.
 
 The FIFO depth follows from the credit round trip. A credit that a sender
 spends in cycle 0 comes back for use in cycle R at the earliest, so the
@@ -234,12 +236,14 @@ Cluster
 =================== ============================ ============= ===============================
 part                module, instances            place         contents
 =================== ============================ ============= ===============================
-input buffers       ``vtc_in_buffer``,           west column   8-entry credit FIFO for each
-                    ``u_in_buffer_0`` to ``_3``                ``sin_`` channel, output
-                                                               register to the first tile,
-                                                               hold at a block boundary
-output buffers      ``vtc_out_buffer``,          east column   8-entry credit FIFO for each
-                    ``u_out_buffer_0`` to ``_3``               ``sout_`` channel
+input buffers       ``vtc_in_buffer``,           west column   port register, 9-entry credit
+                    ``u_in_buffer_0`` to ``_3``                FIFO and output register to
+                                                               the first tile for each
+                                                               ``sin_`` channel, hold at a
+                                                               block boundary
+output buffers      ``vtc_out_buffer``,          east column   ``sout_credit`` port register
+                    ``u_out_buffer_0`` to ``_3``               and 8-entry credit FIFO for
+                                                               each ``sout_`` channel
 ring endpoint       ``vtc_ring_endpoint``        west end of   ``ring_clk`` domain: frame
                                                  the strip     decode, one outstanding
                                                                request, response into an
@@ -262,14 +266,51 @@ find them by these names.
 Credit buffers
 ~~~~~~~~~~~~~~
 
-The input buffers face the frame fabric, whose credit round trip may be up
-to 8 cycles. By the rule above they need 8 entries to take a beat every
-cycle. The output buffers have the same depth. Toward the last tile that is
-twice its 4-cycle round trip, and it holds a whole drained block of up to
-eight beats while the frame fabric holds back credits, so the last tile can
-finish its drain and stop. The credit counter toward the frame fabric has
-four bits and counts up to 15, which limits the frame fabric's receive FIFO
-to 15 entries.
+Every stream input of the cluster (``sin_valid``, ``sin_last``, ``sin_data``
+and ``sout_credit``) goes from its pin straight into a port register, with
+no reset, enable or clock gate in front of it. The send decisions, FIFO write
+enables, credit counters and clock-gate enables read only registered
+signals. The frame fabric takes 320 ps of the cycle, so logic on a raw pin
+has to fit its whole fan-out into the rest. In the first signed-off layout
+the worst setup path, +4.4 ps at SS, ran from ``sin_valid`` through the input
+buffer's send decision into its credit counter, FIFO write enables and
+output-register clock gate, and ``sout_credit`` fed the output buffer's send
+decision the same way. The port registers sit inside the buffers, so the
+floorplan keeps them in the end columns beside the pins.
+
+The port register has no reset term. Each buffer therefore keeps a copy of
+its reset from the cycle before (``live_q``) and ignores a beat or credit
+that the port register took while the buffer was in reset.
+
+The depths follow from the round-trip rule above. The frame fabric's own
+share of a round trip is 7 cycles on either side: from a pulse on
+``sin_credit`` to the beat on ``sin_`` that spends it, and from a beat on
+``sout_`` to its pulse on ``sout_credit``. The cluster's share was 1 cycle
+before the port registers, which made the 8 cycles at the pins, and the port
+register adds one more.
+
+============ ============== ============= ===== ===========================
+side         cluster share  fabric share  R     depth needed
+============ ============== ============= ===== ===========================
+west         2              7             9     9, input buffer
+east         2              7             9     9, frame fabric's receive
+                                                FIFO
+============ ============== ============= ===== ===========================
+
+On the west a beat on ``sin_`` in cycle 0 is in the port register in cycle 1,
+where the buffer can send it and free its entry, and the credit pulse is on
+``sin_credit`` in cycle 2. With 8 entries the fabric would run out of credits
+in cycle 8, and beat k of a long stream would arrive in cycle
+k + floor(k/8), 8 beats in every 9 cycles, with the gap passed on to every
+tile of the row. The input buffers therefore hold 9 entries and return 9
+initial credits. On the east a pulse on ``sout_credit`` in cycle t is counted
+in cycle t+1 and pays for a beat on ``sout_`` in cycle t+2 at the earliest.
+
+The output buffers keep 8 entries. Toward the last tile that is twice its
+4-cycle round trip, and it holds a whole drained block of up to eight beats
+while the frame fabric holds back credits, so the last tile can finish its
+drain and stop. The credit counter toward the frame fabric has four bits and
+counts up to 15, which limits the frame fabric's receive FIFO to 15 entries.
 
 Each input buffer has a hold input from the controller. When asked to hold,
 it passes the rest of a block in progress and then sends nothing until it is
@@ -582,7 +623,7 @@ bypass                          instances
 hop setup and hold              688 ps, hold met inside the    flat timing, both corners
                                 receiving tile
 pass-through latency            at most 3 cycles a tile and    testbench assertions
-                                20 a row (design 2 and 14)
+                                20 a row (design 2 and 15)
 lane throughput                 ``lane_busy_pct`` >= 88.8      workload, both benches
 link throughput                 ``link_busy_pct`` = 100        workload, both benches
 clock skew                      60 ps tile, 120 ps cluster,    sign-off clock check and
@@ -604,7 +645,9 @@ The RTL is frozen at commit ``6a72ea3``, whose controller change was the
 last. Both levels were routed and signed off on it (runs T4 and C1), and
 the flat timing, the benches and the model checks ran on it. A later change
 to ``rtl/`` needs a reason from a report, a review or a failing test, given
-in its commit and in the runs' records.
+in its commit and in the runs' records. The port registers and the 9-entry
+input buffers (`Credit buffers`_) are such a change, made for the first
+signed-off layout's worst setup path.
 
 The outline at the freeze:
 

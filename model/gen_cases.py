@@ -655,10 +655,10 @@ def drop_drain(case, rng, how):
     case.wait(20)
 
     # The stop finishes the empty landing at once, and the next pass drains
-    # buffer A until the receiver's four credits are spent. The model runs
-    # the stop to its end, which the tile never reaches, so only the cut
-    # beats are taken from its drain block.
-    east = case.tile.stop()
+    # buffer B until the receiver's four credits are spent. The model's stop
+    # is cut after that one swap, and only the cut beats are taken from the
+    # drain block it predicts.
+    east = case.tile.stop(passes=1)
     assert not east[0] and len(east[1]) == 1 and len(east[1][0].beats) == 8
     case.count_east(1)
     case.emit(OP_CONTROL, 3)
@@ -698,11 +698,12 @@ def drop_drain(case, rng, how):
         case.stop_and_wait()
         case.read(STATUS)
     else:
-        # Idle with the cut block open on east 1, which counts as ended
+        # Idle with the cut block open on east 1, which counts as ended. The
+        # flags and the swap count stay as the dropped pass left them.
         case.wait(4)
         case.emit(OP_CHECK_STOPPED, 1)
         case.count_east(1, 0)
-        case.read(STATUS, STATUS_STATE)
+        case.read(STATUS, STATUS_STATE | STATUS_FLAGS | STATUS_SWAPS)
         follow_with_pass_through()
         case.emit(OP_WAIT_DONE)
 

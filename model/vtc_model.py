@@ -340,9 +340,16 @@ class Tile:
         self.in_progress = False
 
     def run_level_low(self):
-        """ctl_run falling while stopped: back to idle."""
-        assert self.state == STOPPED, "ctl_run may only fall while stopped"
+        """ctl_run falling: back to idle, dropping a pass still in progress.
+
+        STATUS keeps the compute buffer, the input-valid and result-valid
+        flags and the swap count until the next start, as the tile does.
+        """
+        assert self.state != IDLE, "ctl_run falls only after a start"
+        if self.in_progress and self.program_ran and self.plen:
+            raise AmbiguousCase("a dropped program leaves the accumulators to timing")
         self.state = IDLE
+        self.in_progress = False
 
     def landing_channels(self):
         return [k for k in (0, 1) if self.land[k].flag and self.land[k].beats > 0]
@@ -383,17 +390,29 @@ class Tile:
             self._finish_pass(stopping=False)
         return east
 
-    def stop(self):
+    def stop(self, passes=None):
         """ctl_stop rising: the pass in progress ends, then passes go on
-        until neither buffer holds input or results."""
+        until neither buffer holds input or results.
+
+        The stop meets a pass that began while the tile was running, so
+        with no landing channel that pass still runs the program, and the
+        next one only drains it. With ``passes`` given, the stop is cut
+        after that many swaps with the next pass begun, for a pass that a
+        restart or ``run_level_low`` then drops.
+        """
         assert self.state == RUNNING
-        assert self.landing_channels(), "a stop without landings never drains"
         east = {0: [], 1: []}
+        if not self.in_progress:
+            self._begin_pass(east)
         self.state = STOPPING
+        swapped = 0
         while True:
             if not self.in_progress:
                 self._begin_pass(east)
+            if passes is not None and swapped == passes:
+                return east
             self._finish_pass(stopping=True)
+            swapped += 1
             if not any(self.input_valid) and not any(self.result_valid):
                 break
         self.state = STOPPED
@@ -406,7 +425,7 @@ class Tile:
         transfer = 1 - compute
         landing = self.landing_channels()
 
-        self.program_ran = self.input_valid[compute] or not landing
+        self.program_ran = self.input_valid[compute] or (not landing and self.state != STOPPING)
         if self.program_ran:
             self._run_program(compute)
 

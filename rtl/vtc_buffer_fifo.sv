@@ -1,6 +1,7 @@
-// Eight-entry FIFO of a cluster credit buffer, one clock gate per entry
+// FIFO of a cluster credit buffer, one clock gate per entry
 module vtc_buffer_fifo #(
-  parameter int WIDTH = 65
+  parameter int WIDTH = 65,
+  parameter int DEPTH = 8
 ) (
   input  logic             clk,
   input  logic             reset_n,
@@ -12,27 +13,53 @@ module vtc_buffer_fifo #(
   output logic             empty
 );
 
-  localparam int DEPTH = 8;
+  localparam int INDEX_BITS = $clog2(DEPTH);
 
-  logic [3:0]       write_pointer;
-  logic [3:0]       read_pointer;
-  logic [WIDTH-1:0] entry_data [DEPTH];
+  // Each pointer is an index below DEPTH and a lap bit that flips when the index wraps,
+  // so equal pointers mean empty at any depth, a power of two or not.
+  logic [INDEX_BITS-1:0] write_index;
+  logic [INDEX_BITS-1:0] read_index;
+  logic                  write_lap;
+  logic                  read_lap;
+  logic [WIDTH-1:0]      entry_data [DEPTH];
 
   // Pointers
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
+      write_index <= '0;
+      write_lap <= 1'b0;
+      read_index <= '0;
+      read_lap <= 1'b0;
     end else begin
-      if (push)
-        write_pointer <= write_pointer + 4'd1;
-      if (pop)
-        read_pointer <= read_pointer + 4'd1;
+      if (push) begin
+        if (write_index == INDEX_BITS'(DEPTH - 1)) begin
+          write_index <= '0;
+          write_lap <= !write_lap;
+        end else begin
+          write_index <= write_index + 1'b1;
+        end
+      end
+      if (pop) begin
+        if (read_index == INDEX_BITS'(DEPTH - 1)) begin
+          read_index <= '0;
+          read_lap <= !read_lap;
+        end else begin
+          read_index <= read_index + 1'b1;
+        end
+      end
     end
   end
 
-  assign empty = write_pointer == read_pointer;
-  assign head_data = entry_data[read_pointer[2:0]];
+  assign empty = write_index == read_index && write_lap == read_lap;
+
+  // Head
+  always_comb begin
+    head_data = entry_data[0];
+    for (int i = 1; i < DEPTH; i++) begin
+      if (read_index == INDEX_BITS'(i))
+        head_data = entry_data[i];
+    end
+  end
 
   // Entries
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
@@ -41,7 +68,7 @@ module vtc_buffer_fifo #(
 
     vtc_clock_gate u_gate (
       .clk         (clk),
-      .enable      (push && write_pointer[2:0] == 3'(i)),
+      .enable      (push && write_index == INDEX_BITS'(i)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );

@@ -60,6 +60,7 @@ module vtc_controller (
   logic [11:0] run_mask;
   logic [15:0] swaps [12];
   logic [5:0]  column_stopped;
+  logic        current_stopped;
   logic        tile_target;
   logic        broadcast_target;
   logic        control_target;
@@ -100,8 +101,10 @@ module vtc_controller (
       6'h02: register_data[15:0] = {tile_stopped, 2'b00, state};
       6'h03: register_data[11:0] = tile_error;
       default: begin
-        if (access_register[5:4] == 2'b01 && access_register[3:0] < 4'd12)
-          register_data[15:0] = swaps[access_register[3:0]];
+        for (int t = 0; t < 12; t++) begin
+          if (access_register == 6'h10 + 6'(t))
+            register_data[15:0] = swaps[t];
+        end
       end
     endcase
   end
@@ -130,6 +133,14 @@ module vtc_controller (
   // The input buffers hold from reset until the first START, so no beat reaches a tile
   // before it has been configured.
   assign column_stopped = tile_stopped[5:0] & tile_stopped[11:6];
+
+  always_comb begin
+    current_stopped = 1'b0;
+    for (int c = 0; c < 6; c++) begin
+      if (column == 3'(c))
+        current_stopped = column_stopped[c];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -185,7 +196,7 @@ module vtc_controller (
         STEP_SETTLE: begin
           if (count != SETTLE_LAST) begin
             count <= count + 4'd1;
-          end else if (column_stopped[column]) begin
+          end else if (current_stopped) begin
             step <= STEP_DRAIN;
             count <= '0;
           end

@@ -1,8 +1,9 @@
 // Input credit buffer of one cluster west channel, feeding west channel k of tile (r, 0).
-// A beat from the frame fabric goes straight into the output register when the FIFO is
-// empty and the tile has a credit, and waits in the eight-entry FIFO otherwise. Every beat
-// that leaves frees an entry and returns a credit to the fabric. While hold is asserted the
-// buffer finishes the block it has started toward the tile and then stops at the boundary.
+// Every sin_ pin goes straight into a port register, and nothing decides on the raw pins.
+// Behind it a beat goes on into the output register when the FIFO is empty and the tile has
+// a credit, and waits in the nine-entry FIFO otherwise. Every beat that leaves frees an entry
+// and returns a credit to the frame fabric. While hold is asserted the buffer finishes the
+// block it has started toward the tile and then stops at the boundary.
 module vtc_in_buffer (
   input  logic        clk,
   input  logic        reset_n,
@@ -25,6 +26,15 @@ module vtc_in_buffer (
   input  logic        tile_credit
 );
 
+  // The port register adds a cycle to the frame fabric's credit round trip, 8 cycles at the
+  // pins, so the FIFO holds 9 entries and 9 credits go out after reset.
+  localparam int DEPTH = 9;
+
+  logic        port_valid_q;
+  logic        port_last_q;
+  logic [63:0] port_data_q;
+  logic        live_q;
+  logic        beat_valid;
   logic [3:0]  credit_count;
   logic        in_block;
   logic        empty;
@@ -34,21 +44,34 @@ module vtc_in_buffer (
   logic [64:0] next_beat;
   logic        data_clk;
 
+  // Port register
+  // No reset, enable or gate here, so each pin drives one flip-flop and nothing else. A
+  // beat taken while the buffer was in reset is dropped through live_q instead.
+  always_ff @(posedge clk) begin
+    port_valid_q <= sin_valid;
+    port_last_q <= sin_last;
+    port_data_q <= sin_data;
+    live_q <= reset_n;
+  end
+
+  assign beat_valid = port_valid_q && live_q;
+
   // Send decision
   assign held = hold && !in_block;
-  assign send = (credit_count != 4'd0 || tile_credit) && !held && (!empty || sin_valid);
+  assign send = (credit_count != 4'd0 || tile_credit) && !held && (!empty || beat_valid);
   assign bypass = empty && send;
-  assign next_beat = empty ? {sin_last, sin_data} : head;
+  assign next_beat = empty ? {port_last_q, port_data_q} : head;
 
   // FIFO
   vtc_buffer_fifo #(
-    .WIDTH (65)
+    .WIDTH (65),
+    .DEPTH (DEPTH)
   ) u_fifo (
     .clk       (clk),
     .reset_n   (reset_n),
     .scan_en   (scan_en),
-    .push      (reset_n && sin_valid && !bypass),
-    .push_data ({sin_last, sin_data}),
+    .push      (reset_n && beat_valid && !bypass),
+    .push_data ({port_last_q, port_data_q}),
     .pop       (send && !empty),
     .head_data (head),
     .empty     (empty)
@@ -83,7 +106,7 @@ module vtc_in_buffer (
 
   // Credit return
   vtc_credit_return #(
-    .DEPTH (8)
+    .DEPTH (DEPTH)
   ) u_credit_return (
     .clk     (clk),
     .reset_n (reset_n),

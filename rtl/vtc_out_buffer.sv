@@ -1,7 +1,8 @@
 // Output credit buffer of one cluster east channel, fed by east channel k of tile (r, 5).
 // A beat from the tile goes straight into the output register when the FIFO is empty and
 // the frame fabric has a credit, and waits in the eight-entry FIFO otherwise. Every beat
-// that leaves frees an entry and returns a credit to the tile.
+// that leaves frees an entry and returns a credit to the tile. The fabric's credits reach
+// the count through a port register, so none of them is spent in the cycle it arrives.
 module vtc_out_buffer (
   input  logic        clk,
   input  logic        reset_n,
@@ -20,6 +21,9 @@ module vtc_out_buffer (
   input  logic        sout_credit
 );
 
+  logic        port_credit_q;
+  logic        live_q;
+  logic        fabric_credit;
   logic [3:0]  credit_count;
   logic        empty;
   logic        send;
@@ -28,14 +32,25 @@ module vtc_out_buffer (
   logic [64:0] next_beat;
   logic        data_clk;
 
+  // Port register
+  // No reset, enable or gate here, so the pin drives one flip-flop and nothing else. A
+  // credit taken while the buffer was in reset is dropped through live_q instead.
+  always_ff @(posedge clk) begin
+    port_credit_q <= sout_credit;
+    live_q <= reset_n;
+  end
+
+  assign fabric_credit = port_credit_q && live_q;
+
   // Send decision
-  assign send = (credit_count != 4'd0 || sout_credit) && (!empty || tile_valid);
+  assign send = (credit_count != 4'd0 || fabric_credit) && (!empty || tile_valid);
   assign bypass = empty && send;
   assign next_beat = empty ? {tile_last, tile_data} : head;
 
   // FIFO
   vtc_buffer_fifo #(
-    .WIDTH (65)
+    .WIDTH (65),
+    .DEPTH (8)
   ) u_fifo (
     .clk       (clk),
     .reset_n   (reset_n),
@@ -67,7 +82,7 @@ module vtc_out_buffer (
     end else begin
       sout_valid <= send;
       sout_last <= send && next_beat[64];
-      credit_count <= credit_count + 4'(sout_credit) - 4'(send);
+      credit_count <= credit_count + 4'(fabric_credit) - 4'(send);
     end
   end
 
