@@ -39,9 +39,81 @@ SWAPS = [("NAND2x1_", "NOR2x1_"), ("NOR2x1_", "NAND2x1_"), ("XOR2x1_", "XNOR2x1_
          ("XNOR2x1_", "XOR2x1_"), ("AND2x2_", "OR2x2_"), ("OR2x2_", "AND2x2_")]
 
 
-def break_gate(text, skip, within=None):
+OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "GCLK", "H", "L"}
+REGISTER = re.compile(r"^(SDF|DFF)")
+INSTANCE = re.compile(r"^ (\w+) (\\\S+|\w+)\s*\((.*?)\);\s*$", re.M | re.S)
+PIN = re.compile(r"\.(\w+)\(")
+NET = re.compile(r"\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?")
+
+
+def pin_nets(connections):
+    """Nets on each pin of one instance, concatenations included."""
+    pins = {}
+    for start in PIN.finditer(connections):
+        depth, index = 1, start.end()
+        while depth:
+            char = connections[index]
+            if char == "\\":
+                while not connections[index].isspace():
+                    index += 1
+            elif char == "(":
+                depth += 1
+            elif char == ")":
+                depth -= 1
+            index += 1
+        pins[start.group(1)] = [net.strip() for net in NET.findall(connections[start.end():index - 1])]
+    return pins
+
+
+def feeding_only(text, registers):
+    """Gates whose output reaches registers alone, each of them named by the pattern."""
+    cells = {}
+    readers = {}
+    for hit in INSTANCE.finditer(text):
+        cell, name = hit.group(1), hit.group(2).strip()
+        if cell in ("module", "input", "output", "wire"):
+            continue
+        pins = pin_nets(hit.group(3))
+        outputs = [net for pin, nets in pins.items() if pin in OUTPUT_PINS for net in nets]
+        cells[name] = (cell, outputs)
+        for pin, nets in pins.items():
+            if pin not in OUTPUT_PINS or "_ASAP7_" not in cell:
+                for net in nets:
+                    readers.setdefault(net, []).append(name)
+
+    # Output ports and assigns read their nets too.
+    for declaration in re.finditer(r"^\s*output\s+(?:\[(\d+):(\d+)\]\s*)?(\w+)\s*;", text, re.M):
+        high, low, port = declaration.groups()
+        bits = [port] if high is None else [f"{port}[{bit}]" for bit in range(int(low), int(high) + 1)]
+        for net in bits:
+            readers.setdefault(net, []).append(None)
+    for assign in re.finditer(r"^\s*assign\s+\S+\s*=\s*(\\\S+|\S+?)\s*;", text, re.M):
+        readers.setdefault(assign.group(1).strip(), []).append(None)
+
+    def confined(outputs):
+        seen, nets = set(), list(outputs)
+        while nets:
+            for reader in readers.get(nets.pop(), [None]):
+                if reader is None or "_ASAP7_" not in cells[reader][0]:
+                    return False
+                if REGISTER.match(cells[reader][0]):
+                    if not re.search(registers, reader):
+                        return False
+                elif reader not in seen:
+                    seen.add(reader)
+                    nets.extend(cells[reader][1])
+        return True
+
+    return {name for name, (cell, outputs) in cells.items()
+            if "_ASAP7_" in cell and not REGISTER.match(cell) and outputs and confined(outputs)}
+
+
+def break_gate(text, skip, within=None, feeding=None):
     cells = re.compile(r"^ (" + "|".join(old for old, _ in SWAPS) + r")(ASAP7_75t_\w+) (\S+)", re.M)
     found = [hit for hit in cells.finditer(text) if within is None or re.search(within, hit.group(3))]
+    if feeding:
+        gates = feeding_only(text, feeding)
+        found = [hit for hit in found if hit.group(3) in gates]
     if len(found) <= skip:
         sys.exit("eqcheck_job: no gate left to change")
     hit = found[skip]
@@ -102,7 +174,7 @@ def quoted(items):
 
 
 def write_job(args):
-    boxes = f"{args.reference}.boxes"
+    boxes = args.boxes or f"{args.reference}.boxes"
     lines = [
         "input_paths:",
         f"  - {quoted([args.reference, boxes])}",
@@ -110,11 +182,14 @@ def write_job(args):
         f"verilog_design1_top: '{args.top}'",
         f"verilog_design2_top: '{args.top}'",
         f"liberty_files: {quoted(args.lib)}",
-        "mode: replace",
-        f"golden_x: {args.golden_x}",
-        "coarse_cells: true",
-        f"clock: {quoted(args.clock)}",
     ]
+
+    # A netlist as the reference is compared register by register.
+    if args.paired:
+        lines.append("registers: paired")
+    else:
+        lines += ["mode: replace", f"golden_x: {args.golden_x}", "coarse_cells: true"]
+    lines.append(f"clock: {quoted(args.clock)}")
     if args.constant:
         pairs = ", ".join(item.replace("=", ": ") for item in args.constant)
         lines.append(f"constants: {{{pairs}}}")
@@ -147,6 +222,8 @@ def main():
                          help="swap the function of the Nth swappable gate")
     netlist.add_argument("--break-within", metavar="REGEX",
                          help="count only gates whose instance name matches")
+    netlist.add_argument("--break-feeding", metavar="REGEX",
+                         help="count only gates that reach no port, pin of a block or register but those matched")
 
     job = commands.add_parser("job")
     job.add_argument("out")
@@ -158,6 +235,8 @@ def main():
     job.add_argument("--constant", action="append", default=[], metavar="PORT=VALUE")
     job.add_argument("--hints", action="append", default=[])
     job.add_argument("--golden-x", default="free", choices=["free", "dont_care"])
+    job.add_argument("--paired", action="store_true", help="the reference is a netlist with the same registers")
+    job.add_argument("--boxes", help="ports of the black boxes, if not the reference's .boxes")
     job.add_argument("--threads", type=int, default=4)
     job.add_argument("--budget", type=int, default=1200)
 
@@ -186,7 +265,7 @@ def main():
     if args.remove_port:
         text = drop_outputs(text, args.top, args.remove_port)
     if args.break_gate is not None:
-        text = break_gate(text, args.break_gate, args.break_within)
+        text = break_gate(text, args.break_gate, args.break_within, args.break_feeding)
     Path(args.out).write_text(text)
 
 

@@ -78,23 +78,46 @@ eqcheck_cluster_netlist = database=$(or $(EQUIV_CLUSTER_DB),$(EQCHECK_CLUSTER_DB
 	DESIGN_DB=$(1)/layout.odb NETLIST_OUT=$(1)/layout.v $(PNR) -threads $(EQCHECK_THREADS) \
 		$(ROOT)/scripts/check_scan_netlist.tcl > $(1)/netlist.log 2>&1 || { tail -5 $(1)/netlist.log; exit 1; }
 
-# Cluster run: OUT_DIR "NETLIST OPTIONS" EXPECTED
-define eqcheck_cluster
+# Cluster inputs: OUT_DIR "NETLIST OPTIONS"
+define eqcheck_cluster_inputs
 	$(call eqcheck_need,cluster synthesis stages,$(EQCHECK_CLUSTER_STAGES))
 	$(call eqcheck_folder,$(1))
 	$(call eqcheck_cluster_netlist,$(1))
 	$(call eqcheck_reference,vtc_cluster,$(1),--blackbox vtc_tile,$(EQCHECK_CLUSTER_RTL))
 	$(call eqcheck_stages,$(EQCHECK_CLUSTER_STAGES),$(1))
 	$(EQCHECK_JOB) netlist $(1)/layout.v $(1)/in/net.v --top vtc_cluster --remove-port scan_out $(2)
+endef
+
+# Cluster against the RTL: OUT_DIR EXPECTED
+define eqcheck_cluster_rtl
 	$(call eqcheck_job,vtc_cluster,$(1),clk ring_clk)
-	$(call eqcheck_run,$(1),$(3))
+	$(call eqcheck_run,$(1),$(2))
+endef
+
+# Cluster register by register: OUT_DIR EXPECTED
+# The layout netlist is held against the synthesis netlist beside its database, with each
+# register paired by name. A fault between two registers then shows in one cycle, at the
+# register behind it. Against the RTL the registers are free, and a fault that needs tens
+# of thousands of cycles to reach a port got no answer there.
+define eqcheck_cluster_paired
+	rm -rf $(1)/paired && mkdir -p $(1)/paired/in && cp $(1)/in/net.v $(1)/in/ref.v.boxes $(1)/paired/in/
+	database=$$(cat $(1)/stage.txt); synthesis=$$(dirname $$database)/1_2_yosys.v; \
+	test -f $$synthesis || { echo "eqcheck: no synthesis netlist ($$synthesis)"; exit 1; }; \
+	$(EQCHECK_JOB) netlist $$synthesis $(1)/paired/in/synthesis.v --top vtc_cluster --remove-port scan_out; \
+	test ! $$synthesis -nt $$database || { echo "eqcheck: $$synthesis is newer than $$database"; exit 1; }
+	$(EQCHECK_JOB) job $(1)/paired/job.yaml --paired --top vtc_cluster --reference in/synthesis.v --netlist in/net.v \
+		--boxes in/ref.v.boxes $(addprefix --lib=,$(EQCHECK_LIBS)) --clock=clk --clock=ring_clk --constant scan_en=0 \
+		--threads $(EQCHECK_THREADS) --budget $(EQCHECK_BUDGET)
+	$(call eqcheck_run,$(1)/paired,$(2))
 endef
 
 equiv-tile:
 	$(call eqcheck_tile,$(EQCHECK_WORK)/tile,,EQUIVALENT)
 
 equiv-cluster:
-	$(call eqcheck_cluster,$(EQCHECK_WORK)/cluster,,EQUIVALENT)
+	$(call eqcheck_cluster_inputs,$(EQCHECK_WORK)/cluster,)
+	$(call eqcheck_cluster_paired,$(EQCHECK_WORK)/cluster,EQUIVALENT)
+	$(call eqcheck_cluster_rtl,$(EQCHECK_WORK)/cluster,EQUIVALENT)
 
 # Self-tests: each netlist with one gate's function changed must be rejected
 EQCHECK_BROKEN_GATE ?= 100
@@ -102,14 +125,19 @@ EQCHECK_BROKEN_GATE ?= 100
 equiv-selftest:
 	$(call eqcheck_tile,$(EQCHECK_WORK)/selftest,--break-gate $(EQCHECK_BROKEN_GATE),NOT-EQUIVALENT)
 
-# The cluster's broken gate is taken from the output buffers, whose faults reach a port
-# within a few cycles. A gate in the controller's swap counters, whose upper bits reach a
-# port only after thousands of swaps and a ring read, got no answer within the budget
-# (equiv-cluster-deep-selftest, listed as a miss).
+# Against the RTL the broken gate is taken from the output buffers, whose faults reach a
+# port within a few cycles.
 EQCHECK_CLUSTER_BROKEN_WITHIN ?= u_out_buffer
 
 equiv-cluster-selftest:
-	$(call eqcheck_cluster,$(EQCHECK_WORK)/cluster_selftest,--break-gate $(EQCHECK_BROKEN_GATE) --break-within $(EQCHECK_CLUSTER_BROKEN_WITHIN),NOT-EQUIVALENT)
+	$(call eqcheck_cluster_inputs,$(EQCHECK_WORK)/cluster_selftest,--break-gate $(EQCHECK_BROKEN_GATE) --break-within $(EQCHECK_CLUSTER_BROKEN_WITHIN))
+	$(call eqcheck_cluster_rtl,$(EQCHECK_WORK)/cluster_selftest,NOT-EQUIVALENT)
+
+# Register by register the broken gate feeds nothing but the top bit of a swap counter in
+# the controller, which a port shows only after 32,768 swaps and a ring read.
+EQCHECK_DEEP_REGISTERS ?= u_controller\.swaps\[[0-9]+\]\[15\]
+EQCHECK_DEEP_GATE ?= 0
 
 equiv-cluster-deep-selftest:
-	$(call eqcheck_cluster,$(EQCHECK_WORK)/cluster_deep_selftest,--break-gate $(EQCHECK_BROKEN_GATE) --break-within u_controller,NOT-EQUIVALENT)
+	$(call eqcheck_cluster_inputs,$(EQCHECK_WORK)/cluster_deep_selftest,--break-gate $(EQCHECK_DEEP_GATE) --break-feeding '$(EQCHECK_DEEP_REGISTERS)')
+	$(call eqcheck_cluster_paired,$(EQCHECK_WORK)/cluster_deep_selftest,NOT-EQUIVALENT)
