@@ -448,6 +448,14 @@ on both tiles of the column, waits until both report ``ctl_stopped``, waits
 the last column the state is stopped. START or STOP in any other state is
 ignored.
 
+The sequence has fixed timing once the request has crossed into ``clk``.
+With both synchronizers resolving in their first cycle, the first beat that
+waits in an input buffer reaches ``sout_`` exactly 26 ``clk`` edges after the
+``ring_clk`` edge at which the endpoint takes the START write, through a row
+that passes it. After a STOP write is taken, the beat that tile (0, 0) drains
+once ``ctl_stop`` ends its empty landing reaches ``sout_`` exactly 40 ``clk``
+edges later. A synchronizer that resolves one cycle late adds a cycle to both.
+
 Configuration writes reach the tiles through a register pipeline along the
 strip. A write is posted: its ring response says OK once it has been sent to
 the tile, whether or not the tile took it.

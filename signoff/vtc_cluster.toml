@@ -122,3 +122,104 @@ hold = { scan_en = 0 }
 ports = ["scan_in[8]", "scan_in[9]", "scan_out[8]", "scan_out[9]"]
 stage = "layout"
 reason = "the top's flops become scan flops after the floorplan, and its two chains are stitched after global placement"
+
+# Faults that the bench must catch
+[[fault]]
+patch = "tests/faults/credit_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/credit_extra.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/credit_lost.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/hold_anywhere.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/half_rate_input.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/out_no_bypass.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/out_valid_no_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/row_latency_21.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/no_lost_error.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/core_clear_ring_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ring_clear_core_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/no_retry.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/late_response.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/pass_corrupt.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/take_sometimes.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/stray_response.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/broadcast_read_ok.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/stop_no_wait.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/swaps_kept.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/swaps_not_counted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/swap_slow.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/round_truncates.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/drain_gaps.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/running_write_kept.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/last_unchecked.patch"
+fails = "bench"

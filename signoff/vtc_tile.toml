@@ -72,3 +72,24 @@ reason = "the widest register is a 17-bit operation word, so read data bits 31:1
 what = "unread_input"
 names = ["cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
 reason = "the widest register is a 17-bit operation word, so write data bits 31:17 are never stored (Interface, Registers)"
+
+# Faults that the bench must catch
+[[fault]]
+patch = "tests/faults/swap_slow.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/round_truncates.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/drain_gaps.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/running_write_kept.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/last_unchecked.patch"
+fails = "bench"

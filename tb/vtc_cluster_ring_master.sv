@@ -63,7 +63,6 @@ module vtc_cluster_ring_master (
   bit     ring_in_reset = 0;
   longint ring_resume = 0;
   longint core_quiet = -1;
-  longint core_release = -1;
 
   // Counts for the log
   int worst_latency = 0;
@@ -216,12 +215,10 @@ module vtc_cluster_ring_master (
       else
         check_response(slot);
     end else if (busy) begin
-      // An unused empty slot means that the response was not ready yet
-      if (!own_tolerant && slot >= own_take + RESPONSE_CYCLES)
+      // An unused empty slot means that the response was not ready yet. The
+      // bound holds across a core reset too, where the answer is ERROR.
+      if (slot >= own_take + RESPONSE_CYCLES)
         fail($sformatf("response to %h taken in slot %0d missed the empty slot %0d", own_frame, own_take, slot));
-      if (own_tolerant && rst_n && !core_window(slot) && slot >= own_take + RESPONSE_CYCLES
-          && slot >= core_release + CORE_RESET_SETTLE + RESPONSE_CYCLES)
-        fail($sformatf("response to %h across a core reset missed the empty slot %0d", own_frame, slot));
     end
   endfunction
 
@@ -254,7 +251,6 @@ module vtc_cluster_ring_master (
     end
     if (!rst_n) begin
       core_quiet = edge_count + CORE_RESET_SETTLE;
-      core_release = edge_count;
       if (busy)
         own_tolerant = 1;
     end

@@ -16,9 +16,11 @@ module vtc_cluster_stream_sink (
   int credit_delay = 1;
   int stall_percent = 0;
   bit measure = 0;
+  bit any_data = 0;
   bit check_latency = 0;
   bit bound_latency = 0;
-  int exact_latency = 14;
+  int pay_delay = 2;
+  int exact_latency = 15;
   int max_latency = 20;
   int channel = 0;
   int errors = 0;
@@ -39,7 +41,7 @@ module vtc_cluster_stream_sink (
   longint arrivals [$];
   int     owed = 0;
   int     granted = 0;
-  bit     pulsed = 0;
+  bit     recent [$];
   longint received = 0;
   bit     in_block = 0;
   longint block_first = 0;
@@ -79,14 +81,25 @@ module vtc_cluster_stream_sink (
     in_block = 0;
   endfunction
 
+  // Pulses that the sender may have spent by now; recent holds the newest first
+  function automatic int paid();
+    int unripe;
+    unripe = 0;
+    foreach (recent[i])
+      if (i < pay_delay && recent[i])
+        unripe++;
+    return granted - unripe;
+  endfunction
+
   always @(posedge clk) begin
+    bit pulse;
     cycle = cycle + 1;
     if (!rst_n) begin
       since_reset = 0;
       arrivals.delete();
       owed = 0;
       granted = 0;
-      pulsed = 0;
+      recent.delete();
       received = 0;
       in_block = 0;
       credit <= 1'b0;
@@ -100,41 +113,44 @@ module vtc_cluster_stream_sink (
         beats_received++;
         received++;
         arrivals.push_back(cycle);
-        // A pulse can pay for a beat from the cycle after it at the earliest
-        if (received > granted - int'(pulsed))
-          fail($sformatf("beat %0d arrived with only %0d credits given", received, granted - int'(pulsed)));
-        if (!in_block)
-          from_passing = passing.size() != 0 && beat === passing[0]
-                      && !(expected.size() != 0 && beat === expected[0]);
-        if (from_passing) begin
-          logic [64:0] want;
-          passing_beats++;
-          if (last)
-            passing_blocks++;
-          if (passing.size() == 0) begin
-            fail($sformatf("beat %0b/%h after the end of the second source's blocks", last, data));
+        // A pulse in cycle c pays for a beat in cycle c + pay_delay at the earliest
+        if (received > paid())
+          fail($sformatf("beat %0d arrived with only %0d credits given %0d cycles before", received, paid(), pay_delay));
+        // With any_data set, beats are only counted
+        if (!any_data) begin
+          if (!in_block)
+            from_passing = passing.size() != 0 && beat === passing[0]
+                        && !(expected.size() != 0 && beat === expected[0]);
+          if (from_passing) begin
+            logic [64:0] want;
+            passing_beats++;
+            if (last)
+              passing_blocks++;
+            if (passing.size() == 0) begin
+              fail($sformatf("beat %0b/%h after the end of the second source's blocks", last, data));
+            end else begin
+              want = passing.pop_front();
+              if (beat !== want)
+                fail($sformatf("beat %0b/%h inside a second-source block, expected %0b/%h", last, data, want[64], want[63:0]));
+            end
+          end else if (expected.size() == 0) begin
+            fail($sformatf("unexpected beat %0b/%h", last, data));
           end else begin
-            want = passing.pop_front();
+            logic [64:0] want;
+            longint sent;
+            want = expected.pop_front();
+            sent = sent_at.pop_front();
             if (beat !== want)
-              fail($sformatf("beat %0b/%h inside a second-source block, expected %0b/%h", last, data, want[64], want[63:0]));
-          end
-        end else if (expected.size() == 0) begin
-          fail($sformatf("unexpected beat %0b/%h", last, data));
-        end else begin
-          logic [64:0] want;
-          longint sent;
-          want = expected.pop_front();
-          sent = sent_at.pop_front();
-          if (beat !== want)
-            fail($sformatf("beat %0b/%h, expected %0b/%h", last, data, want[64], want[63:0]));
-          if (sent >= 0) begin
-            if (cycle - sent > worst_latency)
-              worst_latency = int'(cycle - sent);
-            if (check_latency && cycle - sent != exact_latency)
-              fail($sformatf("row latency %0d cycles, expected %0d", cycle - sent, exact_latency));
-            if (bound_latency)
-              assert (cycle - sent <= max_latency)
-                else $error("sout channel %0d, cycle %0d: row latency %0d cycles is over %0d", channel, cycle, cycle - sent, max_latency);
+              fail($sformatf("beat %0b/%h, expected %0b/%h", last, data, want[64], want[63:0]));
+            if (sent >= 0) begin
+              if (cycle - sent > worst_latency)
+                worst_latency = int'(cycle - sent);
+              if (check_latency && cycle - sent != exact_latency)
+                fail($sformatf("row latency %0d cycles, expected %0d", cycle - sent, exact_latency));
+              if (bound_latency)
+                assert (cycle - sent <= max_latency)
+                  else $error("sout channel %0d, cycle %0d: row latency %0d cycles is over %0d", channel, cycle, cycle - sent, max_latency);
+            end
           end
         end
         if (!in_block) begin
@@ -166,15 +182,15 @@ module vtc_cluster_stream_sink (
       // Credit pulses, the initial ones after the wait
       if (since_reset == INITIAL_WAIT)
         owed += depth;
-      if (owed > 0) begin
+      pulse = owed > 0;
+      if (pulse) begin
         owed--;
         granted++;
-        pulsed = 1;
-        credit <= 1'b1;
-      end else begin
-        pulsed = 0;
-        credit <= 1'b0;
       end
+      credit <= pulse;
+      recent.push_front(pulse);
+      while (recent.size() > pay_delay)
+        void'(recent.pop_back());
     end
   end
 

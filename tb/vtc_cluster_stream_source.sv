@@ -9,9 +9,9 @@ module vtc_cluster_stream_source (
   output logic [63:0] data
 );
 
-  localparam int RECEIVER_DEPTH = 8;
-
   // Settings from the testbench top
+  int receiver_depth = 9;
+  int send_delay = 1;
   bit whole_blocks = 0;
   bit enable = 1;
   bit measure = 0;
@@ -21,6 +21,8 @@ module vtc_cluster_stream_source (
 
   logic [64:0] beats [$];
   int          credits = 0;
+  longint      ripe_at [$];
+  int          usable = 0;
   bit          in_block = 0;
   longint      cycle = 0;
   longint      block_first = 0;
@@ -61,27 +63,37 @@ module vtc_cluster_stream_source (
     cycle = cycle + 1;
     if (!rst_n) begin
       credits = 0;
+      ripe_at.delete();
+      usable = 0;
       in_block = 0;
       valid <= 1'b0;
       last <= 1'b0;
       data <= '0;
     end else begin
-      credits = credits + int'(credit);
-      if (credits > RECEIVER_DEPTH)
-        fail($sformatf("holds %0d credits for a buffer of %0d entries", credits, RECEIVER_DEPTH));
+      // A pulse in cycle c pays for a beat in cycle c + send_delay at the earliest
+      if (credit)
+        ripe_at.push_back(cycle + longint'(send_delay) - 1);
+      while (ripe_at.size() > 0 && ripe_at[0] <= cycle) begin
+        void'(ripe_at.pop_front());
+        usable++;
+      end
+      credits = usable + ripe_at.size();
+      if (credits > receiver_depth)
+        fail($sformatf("holds %0d credits for a buffer of %0d entries", credits, receiver_depth));
 
       send = 0;
-      if (beats.size() > 0 && credits > 0) begin
+      if (beats.size() > 0 && usable > 0) begin
         if (in_block)
           send = gap_percent == 0 || $urandom_range(0, 99) >= gap_percent;
         else if (enable)
-          send = !whole_blocks || credits >= (next_block_length() < RECEIVER_DEPTH ? next_block_length() : RECEIVER_DEPTH);
+          send = !whole_blocks || usable >= (next_block_length() < receiver_depth ? next_block_length() : receiver_depth);
       end
 
       if (send) begin
         logic [64:0] beat;
         beat = beats.pop_front();
-        credits = credits - 1;
+        usable--;
+        credits--;
         valid <= 1'b1;
         last <= beat[64];
         data <= beat[63:0];

@@ -9,13 +9,37 @@ module vtc_cluster_tb;
   localparam int CASE_WORDS = 2 + 2 * BLOCKS * BLOCK_BEATS;
   localparam int CONFIG_WORDS = 64;
   localparam int RESET_CYCLES = 57;
-  localparam int ROW_LATENCY = 14;
-  localparam int ROW_LATENCY_LIMIT = 20;
   localparam int OPS_PER_PASS = 16;
   localparam int SCRIPT_WORDS = 1024;
   localparam int COLUMN_WORDS = 8192;
   localparam int FREE_BLOCKS = 40;
   localparam int FREE_PASSING = 4;
+
+  // Port timing of the cluster, counted in core cycles
+  localparam int ROW_LATENCY = 15;
+  localparam int ROW_LATENCY_LIMIT = 20;
+  localparam int BUFFER_DEPTH = 9;
+  localparam int RELEASE_STAGES = 4;
+  localparam int CREDIT_WAIT = 16;
+  localparam int FIRST_CREDIT = RELEASE_STAGES + CREDIT_WAIT + 1;
+  localparam int SOUT_PAY_DELAY = 2;
+
+  // Frame fabric at its longest credit round trip: a pulse on sin_credit in
+  // cycle c pays for a beat on sin_ in c+7, and a beat on sout_ in cycle t
+  // frees its entry for a pulse on sout_credit in t+7
+  localparam int FABRIC_SEND_DELAY = 7;
+  localparam int FABRIC_RETURN_DELAY = 7;
+  localparam int FABRIC_DEPTH = 9;
+  localparam int FIRST_BEAT = FIRST_CREDIT + FABRIC_SEND_DELAY;
+
+  // Core edges from the ring edge at which the endpoint takes a START to the
+  // first waiting beat on sout_, and from a STOP to the beat that tile 0
+  // drains once its ctl_stop ends an empty landing. Interface leaves both
+  // free; they are this design's figures (two synchronizer stages, the
+  // release sequence and the 16-cycle link wait).
+  localparam int START_TO_SOUT = 26;
+  localparam int STOP_TO_SOUT = 40;
+  localparam int LONG_BLOCK = 400;
 
   localparam logic [3:0] BROADCAST = 4'd12;
   localparam logic [3:0] CONTROLLER = 4'd13;
@@ -141,6 +165,9 @@ module vtc_cluster_tb;
       u_sink.channel = c;
       u_sink.exact_latency = ROW_LATENCY;
       u_sink.max_latency = ROW_LATENCY_LIMIT;
+      u_sink.pay_delay = SOUT_PAY_DELAY;
+      u_source.send_delay = FABRIC_SEND_DELAY;
+      u_source.receiver_depth = BUFFER_DEPTH;
     end
   end
 
@@ -228,12 +255,12 @@ module vtc_cluster_tb;
       reset_low_edges = 0;
     end
 
-    // Initial credits of the input buffers: cycles 17 to 24 after they leave reset
+    // Initial credits of the input buffers, one for each entry after the wait
     if (rst_n && release_edge >= 0) begin
       since_release = cycle - release_edge;
-      if (since_release <= 20 && sin_credit != '0)
+      if (since_release < FIRST_CREDIT && sin_credit != '0)
         fail($sformatf("sin_credit %b %0d cycles after rst_n rose, before the initial wait ends", sin_credit, since_release));
-      if (since_release >= 21 && since_release <= 28 && sin_credit != '1)
+      if (since_release >= FIRST_CREDIT && since_release < FIRST_CREDIT + BUFFER_DEPTH && sin_credit != '1)
         fail($sformatf("sin_credit %b %0d cycles after rst_n rose, expected initial pulses", sin_credit, since_release));
     end
 
@@ -246,6 +273,41 @@ module vtc_cluster_tb;
       end
     end
   end
+
+  // Core edges from a ring take to the first beat on the watched sout_ channels
+  realtime take_time = -1.0;
+  logic [3:0] watch_channels = '0;
+  int     take_edges = 0;
+  int     take_to_sout = -1;
+
+  always @(posedge clk) begin
+    if (watch_channels != '0 && take_time >= 0.0 && $realtime > take_time) begin
+      take_edges++;
+      if ((sout_valid & watch_channels) != '0) begin
+        take_to_sout = take_edges;
+        watch_channels = '0;
+      end
+    end
+  end
+
+  task automatic ring_write_watched(input logic [15:0] addr, input logic [31:0] value,
+                                    input logic [3:0] channels, output int edges);
+    take_time = -1.0;
+    take_edges = 0;
+    take_to_sout = -1;
+    fork
+      ring_write(addr, value);
+      begin
+        wait (u_ring.own_state == u_ring.OWN_SENT);
+        take_time = u_ring.own_sent_time + ring_period_ns;
+        watch_channels = channels;
+      end
+    join
+    for (int waited = 0; waited < 200 && watch_channels != '0; waited++)
+      @(posedge clk);
+    watch_channels = '0;
+    edges = take_to_sout;
+  endtask
 
   // Channel access
   function automatic void sink_expect(input int c, input logic last, input logic [63:0] data, input longint sent);
@@ -488,8 +550,8 @@ module vtc_cluster_tb;
   task automatic check_credits_home();
     wait_cycles(40);
     for (int c = 0; c < CHANNELS; c++)
-      if (source_credits(c) != 8)
-        fail($sformatf("sin channel %0d holds %0d credits when idle, expected 8", c, source_credits(c)));
+      if (source_credits(c) != BUFFER_DEPTH)
+        fail($sformatf("sin channel %0d holds %0d credits when idle, expected %0d", c, source_credits(c), BUFFER_DEPTH));
   endtask
 
   // Ring access
@@ -633,7 +695,7 @@ module vtc_cluster_tb;
   // Workload traffic on every channel: chains on CHAIN[], long blocks on PASS[]
   task automatic traffic_setup(input int blocks, input int pass_blocks, input int shortest, input int longest);
     for (int c = 0; c < CHANNELS; c++) begin
-      sink_setup(c, 15, 6, 0);
+      sink_setup(c, FABRIC_DEPTH, FABRIC_RETURN_DELAY, 0);
       source_setup(c, 1'b1, 0);
       set_enable(c, 1'b0);
     end
@@ -686,7 +748,7 @@ module vtc_cluster_tb;
       bit empty;
       empty = 1;
       for (int c = 0; c < CHANNELS; c++)
-        if (source_credits(c) != 8)
+        if (source_credits(c) != BUFFER_DEPTH)
           empty = 0;
       if (empty)
         break;
@@ -803,17 +865,36 @@ module vtc_cluster_tb;
   endtask
 
   task automatic test_passthrough();
-    start_cluster();
+    int edges;
+    longint landed_base;
+    logic [31:0] data;
+
+    // Beats wait in the input buffers until START releases them
     for (int c = 0; c < CHANNELS; c++) begin
       identity[c] = 1'b1;
-      sink_setup(c, 15, 1, 0);
+      sink_setup(c, FABRIC_DEPTH, FABRIC_RETURN_DELAY, 0);
       source_setup(c, 1'b0, 0);
+      push_blocks(c, 1, 3, 3);
+    end
+    wait_cycles(100);
+    if (sink_beats(0) + sink_beats(1) + sink_beats(2) + sink_beats(3) != 0)
+      fail("beats left the cluster before the first START");
+    ring_write_watched(control_address(CTRL), 32'h1, 4'hF, edges);
+    $display("first beat on sout_ %0d core edges after the START was taken", edges);
+    if (edges != START_TO_SOUT)
+      fail($sformatf("first beat on sout_ %0d core edges after the START was taken, expected %0d", edges, START_TO_SOUT));
+    wait_fabric_idle(1000);
+
+    // Short blocks, then long ones, at the fabric's longest round trip
+    for (int c = 0; c < CHANNELS; c++) begin
       push_blocks(c, 30, 1, 40);
+      push_blocks(c, 2, LONG_BLOCK, LONG_BLOCK);
     end
     set_latency_check(1'b1);
     set_measure(1'b1);
     wait_fabric_idle(8000);
     set_measure(1'b0);
+    $display("FIGURE link_busy_pct %0.2f", link_worst());
     if (link_worst() < 100.0)
       fail($sformatf("a pass-through block carried a beat in only %0.2f%% of its cycles", link_worst()));
     check_credits_home();
@@ -837,6 +918,37 @@ module vtc_cluster_tb;
     set_latency_check(1'b1);
     wait_fabric_idle(4000);
     check_credits_home();
+
+    // Tile 0 lands one-beat blocks from channel 0 and drains each to east
+    // channel 1 with no program. Waiting on an empty landing, it drains one
+    // more beat when ctl_stop reaches it, which times the STOP sequence.
+    set_latency_check(1'b0);
+    stop_cluster();
+    ring_write(tile_address(0, PLEN), 32'd0);
+    ring_write(tile_address(0, LAND0), 32'h0000_1001);
+    ring_write(tile_address(0, DRAIN), 32'h0000_1001);
+    ring_write(control_address(RUN_MASK), 32'h1);
+    identity[0] = 1'b0;
+    identity[1] = 1'b0;
+    sink_setup(0, FABRIC_DEPTH, FABRIC_RETURN_DELAY, 0);
+    sink_setup(1, FABRIC_DEPTH, FABRIC_RETURN_DELAY, 0);
+    g_channel[1].u_sink.any_data = 1'b1;
+    landed_base = sink_beats(0);
+    start_cluster();
+    push_blocks(0, 3, 1, 1);
+    wait_cycles(300);
+    ring_write_watched(control_address(CTRL), 32'h2, 4'b0010, edges);
+    $display("tile 0 drained on sout_ %0d core edges after the STOP was taken", edges);
+    if (edges != STOP_TO_SOUT)
+      fail($sformatf("tile 0 drained on sout_ %0d core edges after the STOP was taken, expected %0d", edges, STOP_TO_SOUT));
+    forever begin
+      ring_read(control_address(CLUSTER_STATUS), data);
+      if (data[1:0] == 2'd3)
+        break;
+    end
+    g_channel[1].u_sink.any_data = 1'b0;
+    if (sink_beats(0) != landed_base)
+      fail($sformatf("%0d beats on sout channel 0 from a landing channel", sink_beats(0) - landed_base));
   endtask
 
   task automatic test_ring_regs();
@@ -1003,19 +1115,27 @@ module vtc_cluster_tb;
     logic [31:0] program_word;
     program_word = config_value(1'b0, tile_address(BROADCAST, 6'h02));
 
-    // Mid-traffic, with a ring request outstanding
+    // Mid-traffic, with a read of the far tile outstanding. The core reset
+    // starts in the cycle after the endpoint takes the read, long before the
+    // read can return through the strip, so the answer must be ERROR. The
+    // reset is longer than the minimum to show an answer that waits for it.
     traffic_setup(400, 40, 40, 40);
     run_config(1'b0);
     traffic_go();
     wait_chain_blocks(8);
     fork
-      ring_access(1'b0, control_address(SWAPS + 6'd3), 32'h0, status, data);
+      ring_access(1'b0, tile_address(11, 6'h02), 32'h0, status, data);
       begin
-        wait_taken();
-        core_reset(RESET_CYCLES, 0, 0);
+        wait (u_ring.own_state == u_ring.OWN_SENT);
+        @(posedge ring_clk);
+        core_reset(3 * RESET_CYCLES, 0, 0);
       end
     join
     $display("request outstanding at the core reset answered with status %0d", status);
+    if (status != STATUS_ERROR)
+      fail($sformatf("read outstanding at the core reset answered with status %0d, expected ERROR", status));
+    else if (data != 32'h0)
+      fail($sformatf("ERROR answer to a read carries data %h", data));
     check_reset_values();
     check_credits_home();
 
@@ -1040,11 +1160,13 @@ module vtc_cluster_tb;
     join
     u_ring.hold_in_core_reset = 1'b0;
     $display("request in the first ring cycle after the core reset answered with status %0d", status);
-    if (status == STATUS_OK && (data & PROG_MASK) != program_word)
+    if (status != STATUS_OK)
+      fail($sformatf("request in the first ring cycle after the core reset answered with status %0d", status));
+    else if ((data & PROG_MASK) != program_word)
       fail($sformatf("PROG2 of tile 9 read %h after reset, expected %h", data, program_word));
     for (int c = 0; c < CHANNELS; c++)
-      if (first_beat_edge[c] != 22)
-        fail($sformatf("first beat on sin channel %0d went %0d cycles after rst_n rose, expected 22", c, first_beat_edge[c]));
+      if (first_beat_edge[c] != FIRST_BEAT)
+        fail($sformatf("first beat on sin channel %0d went %0d cycles after rst_n rose, expected %0d", c, first_beat_edge[c], FIRST_BEAT));
     start_cluster();
     wait_fabric_idle(2000);
     ring_expect(tile_address(2, PLEN), 32'h0, 32'hFFFF_FFFF);
@@ -1171,17 +1293,38 @@ module vtc_cluster_tb;
     join
     u_ring.hold_in_core_reset = 1'b0;
     $display("request in the first ring cycle after both resets answered with status %0d", status);
-    if (status == STATUS_OK && data != 32'h0)
-      fail($sformatf("PLEN of tile 1 read %h after reset", data));
-    if (status != STATUS_OK && status != STATUS_ERROR)
+    if (status != STATUS_OK)
       fail($sformatf("first request after both resets ended with status %0d", status));
+    else if (data != 32'h0)
+      fail($sformatf("PLEN of tile 1 read %h after reset", data));
     for (int c = 0; c < CHANNELS; c++)
-      if (first_beat_edge[c] != 22)
-        fail($sformatf("first beat on sin channel %0d went %0d cycles after rst_n rose, expected 22", c, first_beat_edge[c]));
+      if (first_beat_edge[c] != FIRST_BEAT)
+        fail($sformatf("first beat on sin channel %0d went %0d cycles after rst_n rose, expected %0d", c, first_beat_edge[c], FIRST_BEAT));
     check_reset_values();
     start_cluster();
     wait_fabric_idle(2000);
     stop_cluster();
+
+    // Both resets started every third core cycle of a broadcast write's
+    // transfer. The answer may be dropped or be ERROR or OK, the write never
+    // outlives the core reset, and the next access works.
+    for (int offset = 0; offset < 120; offset += 3) begin
+      fork
+        ring_access(1'b1, {BROADCAST, 6'b0, PLEN}, 32'(offset % 15 + 1), status, data);
+        begin
+          wait (u_ring.own_state == u_ring.OWN_SENT);
+          @(posedge ring_clk);
+          repeat (offset) @(posedge clk);
+          both_resets();
+        end
+      join
+      if (status == STATUS_RETRY)
+        fail($sformatf("broadcast write with both resets %0d cycles in answered RETRY", offset));
+      ring_access(1'b0, tile_address(offset % TILES, PLEN), 32'h0, status, data);
+      if (status != STATUS_OK || data != 32'h0)
+        fail($sformatf("PLEN of tile %0d gave status %0d data %h after both resets %0d cycles into a write",
+                       offset % TILES, status, data, offset));
+    end
 
     traffic_setup(24, 4, 30, 30);
     run_config(1'b0);
@@ -1290,7 +1433,7 @@ module vtc_cluster_tb;
       core_reset(RESET_CYCLES, skews[i][0], skews[i][1]);
       for (int c = 0; c < CHANNELS; c++) begin
         identity[c] = 1'b1;
-        sink_setup(c, 15, 2, 0);
+        sink_setup(c, FABRIC_DEPTH, FABRIC_RETURN_DELAY, 0);
         source_setup(c, 1'b0, 0);
       end
       start_cluster();
@@ -1313,6 +1456,7 @@ module vtc_cluster_tb;
     int stopped_blocks [2];
     longint stopped_beats [CHANNELS];
     logic [31:0] data;
+    logic [31:0] swaps;
 
     traffic_setup(BLOCKS_RUN, 150, 1, 12);
     run_config(1'b0);
@@ -1354,10 +1498,15 @@ module vtc_cluster_tb;
       trim_expected(CHAIN[row], 0);
       expect_chain(row, stopped_blocks[row], BLOCKS_RUN - stopped_blocks[row], 1'b1);
     end
+    ring_read(control_address(SWAPS + 6'd2), swaps);
     start_cluster();
+    // Outside RUN_MASK the tile goes idle and keeps its flags and swap count
+    // until its next start. A stopped tile holds no input or results, and
+    // its compute buffer is B after an odd number of swaps. Bit 7 is left
+    // out because the chains now pass through the tile.
     ring_read(tile_address(2, STATUS), data);
-    if (data[1:0] != 2'd0)
-      fail($sformatf("tile 2 STATUS %h, expected idle outside RUN_MASK", data));
+    if ((data & 32'hFFFF_FF7F) != {16'h0, swaps[7:0], 8'({swaps[0], 2'b00})})
+      fail($sformatf("tile 2 STATUS %h outside RUN_MASK after %0d swaps", data, swaps));
     ring_expect(control_address(SWAPS + 6'd2), 32'h0, 32'hFFFF_FFFF);
     ring_expect(control_address(SWAPS + 6'd8), 32'h0, 32'hFFFF_FFFF);
     for (int c = 0; c < CHANNELS; c++)
@@ -1387,7 +1536,7 @@ module vtc_cluster_tb;
     free_blocks = '{0, 0};
     done = 0;
     for (int c = 0; c < CHANNELS; c++) begin
-      sink_setup(c, 15, 6, 0);
+      sink_setup(c, FABRIC_DEPTH, FABRIC_RETURN_DELAY, 0);
       source_setup(c, 1'b1, 0);
     end
 
