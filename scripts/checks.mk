@@ -7,7 +7,8 @@
 	check-scan check-scan-tile check-scan-cluster check-scan-selftest \
 	check-reset-x check-reset-x-rtl check-reset-x-tile check-reset-x-cluster check-reset-x-selftest \
 	check-slvt check-slvt-tile check-slvt-cluster check-slvt-selftest \
-	check-skew check-skew-tile check-skew-cluster check-skew-selftest
+	check-skew check-skew-tile check-skew-cluster check-skew-selftest \
+	check-ports-cluster check-ports-selftest
 
 CHECKS_WORK := $(BUILD)/checks
 CHECKS_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
@@ -186,3 +187,45 @@ check-skew-selftest:
 		SKEW_LEFS="$(CHECKS_PLATFORM)/lef/asap7_tech_1x_201209.lef $(CHECKS_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef" \
 		SKEW_LIBS="$(CHECKS_LIBS_slow)" SKEW_SDC=tests/cases/skew_uneven.sdc SKEW_RC=$(CHECKS_PLATFORM)/setRC.tcl \
 		$(CHECKS_LAYOUT) scripts/check_skew.tcl)
+
+# Stream inputs of the cluster, each into one register of its own through buffers alone
+PORTS_LEFS = $(foreach vt,L SL R,--lef $(CHECKS_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+PORTS_CLUSTER = --port sin_valid --port sin_last --port sin_data --port sout_credit
+CHECKS_CLUSTER_ROUTED ?= $(CHECKS_CLUSTER_STAGES)/6_final
+CHECKS_PORTS = $(PYTHON) scripts/check_ports.py
+
+check-ports-cluster:
+	@$(call checks_need,$(CHECKS_CLUSTER_SYNTH),cluster synthesis netlist)
+	@$(call checks_need,$(CHECKS_CLUSTER_ROUTED).v,routed cluster netlist)
+	@$(call checks_need,$(CHECKS_CLUSTER_ROUTED).def,routed cluster placement)
+	@mkdir -p $(CHECKS_WORK)/ports
+	$(CHECKS_PORTS) $(CHECKS_CLUSTER_SYNTH) $(PORTS_LEFS) $(PORTS_CLUSTER) --label "cluster synthesis netlist"
+	$(CHECKS_PORTS) $(CHECKS_CLUSTER_ROUTED).v $(PORTS_LEFS) $(PORTS_CLUSTER) --label "routed cluster" \
+		--def $(CHECKS_CLUSTER_ROUTED).def --table $(CHECKS_WORK)/ports/cluster_distances.txt
+
+# A hand-written pair of good paths, then copies with logic, a second load, one inverter,
+# an unreadable line and a missing port
+PORTS_CASES = $(CHECKS_WORK)/selftest/ports
+PORTS_PAIR = $(CHECKS_PORTS) --port in_valid --port in_data $(PORTS_LEFS)
+
+check-ports-selftest:
+	@mkdir -p $(PORTS_CASES)
+	$(PORTS_PAIR) tests/netlists/ports_pair.v
+	sed 's/BUFx2_ASAP7_75t_L valid_buffer (.A(in_valid)/AND2x2_ASAP7_75t_L valid_buffer (.A(in_valid), .B(clk)/' \
+		tests/netlists/ports_pair.v > $(PORTS_CASES)/logic.v
+	sed 's/^endmodule/  BUFx2_ASAP7_75t_L spare (.A(in_data[1]), .Y(spare_out));\nendmodule/' \
+		tests/netlists/ports_pair.v > $(PORTS_CASES)/second_load.v
+	sed 's/INVx1_ASAP7_75t_L data_restore/BUFx2_ASAP7_75t_L data_restore/' tests/netlists/ports_pair.v > $(PORTS_CASES)/inverted.v
+	sed 's/^endmodule/  always @(posedge clk);\nendmodule/' tests/netlists/ports_pair.v > $(PORTS_CASES)/unparsed.v
+	$(call checks_expect_fail,$(PORTS_CASES)/logic.log,FAIL in_valid: reaches valid_buffer/A,\
+		$(PORTS_PAIR) $(PORTS_CASES)/logic.v)
+	$(call checks_expect_fail,$(PORTS_CASES)/second_load.log,FAIL in_data\[1\]: 2 loads,\
+		$(PORTS_PAIR) $(PORTS_CASES)/second_load.v)
+	$(call checks_expect_fail,$(PORTS_CASES)/inverted.log,through 1 inverters,\
+		$(PORTS_PAIR) $(PORTS_CASES)/inverted.v)
+	$(call checks_expect_fail,$(PORTS_CASES)/unparsed.log,unparsed text,\
+		$(PORTS_PAIR) $(PORTS_CASES)/unparsed.v)
+	$(call checks_expect_fail,$(PORTS_CASES)/missing_port.log,in_last: no such input port,\
+		$(PORTS_PAIR) --port in_last tests/netlists/ports_pair.v)
+	$(call checks_expect_fail,$(PORTS_CASES)/missing_file.log,FAIL,\
+		$(PORTS_PAIR) $(PORTS_CASES)/absent.v)

@@ -2,11 +2,12 @@
 #
 # Included by the top Makefile after tools/flat.mk, which names the timer.
 
-.PHONY: flat-timing flat-timing-ss flat-timing-ff flat-top flat-timing-selftest
+.PHONY: flat-timing flat-timing-ss flat-timing-ff flat-timing-shift-ss flat-timing-shift-ff flat-top flat-timing-selftest
 
 FLAT_WORK := $(BUILD)/flat
 FLAT_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 FLAT_SDC ?= constraints/vtc_cluster.sdc
+FLAT_SHIFT_SDC ?= constraints/vtc_cluster_shift.sdc
 FLAT_TILE_STAGES ?= $(BUILD)/vtc_tile/results/asap7/vtc_tile/base
 FLAT_CLUSTER_STAGES ?= $(BUILD)/vtc_cluster/results/asap7/vtc_cluster/base
 FLAT_TILE_NETLIST ?= $(FLAT_TILE_STAGES)/6_final.v
@@ -35,9 +36,10 @@ flat_env = FLAT_CORNER=$(1) FLAT_LIBS="$(call flat_libs,$(2))" FLAT_SDC=$(FLAT_S
 	FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) \
 	FLAT_TOP_NETLIST=$(or $(4),$(FLAT_TOP_NETLIST)) FLAT_TOP_SPEF=$(or $(5),$(FLAT_TOP_SPEF)) FLAT_RESULT=$(3)
 
-flat-timing: flat-timing-ss flat-timing-ff
+flat-timing: flat-timing-ss flat-timing-ff flat-timing-shift-ss flat-timing-shift-ff
 	$(PYTHON) scripts/flat_timing.py --out $(FLAT_WORK)/flat_summary.txt \
-		$(FLAT_WORK)/flat_ss.txt $(FLAT_WORK)/flat_ff.txt
+		$(FLAT_WORK)/flat_ss.txt $(FLAT_WORK)/flat_ff.txt \
+		$(FLAT_WORK)/flat_shift_ss.txt $(FLAT_WORK)/flat_shift_ff.txt
 
 # Copies of the top's files
 .PRECIOUS: $(FLAT_WORK)/top_%.odb $(FLAT_WORK)/top_%.v $(FLAT_WORK)/top_%.spef
@@ -76,6 +78,17 @@ flat-timing-ss flat-timing-ff: flat-timing-%: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPE
 		|| { grep '^FAIL' $(FLAT_WORK)/flat_$*.log | head -40; exit 1; }
 	@grep '^FLAT TIMING' $(FLAT_WORK)/flat_$*.log
 
+# Scan shift, with the cluster's shift constraints. The tiles' registers are timed flat, so
+# the tile's own shift constraints play no part.
+flat-timing-shift-ss flat-timing-shift-ff: flat-timing-shift-%: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF)
+	@mkdir -p $(FLAT_WORK)
+	@echo "flat timing in shift mode at $*: top parasitics $(FLAT_TOP_PARASITICS), tile $(FLAT_TILE_SPEF)"
+	$(call flat_env,$*,$(shell echo $* | tr a-z A-Z),$(FLAT_WORK)/flat_shift_$*.txt) \
+		FLAT_MODE=shift FLAT_SDC=$(FLAT_SHIFT_SDC) \
+		$(FLAT_TIMER) scripts/flat_timing.tcl > $(FLAT_WORK)/flat_shift_$*.log 2>&1 \
+		|| { grep '^FAIL' $(FLAT_WORK)/flat_shift_$*.log | head -40; exit 1; }
+	@grep '^FLAT TIMING' $(FLAT_WORK)/flat_shift_$*.log
+
 # Broken inputs that each run must refuse
 # $(1) log, $(2) text that the failure prints, $(3) the run
 define flat_expect_fail
@@ -87,7 +100,7 @@ endef
 
 FLAT_SELFTEST := $(FLAT_WORK)/selftest
 
-flat-timing-selftest: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_WORK)/top_3_place.v $(FLAT_WORK)/top_3_place.spef
+flat-timing-selftest: flat-timing-shift-ss $(FLAT_WORK)/top_3_place.v $(FLAT_WORK)/top_3_place.spef
 	$(call flat_expect_fail,$(FLAT_SELFTEST)/hold_uncertainty.log,FAIL ff hold hop_data,\
 		FLAT_HOLD_UNCERTAINTY=400 $(call flat_env,ff,FF,$(FLAT_SELFTEST)/hold_uncertainty.txt) \
 		$(FLAT_TIMER) scripts/flat_timing.tcl)
@@ -105,6 +118,20 @@ flat-timing-selftest: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_WORK)/top_3_pl
 	$(call flat_expect_fail,$(FLAT_SELFTEST)/missing.log,FAIL missing,\
 		$(call flat_env,ss,SS,$(FLAT_SELFTEST)/missing.txt,,$(FLAT_SELFTEST)/absent.spef) \
 		$(FLAT_TIMER) scripts/flat_timing.tcl)
+	$(call flat_expect_fail,$(FLAT_SELFTEST)/shift_hold_uncertainty.log,FAIL shift_ff hold scan_hop,\
+		FLAT_HOLD_UNCERTAINTY=400 $(call flat_env,ff,FF,$(FLAT_SELFTEST)/shift_hold_uncertainty.txt) \
+		FLAT_MODE=shift FLAT_SDC=$(FLAT_SHIFT_SDC) $(FLAT_TIMER) scripts/flat_timing.tcl)
+	@echo "source $(abspath $(FLAT_SHIFT_SDC))" > $(FLAT_SELFTEST)/false_scan.sdc
+	@echo 'set_false_path -through [get_pins {u_tile_r0_c1/scan_in[0]}]' >> $(FLAT_SELFTEST)/false_scan.sdc
+	$(call flat_expect_fail,$(FLAT_SELFTEST)/false_scan.log,scan_hop r0.0:c0>c1 has no timed path,\
+		$(call flat_env,ss,SS,$(FLAT_SELFTEST)/false_scan.txt) \
+		FLAT_MODE=shift FLAT_SDC=$(FLAT_SELFTEST)/false_scan.sdc $(FLAT_TIMER) scripts/flat_timing.tcl)
+	$(call flat_expect_fail,$(FLAT_SELFTEST)/shift_mode.log,in shift mode: wrong constraints,\
+		$(call flat_env,ss,SS,$(FLAT_SELFTEST)/shift_mode.txt) FLAT_MODE=shift \
+		$(FLAT_TIMER) scripts/flat_timing.tcl)
+	@grep -v 'scan_hop r1.3:c4>c5' $(FLAT_WORK)/flat_shift_ss.txt > $(FLAT_SELFTEST)/shift_missing.txt
+	$(call flat_expect_fail,$(FLAT_SELFTEST)/shift_summary.log,shift_ss setup scan_hop r1.3:c4>c5 missing,\
+		$(PYTHON) scripts/flat_timing.py --out $(FLAT_SELFTEST)/shift_summary.txt $(FLAT_SELFTEST)/shift_missing.txt)
 	@printf '%s\n' '# corner check group name slack_ps startpoint endpoint' \
 		'ff hold hop_data r0.0:buffer>c0 none - -' > $(FLAT_SELFTEST)/empty_group.txt
 	$(call flat_expect_fail,$(FLAT_SELFTEST)/summary.log,has no timed path,\

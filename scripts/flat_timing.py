@@ -6,12 +6,24 @@ import sys
 TILES = [f"u_tile_r{row}_c{column}" for row in (0, 1) for column in range(6)]
 HOPS = ["buffer>c0"] + [f"c{column}>c{column + 1}" for column in range(5)] + ["c5>buffer"]
 HOP_NAMES = [f"r{row}.{channel}:{hop}" for row in (0, 1) for hop in HOPS for channel in (0, 1)]
+SCAN_HOPS = ["port>c0"] + [f"c{column}>c{column + 1}" for column in range(5)] + ["c5>port"]
+SCAN_NAMES = [f"r{row}.{chain}:{hop}" for row in (0, 1) for chain in range(4) for hop in SCAN_HOPS]
+SHARED = (
+    [(kind, name) for name in HOP_NAMES for kind in ("hop_data", "hop_credit")]
+    + [(kind, tile) for tile in TILES for kind in ("top_to_tile", "tile_to_top")]
+    + [("all", "vtc_cluster"), ("registers", "vtc_cluster")]
+)
 EXPECTED = (
     [("store_read", tile) for tile in TILES]
     + [("operand_any", tile) for tile in TILES]
-    + [(kind, name) for name in HOP_NAMES for kind in ("hop_data", "hop_credit")]
-    + [(kind, tile) for tile in TILES for kind in ("top_to_tile", "tile_to_top")]
-    + [("all", "vtc_cluster"), ("registers", "vtc_cluster")]
+    + SHARED
+)
+# Shift mode adds the scan chains and has no RD-stage groups. Its corners are named shift_ss
+# and shift_ff.
+EXPECTED_SHIFT = (
+    [("scan_hop", name) for name in SCAN_NAMES]
+    + [("scan_port", f"{side}{chain}") for chain in (8, 9) for side in ("in", "out")]
+    + SHARED
 )
 
 
@@ -71,28 +83,42 @@ def main():
     arguments = parser.parse_args()
 
     slacks, problems = read_results(arguments.results)
-    corners = sorted({key[0] for key in slacks}, key=lambda corner: corner != "ss")
-    columns = [(corner, check) for corner in corners for check in ("setup", "hold")]
+    corners = sorted({key[0] for key in slacks}, key=lambda corner: (corner.startswith("shift_"), corner != "ss", corner != "shift_ss"))
+    columns = [(corner, check) for corner in corners if not corner.startswith("shift_") for check in ("setup", "hold")]
+    shift_columns = [(corner, check) for corner in corners if corner.startswith("shift_") for check in ("setup", "hold")]
 
     # Every corner must time every group in both checks
-    for corner, check in columns:
-        for kind, name in EXPECTED:
+    for corner, check in columns + shift_columns:
+        for kind, name in (EXPECTED_SHIFT if corner.startswith("shift_") else EXPECTED):
             if (corner, check, kind, name) not in slacks:
                 problems.append(f"{corner} {check} {kind} {name} missing")
     if not corners:
         problems.append("no results")
 
     lines = ["Worst slack in ps, flat, clocks propagated", ""]
-    lines += table("RD stage, store and write data into the operand registers",
-                   [row for row in EXPECTED if row[0] == "store_read"], columns, slacks)
-    lines += table("RD stage, every path into the operand registers",
-                   [row for row in EXPECTED if row[0] == "operand_any"], columns, slacks)
-    lines += table("Stream hops, row.channel:sender>receiver",
-                   [row for row in EXPECTED if row[0].startswith("hop_")], columns, slacks)
-    lines += table("Strip and tiles",
-                   [row for row in EXPECTED if row[0] in ("top_to_tile", "tile_to_top")], columns, slacks)
-    lines += table("Whole cluster, all paths and register to register",
-                   [("all", "vtc_cluster"), ("registers", "vtc_cluster")], columns, slacks)
+    if columns:
+        lines += table("RD stage, store and write data into the operand registers",
+                       [row for row in EXPECTED if row[0] == "store_read"], columns, slacks)
+        lines += table("RD stage, every path into the operand registers",
+                       [row for row in EXPECTED if row[0] == "operand_any"], columns, slacks)
+        lines += table("Stream hops, row.channel:sender>receiver",
+                       [row for row in EXPECTED if row[0].startswith("hop_")], columns, slacks)
+        lines += table("Strip and tiles",
+                       [row for row in EXPECTED if row[0] in ("top_to_tile", "tile_to_top")], columns, slacks)
+        lines += table("Whole cluster, all paths and register to register",
+                       [("all", "vtc_cluster"), ("registers", "vtc_cluster")], columns, slacks)
+    if shift_columns:
+        lines += ["Shift mode", ""]
+        lines += table("Scan chains 0 to 7, row.chain:sender>receiver",
+                       [row for row in EXPECTED_SHIFT if row[0] == "scan_hop"], shift_columns, slacks)
+        lines += table("Scan chains 8 and 9 at their ports",
+                       [row for row in EXPECTED_SHIFT if row[0] == "scan_port"], shift_columns, slacks)
+        lines += table("Stream hops, row.channel:sender>receiver",
+                       [row for row in EXPECTED_SHIFT if row[0].startswith("hop_")], shift_columns, slacks)
+        lines += table("Strip and tiles",
+                       [row for row in EXPECTED_SHIFT if row[0] in ("top_to_tile", "tile_to_top")], shift_columns, slacks)
+        lines += table("Whole cluster, all paths and register to register",
+                       [("all", "vtc_cluster"), ("registers", "vtc_cluster")], shift_columns, slacks)
     with open(arguments.out, "w") as out:
         out.write("\n".join(lines))
 

@@ -14,6 +14,17 @@ proc setting {name} {
 }
 
 set corner [setting FLAT_CORNER]
+set mode [setting FLAT_MODE]
+if {$mode eq ""} {
+    set mode func
+}
+if {$mode ni {func shift}} {
+    fail "unknown mode $mode"
+}
+# Shift results carry their mode in the corner column, so both modes fit one summary
+if {$mode eq "shift"} {
+    set corner shift_$corner
+}
 set libs [setting FLAT_LIBS]
 set tile_netlist [setting FLAT_TILE_NETLIST]
 set tile_spef [setting FLAT_TILE_SPEF]
@@ -117,8 +128,14 @@ if {[llength $unannotated] > 0} {
 # Flat, the tiles' registers count in the mean clock arrival that the port budgets follow, while
 # sign-off takes the top's registers alone. Port paths can therefore differ a little from there.
 set ::clock_tree_built 1
+# The shift constraints set their own mode over this one.
 set cluster_mode func
 read_sdc $sdc
+set period [get_property [get_clocks clk] period]
+set shift_period [expr {$mode eq "shift"}]
+if {($period > 1000) != $shift_period} {
+    fail "clk has a period of $period ps in $mode mode: wrong constraints $sdc"
+}
 set_propagated_clock [all_clocks]
 foreach clock {clk ring_clk} {
     set budget [at_mean_arrival $clock]
@@ -188,8 +205,9 @@ set groups {}
 
 # RD stage: store vectors and the WR-stage write data, through read mux and bypass, into the
 # lanes' operand registers. Their scan inputs belong to the chains, not to this path. The second
-# group adds the sequencer's read and bypass selects.
-foreach tile $tiles {
+# group adds the sequencer's read and bypass selects. Both are left out in shift mode.
+set timed_tiles [expr {$mode eq "func" ? $tiles : {}}]
+foreach tile $timed_tiles {
     set sources [tile_cells $tile {*u_store.g_entry*contents_q* *u_lane.result*}]
     set operands [get_pins -quiet $tile/*u_lane.operand_?_q*/D]
     if {$operands eq ""} {
@@ -223,6 +241,33 @@ foreach row {0 1} {
             lappend groups [list hop_data r$row.$channel:$name [list -through $data]]
             lappend groups [list hop_credit r$row.$channel:$name [list -through $credit]]
         }
+    }
+}
+
+# Scan hops along each row in shift mode. Chain 4r + j enters tile 0 of row r from its port,
+# runs through chain j of each tile and leaves tile 5 for its port.
+if {$mode eq "shift"} {
+    foreach row {0 1} {
+        foreach chain {0 1 2 3} {
+            set port_chain [expr {4 * $row + $chain}]
+            set first u_tile_r${row}_c0
+            set last u_tile_r${row}_c5
+            lappend groups [list scan_hop r$row.$chain:port>c0 [list -from [get_ports "scan_in\[$port_chain\]"] \
+                -through [tile_pins $first [list "scan_in\[$chain\]"]]]]
+            for {set column 1} {$column < 6} {incr column} {
+                set receiver u_tile_r${row}_c${column}
+                lappend groups [list scan_hop r$row.$chain:c[expr {$column - 1}]>c$column \
+                    [list -through [tile_pins $receiver [list "scan_in\[$chain\]"]]]]
+            }
+            lappend groups [list scan_hop r$row.$chain:c5>port [list -through [tile_pins $last [list "scan_out\[$chain\]"]] \
+                -to [get_ports "scan_out\[$port_chain\]"]]]
+        }
+    }
+
+    # Chains 8 and 9 of the top's own registers, at their ports
+    foreach chain {8 9} {
+        lappend groups [list scan_port in$chain [list -from [get_ports "scan_in\[$chain\]"]]]
+        lappend groups [list scan_port out$chain [list -to [get_ports "scan_out\[$chain\]"]]]
     }
 }
 
@@ -289,4 +334,4 @@ if {[llength $failures] > 0} {
     puts "FLAT TIMING FAIL"
     exit 1
 }
-puts "FLAT TIMING PASS $corner"
+puts "FLAT TIMING PASS $corner ($mode)"
