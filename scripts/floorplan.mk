@@ -33,3 +33,15 @@ check-floorplan-selftest: $(BUILD)/vtc_tile/placed.def
 check-pin-order:
 	diff <(tail -n +2 doc/vtc_tile_pins.csv) <($(PYTHON) flow/pinplan.py --side 61.29)
 	echo "tile pin order matches the pin plan"
+
+# Routed tile with its cells coloured by unit and by lane slice, read from the instance names.
+# The layout is only read, so the target never starts the tile's flow.
+TILE_UNITS_DEF ?= $(BUILD)/vtc_tile/results/asap7/vtc_tile/base/6_final.def
+TILE_UNITS_IMAGE ?= doc/images/vtc_tile_units.png
+TILE_UNITS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: tile-units-image
+tile-units-image:
+	@test -f $(TILE_UNITS_DEF) || { echo "FAIL no tile layout $(TILE_UNITS_DEF)"; exit 1; }
+	@mkdir -p $(dir $(TILE_UNITS_IMAGE))
+	$(TILE_UNITS_PYTHON) scripts/tile_units.py $(TILE_UNITS_DEF) $(FLOORPLAN_LEFS) --out $(TILE_UNITS_IMAGE)
