@@ -25,6 +25,7 @@ include tools/flat.mk
 include scripts/flat.mk
 include scripts/floorplan.mk
 include tools/equiv.mk
+include flow/handoff.mk
 
 # reference model cases
 cases:

@@ -1,0 +1,272 @@
+# Hand-off views of both levels, rebuilt from each level's final layout
+#
+# Included by the top Makefile after flow/tile.mk, flow/cluster.mk and scripts/flat.mk.
+
+.PHONY: handoff handoff-selftest
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_TILE := $(HANDOFF)/vtc_tile
+HANDOFF_CLUSTER := $(HANDOFF)/vtc_cluster
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_LOGS := $(HANDOFF)/logs
+
+# The finished layouts are named by their real path, which no layout rule has as a target, so
+# that the hand-off takes them as they are and never starts a layout flow. Run tile-final and
+# cluster-final first.
+HANDOFF_BUILD := $(or $(realpath $(BUILD)),$(BUILD))
+HANDOFF_TILE_FINAL ?= $(HANDOFF_BUILD)/vtc_tile/results/asap7/vtc_tile/base
+HANDOFF_CLUSTER_FINAL ?= $(HANDOFF_BUILD)/vtc_cluster/results/asap7/vtc_cluster/base
+
+HANDOFF_THREADS ?= 4
+HANDOFF_PNR = $(PNR) -threads $(HANDOFF_THREADS)
+HANDOFF_STA ?= sta -no_splash -exit -threads $(HANDOFF_THREADS)
+HANDOFF_OPENROAD ?= openroad -no_splash -exit -threads $(HANDOFF_THREADS)
+HANDOFF_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+HANDOFF_TECH_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(TILE_SYNTH_LEFS)
+HANDOFF_CORNER_slow = SS
+HANDOFF_CORNER_typical = TT
+HANDOFF_CORNER_fast = FF
+HANDOFF_ROLE_ss = slow
+HANDOFF_ROLE_ff = fast
+
+# Run a step with its log, and show the log's end if it fails
+# $(1) log, $(2) command
+define handoff_run
+	@mkdir -p $(dir $(1))
+	$(2) > $(1) 2>&1 || { tail -20 $(1); exit 1; }
+endef
+
+# Copies of the finished views
+define handoff_copy
+	@mkdir -p $(@D)
+	cp $< $@
+endef
+
+$(HANDOFF_TILE)/vtc_tile.gds: $(HANDOFF_TILE_FINAL)/6_final.gds
+	$(handoff_copy)
+$(HANDOFF_TILE)/vtc_tile.lef: $(HANDOFF_TILE_FINAL)/vtc_tile.lef
+	$(handoff_copy)
+$(HANDOFF_TILE)/vtc_tile_%.lib: $(HANDOFF_TILE_FINAL)/vtc_tile_%.lib
+	$(handoff_copy)
+$(HANDOFF_CLUSTER)/vtc_cluster.gds: $(HANDOFF_CLUSTER_FINAL)/6_final.gds
+	$(handoff_copy)
+
+# The platform has one RC corner, so each level's one extraction serves both names.
+$(HANDOFF_TILE)/vtc_tile_slow.spef $(HANDOFF_TILE)/vtc_tile_fast.spef: $(HANDOFF_TILE_FINAL)/6_final.spef
+	$(handoff_copy)
+$(HANDOFF_CLUSTER)/vtc_cluster_slow.spef $(HANDOFF_CLUSTER)/vtc_cluster_fast.spef: $(HANDOFF_CLUSTER_FINAL)/6_final.spef
+	$(handoff_copy)
+
+# Constraints by mode, as signed off. The mode files source the common one beside them.
+$(HANDOFF_TILE)/sdc/%.sdc: constraints/%.sdc
+	$(handoff_copy)
+$(HANDOFF_CLUSTER)/sdc/%.sdc: constraints/%.sdc
+	$(handoff_copy)
+
+HANDOFF_TILE_SDC = $(addprefix $(HANDOFF_TILE)/sdc/,vtc_tile.sdc vtc_tile_func.sdc vtc_tile_shift.sdc)
+HANDOFF_CLUSTER_SDC = $(addprefix $(HANDOFF_CLUSTER)/sdc/,vtc_cluster.sdc vtc_cluster_shift.sdc \
+	vtc_cluster_chip_func.sdc vtc_cluster_chip_shift.sdc)
+
+$(HANDOFF_CLUSTER)/sdc/vtc_cluster_chip_%.sdc: constraints/vtc_cluster.sdc flow/scripts/handoff_sdc.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/scripts/handoff_sdc.py --block-sdc $< --mode $* --out $@
+
+# Routed and logic netlists and the pin list of each level
+$(HANDOFF_TILE)/vtc_tile.v $(HANDOFF_TILE)/vtc_tile_logic.v $(HANDOFF_TILE)/vtc_tile_pins.csv &: \
+		$(HANDOFF_TILE_FINAL)/6_final.odb flow/scripts/handoff_layout.tcl
+	@mkdir -p $(HANDOFF_TILE)
+	$(call handoff_run,$(HANDOFF_LOGS)/tile_layout.log,DESIGN_DB=$< NETLIST_OUT=$(HANDOFF_TILE)/vtc_tile.v \
+		LOGIC_NETLIST_OUT=$(HANDOFF_TILE)/vtc_tile_logic.v PINS_OUT=$(HANDOFF_TILE)/vtc_tile_pins.csv \
+		$(HANDOFF_PNR) flow/scripts/handoff_layout.tcl)
+
+$(HANDOFF_CLUSTER)/vtc_cluster.v $(HANDOFF_CLUSTER)/vtc_cluster_logic.v $(HANDOFF_CLUSTER)/vtc_cluster_pins.csv &: \
+		$(HANDOFF_CLUSTER_FINAL)/6_final.odb flow/scripts/handoff_layout.tcl
+	@mkdir -p $(HANDOFF_CLUSTER)
+	$(call handoff_run,$(HANDOFF_LOGS)/cluster_layout.log,DESIGN_DB=$< NETLIST_OUT=$(HANDOFF_CLUSTER)/vtc_cluster.v \
+		LOGIC_NETLIST_OUT=$(HANDOFF_CLUSTER)/vtc_cluster_logic.v PINS_OUT=$(HANDOFF_CLUSTER)/vtc_cluster_pins.csv \
+		$(HANDOFF_PNR) flow/scripts/handoff_layout.tcl)
+
+# The tile's pin order, as the pin plan gives it
+$(HANDOFF_TILE)/vtc_tile_pin_order.csv: doc/vtc_tile_pins.csv
+	$(handoff_copy)
+
+# Timing views of the cluster, one corner a session, from an SDC without set_driving_cell. The
+# slow session also writes the abstract.
+$(HANDOFF_WORK)/vtc_cluster_views.sdc: constraints/vtc_cluster.sdc
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $< > $@
+
+$(HANDOFF_CLUSTER)/vtc_cluster_%.lib: $(HANDOFF_CLUSTER_FINAL)/6_final.odb $(HANDOFF_CLUSTER_FINAL)/6_final.spef \
+		$(HANDOFF_TILE_FINAL)/vtc_tile_%.lib $(HANDOFF_WORK)/vtc_cluster_views.sdc flow/scripts/cluster_views.tcl
+	@mkdir -p $(@D) $(HANDOFF_CLUSTER)/timing
+	$(call handoff_run,$(HANDOFF_LOGS)/cluster_views_$*.log,\
+		LIB_FILES="$(call tile_libs,$(HANDOFF_CORNER_$*)) $(HANDOFF_TILE_FINAL)/vtc_tile_$*.lib" \
+		DESIGN_DB=$< SPEF_IN=$(HANDOFF_CLUSTER_FINAL)/6_final.spef SDC_IN=$(HANDOFF_WORK)/vtc_cluster_views.sdc \
+		VIEW_CORNER=$* LIB_OUT=$@ INSERTION_OUT=$(HANDOFF_WORK)/insertion_$*.txt \
+		$(if $(filter slow,$*),LEF_OUT=$(HANDOFF_WORK)/vtc_cluster_abstract.lef) \
+		$(HANDOFF_PNR) flow/scripts/cluster_views.tcl)
+
+$(HANDOFF_WORK)/vtc_cluster_abstract.lef: $(HANDOFF_CLUSTER)/vtc_cluster_slow.lib
+
+# Over the macro, M8 and M9 hold only the supply mesh, whose straps are the supply pins.
+HANDOFF_CLUSTER_SUPPLY = VDD:M8,M9 VSS:M8,M9
+
+$(HANDOFF_CLUSTER)/vtc_cluster.lef: $(HANDOFF_WORK)/vtc_cluster_abstract.lef flow/scripts/handoff_lef.py
+	$(call handoff_run,$(HANDOFF_LOGS)/cluster_lef.log,$(PYTHON) flow/scripts/handoff_lef.py $< --out $@ \
+		--drop-obs M8 M9 --obs M1 M2 M3 M4 M5 M6 M7 --free M8 M9 --supply $(HANDOFF_CLUSTER_SUPPLY))
+	cat $(HANDOFF_LOGS)/cluster_lef.log
+
+$(HANDOFF_CLUSTER)/timing/insertion.txt: $(HANDOFF_CLUSTER)/vtc_cluster_slow.lib $(HANDOFF_CLUSTER)/vtc_cluster_fast.lib \
+		$(HANDOFF_CLUSTER)/vtc_cluster_typical.lib
+	@mkdir -p $(@D)
+	{ echo "# corner clock mean_register_arrival_ps"; cat $(foreach role,slow typical fast,$(HANDOFF_WORK)/insertion_$(role).txt); } > $@
+
+# Extracted timing, read back from the delivered netlists and parasitics
+$(HANDOFF_TILE)/timing/vtc_tile_%.rpt: $(HANDOFF_TILE)/vtc_tile_logic.v $(HANDOFF_TILE)/vtc_tile_slow.spef \
+		$(HANDOFF_TILE_SDC) flow/scripts/handoff_timing.tcl
+	@mkdir -p $(@D)
+	$(call handoff_run,$(HANDOFF_LOGS)/tile_timing_$*.log,\
+		LIB_FILES="$(call tile_libs,$(HANDOFF_CORNER_$(HANDOFF_ROLE_$*)))" NETLIST_IN=$< DESIGN=vtc_tile \
+		SPEF_IN=$(HANDOFF_TILE)/vtc_tile_$(HANDOFF_ROLE_$*).spef SDC_IN=$(HANDOFF_TILE)/sdc/vtc_tile_func.sdc \
+		CORNER=$* REPORT_OUT=$@ $(HANDOFF_STA) flow/scripts/handoff_timing.tcl)
+
+$(HANDOFF_CLUSTER)/timing/vtc_cluster_%.rpt: $(HANDOFF_CLUSTER)/vtc_cluster_logic.v $(HANDOFF_CLUSTER)/vtc_cluster_slow.spef \
+		$(HANDOFF_TILE)/vtc_tile_slow.lib $(HANDOFF_TILE)/vtc_tile_fast.lib $(HANDOFF_CLUSTER_SDC) flow/scripts/handoff_timing.tcl
+	@mkdir -p $(@D)
+	$(call handoff_run,$(HANDOFF_LOGS)/cluster_timing_$*.log,\
+		LIB_FILES="$(call tile_libs,$(HANDOFF_CORNER_$(HANDOFF_ROLE_$*))) $(HANDOFF_TILE)/vtc_tile_$(HANDOFF_ROLE_$*).lib" \
+		NETLIST_IN=$< DESIGN=vtc_cluster SPEF_IN=$(HANDOFF_CLUSTER)/vtc_cluster_$(HANDOFF_ROLE_$*).spef \
+		SDC_IN=$(HANDOFF_CLUSTER)/sdc/vtc_cluster.sdc CORNER=$* REPORT_OUT=$@ $(HANDOFF_STA) flow/scripts/handoff_timing.tcl)
+
+# Flat timing of both levels, in a folder of its own
+$(HANDOFF_CLUSTER)/timing/flat_summary.txt: $(HANDOFF_TILE_FINAL)/6_final.v $(HANDOFF_TILE_FINAL)/6_final.spef \
+		$(HANDOFF_CLUSTER_FINAL)/6_final.v $(HANDOFF_CLUSTER_FINAL)/6_final.spef
+	@mkdir -p $(@D)
+	$(call handoff_run,$(HANDOFF_LOGS)/flat_timing.log,$(MAKE) --no-print-directory flat-timing \
+		FLAT_WORK=$(HANDOFF_WORK)/flat FLAT_THREADS=$(HANDOFF_THREADS) \
+		FLAT_TILE_STAGES=$(HANDOFF_TILE_FINAL) FLAT_CLUSTER_STAGES=$(HANDOFF_CLUSTER_FINAL))
+	cp $(HANDOFF_WORK)/flat/flat_summary.txt $@
+
+# The cluster's timing views against flat timing at SS and FF. Both sessions time every port
+# from the clock port. The resets' budgets ignore clock latency, which a view can't express, so
+# they are printed but not held to the limit.
+HANDOFF_COMPARE_LIMIT ?= 5
+
+$(HANDOFF_WORK)/vtc_cluster_shell.v: $(HANDOFF_CLUSTER)/vtc_cluster_logic.v flow/scripts/handoff_shell.py
+	$(PYTHON) flow/scripts/handoff_shell.py --netlist $< --module vtc_cluster --instance u_cluster --out $@
+
+$(HANDOFF_WORK)/vtc_tile_shell.v: $(HANDOFF_TILE)/vtc_tile_logic.v flow/scripts/handoff_shell.py
+	$(PYTHON) flow/scripts/handoff_shell.py --netlist $< --module vtc_tile --instance u_tile --out $@
+
+$(HANDOFF_WORK)/ports_flat_%.csv: $(HANDOFF_TILE_FINAL)/6_final.v $(HANDOFF_CLUSTER_FINAL)/6_final.v \
+		$(HANDOFF_WORK)/vtc_cluster_views.sdc flow/scripts/handoff_compare.tcl
+	$(call handoff_run,$(HANDOFF_LOGS)/ports_flat_$*.log,COMPARE_MODE=flat COMPARE_CORNER=$* \
+		LIB_FILES="$(call flat_libs,$(HANDOFF_CORNER_$(HANDOFF_ROLE_$*)))" \
+		TILE_NETLIST=$(HANDOFF_TILE_FINAL)/6_final.v TILE_SPEF=$(HANDOFF_TILE_FINAL)/6_final.spef \
+		TOP_NETLIST=$(HANDOFF_CLUSTER_FINAL)/6_final.v TOP_SPEF=$(HANDOFF_CLUSTER_FINAL)/6_final.spef \
+		SDC_IN=$(HANDOFF_WORK)/vtc_cluster_views.sdc COMPARE_OUT=$@ $(HANDOFF_PNR) flow/scripts/handoff_compare.tcl)
+
+$(HANDOFF_WORK)/ports_view_%.csv: $(HANDOFF_WORK)/vtc_cluster_shell.v $(HANDOFF_CLUSTER)/vtc_cluster_slow.lib \
+		$(HANDOFF_CLUSTER)/vtc_cluster_fast.lib $(HANDOFF_WORK)/vtc_cluster_views.sdc flow/scripts/handoff_compare.tcl
+	$(call handoff_run,$(HANDOFF_LOGS)/ports_view_$*.log,COMPARE_MODE=model COMPARE_CORNER=$* \
+		LIB_FILES=$(HANDOFF_CLUSTER)/vtc_cluster_$(HANDOFF_ROLE_$*).lib SHELL_NETLIST=$< \
+		SDC_IN=$(HANDOFF_WORK)/vtc_cluster_views.sdc COMPARE_OUT=$@ $(HANDOFF_PNR) flow/scripts/handoff_compare.tcl)
+
+# A port that misses the limit fails the hand-off only at its end, so that every view and the
+# manifest are there to look at.
+$(HANDOFF_CLUSTER)/timing/view_comparison.txt: $(foreach corner,ss ff,$(HANDOFF_WORK)/ports_flat_$(corner).csv \
+		$(HANDOFF_WORK)/ports_view_$(corner).csv) flow/scripts/compare_views.py
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	$(PYTHON) flow/scripts/compare_views.py \
+		$(foreach corner,ss ff,--corner $(corner) $(HANDOFF_WORK)/ports_flat_$(corner).csv $(HANDOFF_WORK)/ports_view_$(corner).csv) \
+		--limit $(HANDOFF_COMPARE_LIMIT) --exempt rst_n ring_rst_n > $(HANDOFF_LOGS)/view_comparison.log 2>&1 || true
+	cp $(HANDOFF_LOGS)/view_comparison.log $@
+	grep '^largest difference' $@
+
+# Read-back checks
+HANDOFF_TILE_VIEWS = $(HANDOFF_TILE)/vtc_tile.lef $(foreach role,slow typical fast,$(HANDOFF_TILE)/vtc_tile_$(role).lib)
+HANDOFF_CLUSTER_VIEWS = $(HANDOFF_CLUSTER)/vtc_cluster.lef $(foreach role,slow typical fast,$(HANDOFF_CLUSTER)/vtc_cluster_$(role).lib)
+
+$(HANDOFF_LOGS)/views_read_back.log: $(HANDOFF_TILE_VIEWS) $(HANDOFF_CLUSTER_VIEWS) $(HANDOFF_WORK)/vtc_tile_shell.v \
+		$(HANDOFF_WORK)/vtc_cluster_shell.v flow/scripts/handoff_readback.tcl
+	$(call handoff_run,$@.part,LEF_FILES="$(HANDOFF_TECH_LEFS) $(filter %.lef,$^)" LIB_FILES="$(filter %.lib,$^)" \
+		MACROS="vtc_tile vtc_cluster" \
+		SHELLS="$(HANDOFF_WORK)/vtc_tile_shell.v vtc_tile_shell $(HANDOFF_WORK)/vtc_cluster_shell.v vtc_cluster_shell" \
+		$(HANDOFF_OPENROAD) flow/scripts/handoff_readback.tcl)
+	mv $@.part $@
+
+$(HANDOFF_LOGS)/tile_gds.log: $(HANDOFF_TILE)/vtc_tile.gds flow/scripts/check_gds.py
+	$(call handoff_run,$@.part,$(HANDOFF_KLAYOUT_PYTHON) flow/scripts/check_gds.py $< --top vtc_tile)
+	mv $@.part $@
+
+$(HANDOFF_LOGS)/cluster_gds.log: $(HANDOFF_CLUSTER)/vtc_cluster.gds flow/scripts/check_gds.py
+	$(call handoff_run,$@.part,$(HANDOFF_KLAYOUT_PYTHON) flow/scripts/check_gds.py $< --top vtc_cluster --block vtc_tile 12)
+	mv $@.part $@
+
+$(HANDOFF_LOGS)/tile_lef.log: $(HANDOFF_TILE)/vtc_tile.lef flow/scripts/handoff_lef.py
+	$(call handoff_run,$@.part,$(PYTHON) flow/scripts/handoff_lef.py $< --obs M1 M2 M3 M4 M5 --supply VDD:M5 VSS:M5)
+	mv $@.part $@
+
+# Everything, with its manifest
+HANDOFF_VIEWS = $(HANDOFF_TILE)/vtc_tile.gds $(HANDOFF_TILE_VIEWS) $(HANDOFF_TILE)/vtc_tile.v \
+	$(HANDOFF_TILE)/vtc_tile_logic.v $(HANDOFF_TILE)/vtc_tile_slow.spef $(HANDOFF_TILE)/vtc_tile_fast.spef \
+	$(HANDOFF_TILE_SDC) $(HANDOFF_TILE)/vtc_tile_pins.csv $(HANDOFF_TILE)/vtc_tile_pin_order.csv \
+	$(HANDOFF_TILE)/timing/vtc_tile_ss.rpt $(HANDOFF_TILE)/timing/vtc_tile_ff.rpt \
+	$(HANDOFF_CLUSTER)/vtc_cluster.gds $(HANDOFF_CLUSTER_VIEWS) $(HANDOFF_CLUSTER)/vtc_cluster.v \
+	$(HANDOFF_CLUSTER)/vtc_cluster_logic.v $(HANDOFF_CLUSTER)/vtc_cluster_slow.spef $(HANDOFF_CLUSTER)/vtc_cluster_fast.spef \
+	$(HANDOFF_CLUSTER_SDC) $(HANDOFF_CLUSTER)/vtc_cluster_pins.csv \
+	$(HANDOFF_CLUSTER)/timing/vtc_cluster_ss.rpt $(HANDOFF_CLUSTER)/timing/vtc_cluster_ff.rpt \
+	$(HANDOFF_CLUSTER)/timing/insertion.txt $(HANDOFF_CLUSTER)/timing/flat_summary.txt \
+	$(HANDOFF_CLUSTER)/timing/view_comparison.txt
+HANDOFF_CHECKS = $(addprefix $(HANDOFF_LOGS)/,views_read_back.log tile_gds.log cluster_gds.log tile_lef.log)
+
+$(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) flow/scripts/handoff_manifest.py
+	$(PYTHON) flow/scripts/handoff_manifest.py --root $(HANDOFF) --out $@ vtc_tile vtc_cluster
+
+handoff: $(HANDOFF)/MANIFEST.txt
+	@grep -h 'PASS\|READ BACK' $(HANDOFF_CHECKS) $(HANDOFF_LOGS)/cluster_lef.log
+	@cat $(HANDOFF_CLUSTER)/timing/insertion.txt
+	@grep -h '^largest difference\|^FAIL\|COMPARISON PASS' $(HANDOFF_CLUSTER)/timing/view_comparison.txt
+	@grep -q '^VIEW COMPARISON PASS' $(HANDOFF_CLUSTER)/timing/view_comparison.txt
+
+# Broken inputs that each check must refuse
+# $(1) log, $(2) text that the failure prints, $(3) the run
+define handoff_expect_fail
+	@mkdir -p $(dir $(1))
+	@if $(3) > $(1) 2>&1; then echo "FAIL a hand-off check passed a broken input ($(1))"; exit 1; fi
+	@grep -q '$(2)' $(1) || { echo "FAIL a hand-off check failed without '$(2)' ($(1))"; exit 1; }
+	@echo "pass: $(notdir $(1)) fails as it should: $$(grep -m 1 '$(2)' $(1))"
+endef
+
+HANDOFF_SELFTEST := $(HANDOFF_WORK)/selftest
+
+handoff-selftest: $(HANDOFF)/MANIFEST.txt
+	@mkdir -p $(HANDOFF_SELFTEST)
+	$(HANDOFF_KLAYOUT_PYTHON) -c "import klayout.db as db; layout = db.Layout(); layout.read('$(HANDOFF_CLUSTER)/vtc_cluster.gds'); \
+		layout.cell('vtc_tile').clear(); layout.write('$(HANDOFF_SELFTEST)/empty_tile.gds')"
+	$(call handoff_expect_fail,$(HANDOFF_SELFTEST)/empty_tile.log,empty cells: vtc_tile,\
+		$(HANDOFF_KLAYOUT_PYTHON) flow/scripts/check_gds.py $(HANDOFF_SELFTEST)/empty_tile.gds --top vtc_cluster --block vtc_tile 12)
+	sed '/^  PIN VSS$$/,/^  END VSS$$/d' $(HANDOFF_CLUSTER)/vtc_cluster.lef > $(HANDOFF_SELFTEST)/no_vss.lef
+	$(call handoff_expect_fail,$(HANDOFF_SELFTEST)/no_vss.log,no supply pin VSS,\
+		$(PYTHON) flow/scripts/handoff_lef.py $(HANDOFF_SELFTEST)/no_vss.lef --supply $(HANDOFF_CLUSTER_SUPPLY))
+	$(call handoff_expect_fail,$(HANDOFF_SELFTEST)/mesh_obstructed.log,obstruction left on M8,\
+		$(PYTHON) flow/scripts/handoff_lef.py $(HANDOFF_WORK)/vtc_cluster_abstract.lef --free M8 M9)
+	sed 's/pin("ring_in_valid")/pin("ring_in_valid_0")/' $(HANDOFF_CLUSTER)/vtc_cluster_fast.lib > $(HANDOFF_SELFTEST)/vtc_cluster_fast.lib
+	$(call handoff_expect_fail,$(HANDOFF_SELFTEST)/renamed_pin.log,pins not in the abstract,\
+		LEF_FILES="$(HANDOFF_TECH_LEFS) $(HANDOFF_CLUSTER)/vtc_cluster.lef" MACROS=vtc_cluster SHELLS= \
+		LIB_FILES="$(HANDOFF_CLUSTER)/vtc_cluster_slow.lib $(HANDOFF_CLUSTER)/vtc_cluster_typical.lib $(HANDOFF_SELFTEST)/vtc_cluster_fast.lib" \
+		$(HANDOFF_OPENROAD) flow/scripts/handoff_readback.tcl)
+	grep -v '^sin_data\[7\],' $(HANDOFF_WORK)/ports_view_ss.csv > $(HANDOFF_SELFTEST)/ports_view_ss.csv
+	$(call handoff_expect_fail,$(HANDOFF_SELFTEST)/missing_port.log,ports in one session only,\
+		$(PYTHON) flow/scripts/compare_views.py --corner ss $(HANDOFF_WORK)/ports_flat_ss.csv \
+		$(HANDOFF_SELFTEST)/ports_view_ss.csv --limit $(HANDOFF_COMPARE_LIMIT))
+	sed 's/^\(sin_data\[7\],input,setup,clk,709.00,\)\([0-9.-]*\)/\1100.00/' $(HANDOFF_WORK)/ports_flat_ss.csv > $(HANDOFF_SELFTEST)/ports_flat_ss.csv
+	$(call handoff_expect_fail,$(HANDOFF_SELFTEST)/shifted_port.log,sin_data\[7\] setup: view differs,\
+		$(PYTHON) flow/scripts/compare_views.py --corner ss $(HANDOFF_SELFTEST)/ports_flat_ss.csv \
+		$(HANDOFF_WORK)/ports_view_ss.csv --limit $(HANDOFF_COMPARE_LIMIT) --exempt sout_data[64])
+	head -c 200000 $(HANDOFF_CLUSTER)/vtc_cluster_logic.v > $(HANDOFF_SELFTEST)/cut_netlist.v
+	$(call handoff_expect_fail,$(HANDOFF_SELFTEST)/cut_netlist.log,rror,\
+		LIB_FILES="$(call tile_libs,SS) $(HANDOFF_TILE)/vtc_tile_slow.lib" NETLIST_IN=$(HANDOFF_SELFTEST)/cut_netlist.v \
+		DESIGN=vtc_cluster SPEF_IN=$(HANDOFF_CLUSTER)/vtc_cluster_slow.spef SDC_IN=$(HANDOFF_CLUSTER)/sdc/vtc_cluster.sdc \
+		CORNER=ss REPORT_OUT=$(HANDOFF_SELFTEST)/cut_netlist.rpt $(HANDOFF_STA) flow/scripts/handoff_timing.tcl)
