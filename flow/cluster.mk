@@ -58,8 +58,10 @@ $(CLUSTER_RESULTS)/1_2_yosys.v: $(CLUSTER_RTL) $(CLUSTER_SDC) $(TILE_LIB_SLOW) $
 # The clock tree, about 2,600 repair buffers and 6,000 hold buffers come on top of the
 # netlist's 2,800 um2. At the floorplan's own fill of 60% in the end columns and 50% in the
 # strip, global routing overflowed there (up to 310% of the tracks), so both are filled less.
-CLUSTER_FLOORPLAN_ARGS ?= --column-util 0.4 --strip-util 0.35
-$(CLUSTER_FLOORPLAN_DIR)/floorplan.tcl: $(ROOT)/flow/cluster_floorplan.py $(CLUSTER_CONFIG) \
+# The port registers and the ninth entry of each input FIFO added about a tenth to the west column's
+# cells, and the columns take them at 44% so that the outline stays that of RTL freeze.
+CLUSTER_FLOORPLAN_ARGS ?= --column-util 0.44 --strip-util 0.35
+$(CLUSTER_FLOORPLAN_DIR)/floorplan.tcl: $(ROOT)/flow/cluster_floorplan.py $(ROOT)/flow/cluster.mk $(CLUSTER_CONFIG) \
 		$(CLUSTER_RESULTS)/1_2_yosys.v $(TILE_LEF)
 	$(PYTHON) $(ROOT)/flow/cluster_floorplan.py --tile-lef $(TILE_LEF) \
 		$(foreach lef,$(CLUSTER_CELL_LEFS),--cell-lef $(lef)) --netlist $(CLUSTER_RESULTS)/1_2_yosys.v \
@@ -69,7 +71,8 @@ $(CLUSTER_FLOORPLAN_DIR)/floorplan.tcl: $(ROOT)/flow/cluster_floorplan.py $(CLUS
 # Floorplan, tiles, pins, scan swap, taps and power grid
 CLUSTER_FLOORPLAN_SCRIPTS = $(addprefix $(ROOT)/flow/scripts/, \
 	cluster_dont_use.tcl cluster_tiles.tcl cluster_pins.tcl scan_swap.tcl cluster_pdn.tcl cluster_pdn_check.tcl)
-CLUSTER_PLACE_SCRIPTS = $(addprefix $(ROOT)/flow/scripts/, cluster_scan_stitch.tcl cluster_place_report.tcl)
+CLUSTER_PLACE_SCRIPTS = $(addprefix $(ROOT)/flow/scripts/, cluster_global_place.tcl cluster_port_registers.tcl \
+	cluster_scan_stitch.tcl cluster_place_report.tcl)
 
 $(CLUSTER_RESULTS)/2_floorplan.odb: $(CLUSTER_RESULTS)/1_2_yosys.v $(CLUSTER_FLOORPLAN_DIR)/floorplan.tcl \
 		$(CLUSTER_CONFIG) $(CLUSTER_FLOORPLAN_SCRIPTS)

@@ -26,6 +26,35 @@ proc cluster_scan_driver {net} {
     return ""
 }
 
+# A flop whose output reaches a port directly or through buffers and inverters
+proc cluster_scan_drives_port {inst} {
+    set nets [list [[$inst findITerm QN] getNet]]
+    for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            if {$net eq "NULL"} {
+                continue
+            }
+            if {[llength [$net getBTerms]]} {
+                return 1
+            }
+            foreach iterm [$net getITerms] {
+                set master [[[$iterm getInst] getMaster] getName]
+                if {![$iterm isInputSignal] || !([string match BUF* $master] || [string match INV* $master])} {
+                    continue
+                }
+                foreach out [[$iterm getInst] getITerms] {
+                    if {[$out isOutputSignal]} {
+                        lappend next [$out getNet]
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return 0
+}
+
 # The RTL ties the top's scan outputs low. The tie cell goes, and the last flop drives the
 # port or its port buffer in its place.
 proc cluster_scan_output {port net} {
@@ -123,6 +152,20 @@ foreach {chain clock} $::env(CLUSTER_SCAN_CHAINS) {
         set names [lreplace $names $at $at]
         set names [linsert $names [expr {[lsearch -exact $names $name] + 1}] $partner]
     }
+
+    # The last flop drives the scan output alone. An output port's register there would share
+    # its net with scan_out, and the macro's timing view then gives that port a slower arc. A
+    # synchronizer stage is never moved, so that each first stage keeps its second behind it.
+    set last [llength $names]
+    while {$last > 0 && ([cluster_scan_drives_port [$block findInst [lindex $names $last-1]]]
+            || [string match *stage_q* [lindex $names $last-1]])} {
+        incr last -1
+    }
+    if {$last == 0} {
+        error "scan chain $chain: every flop drives a port"
+    }
+    set tail [lindex $names $last-1]
+    set names [concat [lreplace $names $last-1 $last-1] [list $tail]]
 
     # Stitch
     set net [cluster_scan_net [$block findBTerm "scan_in\[$chain\]"] "scan_in\[$chain\]"]
