@@ -128,9 +128,10 @@ equiv-selftest:
 # Against the RTL the broken gate is taken from the output buffers, whose faults reach a
 # port within a few cycles.
 EQCHECK_CLUSTER_BROKEN_WITHIN ?= u_out_buffer
+EQCHECK_CLUSTER_BROKEN_GATE ?= 10
 
 equiv-cluster-selftest:
-	$(call eqcheck_cluster_inputs,$(EQCHECK_WORK)/cluster_selftest,--break-gate $(EQCHECK_BROKEN_GATE) --break-within $(EQCHECK_CLUSTER_BROKEN_WITHIN))
+	$(call eqcheck_cluster_inputs,$(EQCHECK_WORK)/cluster_selftest,--break-gate $(EQCHECK_CLUSTER_BROKEN_GATE) --break-within $(EQCHECK_CLUSTER_BROKEN_WITHIN))
 	$(call eqcheck_cluster_rtl,$(EQCHECK_WORK)/cluster_selftest,NOT-EQUIVALENT)
 
 # Register by register the broken gate feeds nothing but the top bit of a swap counter in
