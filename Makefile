@@ -42,14 +42,17 @@ test ci:
 	bash scripts/ci.sh
 
 # full sign-off at both levels, tile first, then the project's own checks
+# (SIGNOFF_ARGS="--release --record" for a release run)
+SIGNOFF_ARGS ?=
 signoff: signoff-tile signoff-cluster
-	$(MAKE) checks flat-timing equiv-tile equiv-cluster
+	$(MAKE) checks check-ports-cluster check-floorplan-tile check-floorplan-cluster flat-timing \
+		equiv-tile equiv-cluster
 
 signoff-tile: tile-final
-	signoff run signoff/vtc_tile.toml -j 8
+	signoff run signoff/vtc_tile.toml -j 8 $(SIGNOFF_ARGS)
 
 signoff-cluster: cluster-final
-	signoff run signoff/vtc_cluster.toml -j 8
+	signoff run signoff/vtc_cluster.toml -j 8 $(SIGNOFF_ARGS)
 
 clean:
 	rm -rf $(BUILD)/*

@@ -36,6 +36,7 @@ mkdir -p build/ci
 # reference model
 step "model self-test" python3 -m model.selftest
 step "own checks fail on bad inputs" make checks-selftest
+step "port register check fails on bad inputs" make check-ports-selftest
 step "tile pin order" make check-pin-order
 
 # The routed layouts' checks: legal placement and macros, a whole grid, routing
@@ -72,15 +73,21 @@ step "cluster routed layout" verdict build/ci/cluster_routed.log \
 step "cluster floorplan targets" make check-floorplan-cluster
 step "cluster scan, reset, SLVT and skew" make check-scan-cluster check-reset-x-cluster check-slvt-cluster \
     check-skew-cluster
+step "cluster stream inputs into port registers" make check-ports-cluster
 
 # The final stage is named, so that a flow that stopped early is not proved on an earlier one.
 cluster_final_db=build/vtc_cluster/results/asap7/vtc_cluster/base/6_final.odb
 step "cluster equivalence" make equiv-cluster EQUIV_CLUSTER_DB=$cluster_final_db
 step "cluster equivalence fails on a bad input" make equiv-cluster-selftest EQUIV_CLUSTER_DB=$cluster_final_db
+step "cluster equivalence fails on a deep fault" make equiv-cluster-deep-selftest EQUIV_CLUSTER_DB=$cluster_final_db
 
 # flat timing across the hierarchy at SS and FF
 step "flat timing fails on bad inputs" make flat-timing-selftest
 step "flat timing" make flat-timing
+
+# hand-off views of both levels, read back and compared with flat timing
+step "hand-off views" make handoff
+step "hand-off checks fail on bad inputs" make handoff-selftest
 
 for name in "${failures[@]}"; do
     echo "failed: $name"
