@@ -115,9 +115,9 @@ register in the same cycle. The bypass compares buffer and vector, because a
 write-back lands in the buffer that it was issued against, even after a
 swap. This read path is the main timing risk of the tile, since the
 multiplexers sit between 1,024 store bits and four multipliers. The
-floorplan helps here. Element ``i`` of every vector lives in lane slice
-``i`` (see `Tile floorplan`_), so lane ``i`` reads only bits of its own
-slice.
+floorplan plans for it. Element ``i`` of every vector belongs to lane slice
+``i``, so lane ``i`` reads only bits of its own slice (`Tile floorplan`_
+says how far the placed tile follows the slices).
 
 Each vector has its own clock gate (``vtc_clock_gate``), enabled by any
 write to that vector. Gating a whole bank would clock 256 flip-flops for one
@@ -457,6 +457,18 @@ the east pins of the same bits sit at the same heights, so every hop runs
 straight across the channel and a stream bit never leaves its slice inside
 the tile. The control band holds the sequencer, the registers, the
 descriptors and the clock gates.
+
+The pins follow this plan, but the placer does not keep the slices inside
+the tile. The picture of the placed tile by unit (``make
+tile-units-image``, ``doc/images/vtc_tile_units.png``) shows slice 0 along
+the south edge as planned, lanes 1 and 2 swapped, lane 3 in the north band,
+and the store and switch spread across the middle. Synthesis is flat, so
+9,840 of the 15,493 placed cells carry no module name. We tried regions
+found by instance name (run T6). They formed the slices but made the tile
+worse: 17 to 23% more wire and hold misses at FF (-1.2 and -6.0 ps) before
+any repair was tuned for them. The tile therefore keeps the placer's own
+arrangement, which meets every limit (run T4), and the read path is checked
+by flat timing in all twelve instances.
 
 ========================== ========== ======== ==============================
 pins                       edge       layer    placement
