@@ -2,7 +2,8 @@
 
 include $(ROOT)/tools/cluster.mk
 
-.PHONY: cluster-synth cluster-floorplan cluster-place cluster-image cluster-early cluster-clean
+.PHONY: cluster-synth cluster-floorplan cluster-place cluster-image cluster-early cluster-clean \
+	cluster-utilization
 
 CLUSTER_CONFIG = $(ROOT)/flow/vtc_cluster/config.mk
 CLUSTER_WORK = $(ROOT)/$(BUILD)/vtc_cluster
@@ -124,3 +125,7 @@ cluster-early: $(CLUSTER_RESULTS)/3_place.def
 cluster-clean:
 	rm -rf $(CLUSTER_WORK)
 
+# Cell utilization of the end columns and the strip in the finished layout
+cluster-utilization: $(CLUSTER_RESULTS)/6_final.def
+	DESIGN_DB=$(CLUSTER_RESULTS)/6_final.odb $(PNR) $(ROOT)/flow/scripts/cluster_utilization.tcl \
+		| grep ' cells ' | tee $(CLUSTER_REPORTS)/utilization.txt
