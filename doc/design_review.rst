@@ -240,3 +240,43 @@ or stated twice. Interface settles each of them.
      - A landing waits only for vectors that the current drain names and has
        not yet drained. Other results are overwritten.
      - link model, ``vtc_tile_tb +test=conflicts`` (undrained)
+
+A third review read the first signed-off layouts, their constraints and
+records, and found two cases at the cluster's stream ports.
+
+.. list-table:: Third review
+   :header-rows: 1
+   :widths: 6 8 34 34 18
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covering test or run
+   * - R3-1
+     - medium
+     - The first signed-off cluster (run C2) had its worst setup path, +4.4
+       ps at SS, from ``sin_valid`` through the input buffer's send decision
+       into its credit counter, FIFO write enables and output-register clock
+       gate. The frame fabric takes 320 ps of the cycle, so any longer wire
+       on either side of the edge fails. ``sout_credit`` fed the output
+       buffer's send decision the same way.
+     - Every ``sin_valid``, ``sin_last``, ``sin_data`` and ``sout_credit``
+       goes straight into a port register beside its pin, and only
+       registered signals reach a decision. A row's pass-through rises from
+       14 to 15 cycles (limit 20).
+     - run C4 (sign-off and flat timing before and after, worst port path),
+       ``make check-ports-cluster`` and ``check-ports-selftest``
+   * - R3-2
+     - high
+     - The port register adds one cycle to the west credit loop. With the
+       fabric's round trip of 8 cycles and an 8-entry FIFO, beat k of a long
+       stream arrives in cycle k + floor(k/8), 8 beats in 9 cycles, and
+       every tile of the row sees the gaps.
+     - The input FIFO holds 9 entries and returns 9 initial credits. The
+       integration notes give the credits that the fabric counts on each
+       side (9 west, and a 9-entry receive FIFO east, since the registered
+       ``sout_credit`` adds a cycle there too).
+     - ``vtc_cluster_tb +test=passthrough`` (fabric at the full 8-cycle
+       round trip, two 400-beat blocks per channel, ``link_busy_pct`` 100),
+       run C4
