@@ -18,6 +18,9 @@ C0    vtc_cluster  9aab9a0   placement       +4.7    0      +32.3 [#]_   none   
 C1    vtc_cluster  b976a5a   GDS, sign-off   +22.2   0      +7.7 (FF)    none     0         60,062 um2 die, 3,642 um2 cells
 C2    vtc_cluster  0c869c1   SIGNOFF PASS    +4.4    0      +7.9 (FF)    none     0         60,062 um2 die, 3,646 um2 cells
 C3    vtc_cluster  60bba0c   SIGNOFF PASS    +4.4    0      +7.9 (FF)    none     0         60,062 um2 die, 3,646 um2 cells
+T6    vtc_tile     a trial   detailed route  +24.5   0      -6.0 (SS)    none     not run   lane-slice regions, not adopted
+T7    vtc_tile     8e0bb8e   SIGNOFF PASS    +27.6   0      +4.6 (FF)    none     0         2,562 um2 cells, 71%
+C4    vtc_cluster  8e0bb8e   SIGNOFF PASS    +49.6   0      +9.1 (FF)    none     0         60,062 um2 die, 3,829 um2 cells
 ===== ============ ========= =============== ======= ====== ============ ======== ========= ===============================
 
 .. [#] Before the clock tree, with ideal clocks. The west inputs carry a -30 ps
@@ -31,3 +34,10 @@ in ``runs/signoff.csv``.
 C3 is the layout of C2, signed off again with the final cluster bench
 (mutants 29 of 30 and 18 of 20): 30 checks passed, the record check among
 them, with every figure within 2% of the row that C2 wrote.
+
+T6 placed the tile in lane-slice regions in two trials; its row gives trial
+B, and its record both, against the flow's own report of T4's layout.
+
+T7 and C4 are one ``make signoff SIGNOFF_ARGS=--record`` from a clean
+checkout of commit ``8e0bb8e``, with the cluster's port registers (C4's
+record). The tile's figures equal T4's.

@@ -1,19 +1,19 @@
 name,figure,value
 vtc_cluster,bench_lane_busy_pct,94.11
 vtc_cluster,bench_link_busy_pct,100
-vtc_cluster,cell_area_um2,3645.76
+vtc_cluster,cell_area_um2,3828.91
 vtc_cluster,core_area_um2,60062.3
 vtc_cluster,die_area_um2,60062.3
 vtc_cluster,excepted_endpoints,328
 vtc_cluster,exceptions,10
-vtc_cluster,hold_slack_ns,0.007871
+vtc_cluster,hold_slack_ns,0.009135
 vtc_cluster,max_delays_ns,10.709
 vtc_cluster,period_ns,0.709
-vtc_cluster,power_mw,108.722
-vtc_cluster,setup_slack_ns,0.004388
-vtc_cluster,synth_cells,12489
-vtc_cluster,timed_endpoints,28434
-vtc_cluster,wire_length_um,222535
+vtc_cluster,power_mw,109.982
+vtc_cluster,setup_slack_ns,0.049609
+vtc_cluster,synth_cells,13273
+vtc_cluster,timed_endpoints,30618
+vtc_cluster,wire_length_um,248489
 vtc_tile,bench_cycles,1247
 vtc_tile,bench_lane_busy_pct,94.1
 vtc_tile,bench_link_busy_pct,100
