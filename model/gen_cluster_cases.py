@@ -29,9 +29,12 @@ VECTORS_IN = 4
 # depend on the blocks before it. The bench relies on that when it cycles the
 # block list and when a restart changes the program between two blocks. The
 # first operations without wb name input vectors that later operations read,
-# in their dst field, which must write nothing.
+# in their dst field, which must write nothing. The last operation writes v3
+# back into the buffer that the next block then lands in, and the first one
+# reads the new v3 while that write-back is still in flight. The read must
+# not stall, or the lanes fall under 16 of every 18 cycles.
 PROGRAM_A = [
-    Op(MUL, 0, 1, dst=1),
+    Op(MUL, 0, 3, dst=1),
     Op(MAC, 2, 3, dst=2),
     Op(MAC, 0, 3, dst=4, shift=15, wb=True),
     Op(MUL, 1, 2, dst=3),
@@ -46,7 +49,7 @@ PROGRAM_A = [
     Op(MAC, 0, 2),
     Op(MAC, 1, 0, dst=5, shift=17, wb=True),
     Op(MUL, 2, 0),
-    Op(MAC, 3, 1, dst=4, shift=13, wb=True),
+    Op(MAC, 3, 1, dst=3, shift=13, wb=True),
 ]
 
 # After the restart the tiles land into vectors 4 to 7 and drain 0 to 3.
