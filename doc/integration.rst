@@ -1,58 +1,81 @@
 Integration
 ===========
 
-``vtc_cluster`` is delivered as one ASAP7 hard macro of about 555 by 185 um
-(estimate, set by the layout). The frame fabric abuts it on the west and east
-edges and exchanges four 64-bit stream channels with it on each side. A
-register ring that runs through the clusters of the chip reaches its
-registers. The ports are listed in Interface ("Cluster ports"). This page
-gives what the chip around the macro must provide and keep to.
+``vtc_cluster`` is delivered as one ASAP7 hard macro of 444.906 by 135.0 um.
+The frame fabric abuts it on the west and east edges and exchanges four
+64-bit stream channels with it on each side. A register ring that runs
+through the clusters of the chip reaches its registers. The ports are
+defined in Interface ("Cluster ports"). This page gives what the chip around
+the macro must provide and keep to. Every view named here is built by
+``make handoff`` from the finished layouts of both levels, into
+``build/handoff/vtc_tile`` and ``build/handoff/vtc_cluster``, and every
+figure without another source comes from that target.
+
+Hand-off views
+--------------
+
+=================== ============================================ ==========================================
+view                cluster                                      tile
+=================== ============================================ ==========================================
+GDS                 ``vtc_cluster.gds``, with the twelve tiles'  ``vtc_tile.gds``
+                    layouts merged under ``vtc_tile``
+LEF abstract        ``vtc_cluster.lef``                          ``vtc_tile.lef``
+Liberty             ``vtc_cluster_slow.lib`` (SS),               ``vtc_tile_slow.lib``, ``_typical.lib``,
+                    ``_typical.lib`` (TT), ``_fast.lib`` (FF)    ``_fast.lib``
+netlist             ``vtc_cluster.v`` with fill, decap and tap   ``vtc_tile.v`` and ``vtc_tile_logic.v``
+                    cells, ``vtc_cluster_logic.v`` without them
+SPEF                ``vtc_cluster_slow.spef``,                   ``vtc_tile_slow.spef``,
+                    ``vtc_cluster_fast.spef``                    ``vtc_tile_fast.spef``
+SDC                 ``sdc/vtc_cluster.sdc`` (func),              ``sdc/vtc_tile_func.sdc``,
+                    ``sdc/vtc_cluster_shift.sdc``, and the       ``sdc/vtc_tile_shift.sdc``
+                    chip's ``sdc/vtc_cluster_chip_func.sdc`` and
+                    ``sdc/vtc_cluster_chip_shift.sdc``
+extracted timing    ``timing/vtc_cluster_ss.rpt``, ``_ff.rpt``,  ``timing/vtc_tile_ss.rpt``, ``_ff.rpt``
+                    ``timing/flat_summary.txt``,
+                    ``timing/view_comparison.txt``
+pins                ``vtc_cluster_pins.csv``                     ``vtc_tile_pins.csv``, and the pin plan's
+                                                                 order in ``vtc_tile_pin_order.csv``
+=================== ============================================ ==========================================
+
+``build/handoff/MANIFEST.txt`` lists every file with its size and SHA-256.
+The Liberty views hold the functional mode (``scan_en`` at 0). The platform
+has one RC corner, so each level's one extraction is delivered under both
+corner names.
+
+The target reads every view back before it writes the manifest. The LEF and
+Liberty files of both levels are read into OpenROAD, where each macro must
+have the same signal pins in its abstract and in all three timing views, and
+each is linked in a shell netlist. The routed netlists are read with their
+SPEF into OpenSTA at SS and FF, and the timing reports above come from those
+sessions. The cluster's GDS must hold twelve placed ``vtc_tile`` cells with
+their own layout, and no empty cell. ``make handoff-selftest`` shows each of
+these checks failing on a broken copy of its input.
 
 Pins
 ----
 
-======= ============================================== ===========================
-edge    pins                                           position
-======= ============================================== ===========================
-west    ``sin_valid``, ``sin_last``, ``sin_data``,     at the height of the row
-        ``sin_credit``                                 they feed (channels 0 and 1
-                                                       south, 2 and 3 north)
-west    ``clk``, ``rst_n``, ``ring_clk``,              at the strip between the
-        ``ring_rst_n``, ``ring_in_valid``,             rows
-        ``ring_in_data``, ``ring_cluster_id``,
-        ``scan_en``, ``scan_in``
-east    ``sout_valid``, ``sout_last``, ``sout_data``,  at the height of the row
-        ``sout_credit``                                they come from
-east    ``ring_out_valid``, ``ring_out_data``,         at the strip
-        ``scan_out``
-======= ============================================== ===========================
+All 693 signal pins are on M4, at the west and east edges. Their exact
+positions are in ``vtc_cluster_pins.csv`` (name, direction, edge, layer, x
+and y in um), written from the routed layout.
 
-The north and south edges have no signal pins. Pin layers and exact
-positions are set by the layout and given in the LEF.
+=============================================== ====== ======= ===================================
+pins                                            edge   count   y (um)
+=============================================== ====== ======= ===================================
+``sin_valid``, ``sin_last``, ``sin_data``,      west   268     channels 0 and 1 from 1.2 to 49.1,
+``sin_credit``                                                 interleaved; 2 and 3 from 85.9
+                                                               to 133.8
+``ring_in_valid``, ``ring_in_data``,            west   82      62.5 to 70.3, between the rows
+``ring_cluster_id``, ``clk``, ``ring_clk``,
+``rst_n``, ``ring_rst_n``, ``scan_en``,
+``scan_in``
+``sout_valid``, ``sout_last``, ``sout_data``,   east   268     as the ``sin_`` channels
+``sout_credit``
+``ring_out_valid``, ``ring_out_data``,          east   75      62.5 to 69.6
+``scan_out``
+=============================================== ====== ======= ===================================
 
-Port timing
------------
-
-Port budgets count from the mean clock arrival at the macro's registers, not
-from its clock pin. The Liberty view carries the insertion delay (set by the
-layout), and the chip's clock tree must balance the frame fabric's registers
-to that mean arrival.
-
-================================= ============ ============= ================= =======
-ports                             input delay  output delay  driver            load
-================================= ============ ============= ================= =======
-``sin_*``, ``sout_*``             0 to 320 ps  0 to 320 ps   BUFx2_ASAP7_75t_L 4 fF
-``ring_in_*``                     0 to 5 ns                  BUFx2_ASAP7_75t_L
-``ring_out_*``                                 0 to 5 ns                       10 fF
-================================= ============ ============= ================= =======
-
-For example, a beat that the frame fabric launches toward ``sin_data`` must
-reach the pin at most 320 ps after the mean clock arrival, and must not
-change before it. In the other direction, ``sout_data`` is stable at least
-320 ps before the next edge, and the frame fabric's register has those
-320 ps for its wire and setup. ``ring_cluster_id`` is static. ``rst_n`` and
-``ring_rst_n`` are asynchronous. The ``scan_`` ports are timed in shift mode
-only, with budgets in the delivered constraints.
+The north and south edges have no signal pins. Each pin is a 0.024 by
+0.24 um shape that touches the edge, on the M4 track grid.
 
 Clocks
 ------
@@ -67,8 +90,89 @@ clock          func           shift        source
 ============== ============== ============ ===========================================
 
 The stream ports have no synchronizer, so the frame fabric must run on
-``clk``. Both clocks must run while either reset is asserted, because every
-register of the macro resets synchronously.
+``clk``. Both clocks must run while either reset is asserted.
+
+The macro's own tree inserts the delay below between its clock pin and the
+mean arrival at its registers. The Liberty views give it as the clock tree
+path of each clock pin, with the 5% late derate of the constraints, so a
+timer with propagated clocks adds it to every arc. The chip's tree must
+drive ``clk`` at the macro this much ahead of the frame fabric's registers.
+
+============== ======= ======= =======
+clock          SS      TT      FF
+============== ======= ======= =======
+``clk``        336.4   252.1   204.8
+``ring_clk``   147.0   111.1   90.6
+============== ======= ======= =======
+
+(Mean register arrival in ps, ``timing/insertion.txt``.)
+
+Port timing
+-----------
+
+The macro was closed to budgets that count from the mean clock arrival at its
+registers, not from its clock pin:
+
+================================== ===================== ===================== ================= =====
+ports                              input delay           output delay          driver            load
+================================== ===================== ===================== ================= =====
+``sin_*``, ``sout_credit``         0 to 320 ps                                 BUFx2_ASAP7_75t_L
+``sout_*``, ``sin_credit``                               0 to 320 ps                             4 fF
+``ring_in_*``, ``ring_cluster_id`` 0 to 5 ns                                   BUFx2_ASAP7_75t_L
+``ring_out_*``                                           0 to 5 ns                               10 fF
+``scan_in``, ``scan_out``          a fifth of the period a fifth of the period BUFx2_ASAP7_75t_L 4 fF
+================================== ===================== ===================== ================= =====
+
+For example, a beat that the frame fabric launches toward ``sin_data`` must
+reach the pin at most 320 ps after the mean clock arrival, and must not
+change before it. In the other direction, ``sout_data`` is stable at least
+320 ps before the next edge. ``ring_cluster_id`` is static. The budgets are
+repeated as comments in the chip's SDC files, which otherwise only hold
+``scan_en`` of each instance by case analysis.
+
+Seen from the clock pin, the Liberty views give the following arcs, the worst
+of each group at zero input slew. A negative setup time means that the data
+may arrive after the edge at the pin.
+
+========================================= ============ ======== ======= ======== =======
+inputs                                    clock        setup SS hold SS setup FF hold FF
+========================================= ============ ======== ======= ======== =======
+``sin_valid``, ``sin_last``, ``sin_data`` ``clk``      -99.4    280.7   -83.3    179.7
+``sout_credit``                           ``clk``      -127.9   237.4   -94.2    154.7
+``ring_in_valid``, ``ring_in_data``       ``ring_clk`` 435.2    82.2    216.3    54.8
+``scan_in[0]`` to ``scan_in[8]``          ``clk``      -36.3    235.8   -46.0    151.3
+``scan_in[9]``                            ``ring_clk`` -34.4    93.7    -28.0    63.0
+========================================= ============ ======== ======= ======== =======
+
+============================================ ============ ======= ======== ======= ========
+outputs, clock to output                     clock        late SS early SS late FF early FF
+============================================ ============ ======= ======== ======= ========
+``sin_credit``                               ``clk``      552.7   419.0    319.9   247.7
+``sout_valid``, ``sout_last``, ``sout_data`` ``clk``      629.9   432.1    359.9   255.3
+``ring_out_valid``, ``ring_out_data``        ``ring_clk`` 773.2   394.1    422.2   224.3
+``scan_out[0]`` to ``scan_out[8]``           ``clk``      664.4   442.1    377.8   262.1
+``scan_out[9]``                              ``ring_clk`` 532.2   466.5    296.2   260.2
+============================================ ============ ======= ======== ======= ========
+
+(Times in ps, ``timing/view_comparison.txt``, the views timed in a shell
+with the cluster's constraints and no uncertainty.)
+
+Every stream input goes from its pin through port buffers straight into a
+port register of its own, at most 4.7 um from the pin (``make
+check-ports-cluster``), so the input arcs are those of one flip-flop and the
+hold buffers in front of it.
+
+The same comparison times every port again flat, through both levels' routed
+netlists and parasitics, and the views must agree within 5 ps. The largest
+difference is 1.30 ps (``ring_out_data[53]``, setup at SS). The resets are
+left out of the limit: their budgets ignore clock latency, which a timing
+view can't express, and their views read 316.6 ps (``rst_n``) and 137.7 ps
+(``ring_rst_n``) more slack than flat timing at SS. No scan chain ends on a
+register that drives an output port, since the view would then give that
+port the slower arc of the shared net.
+
+The comparison reads the views with the constraints' 5% derate in force, as
+the chip's timing will, and the figures above hold with it.
 
 Resets
 ------
@@ -83,25 +187,33 @@ cluster"). For the ring master the outcome is:
 - After ``ring_rst_n`` alone, a request in progress gets no response, so the
   master must give up on it and send it again.
 
-The frame fabric on both sides takes the core reset. It enters reset with the
-cluster and must leave it within 16 cycles of the cluster's credit buffers.
-Those leave reset 4 cycles after ``rst_n`` rises (5 when the synchronizer
-resolves late), so the fabric's link logic must leave reset no later than
-20 cycles after ``rst_n`` rises. While in reset its receivers return no
-credit and drop any beat, and its senders hold 0 credits. After reset its
-receivers wait 16 cycles and then pulse one credit a cycle, once for each
-entry of their FIFO.
+Each reset enters a two-stage synchronizer, and its path to the first stage
+is held to one period of that clock.
 
-Stream links
+Frame fabric
 ------------
 
-The link protocol is that of Interface ("Stream links"). The frame fabric
-must keep to these rules:
+The link protocol is that of Interface ("Stream links"), and the figures
+below are those of Interface ("Integration rules"). The frame fabric must
+keep to these rules:
 
-- Its credit round trip is at most 8 cycles, so a beat every cycle needs no
-  more than the 8 entries of each input buffer.
-- Its receive FIFO holds at most 15 entries, because the macro's credit
-  counter toward it counts to 15.
+- It takes the core reset with the cluster, and its link logic leaves reset
+  within 16 cycles of the cluster's credit buffers. Those leave reset 4
+  cycles after ``rst_n`` rises (5 when the synchronizer resolves late), so
+  the fabric must leave reset no later than 20 cycles after ``rst_n`` rises.
+  While in reset its receivers return no credit and drop any beat, and its
+  senders hold 0 credits. After reset its receivers wait 16 cycles and then
+  pulse one credit a cycle, once for each entry of their FIFO.
+- Its own share of each credit round trip is at most 7 cycles: from a pulse
+  on ``sin_credit`` to the beat on ``sin_`` that spends it, and from a beat
+  on ``sout_`` to its pulse on ``sout_credit``. The cluster's port registers
+  add 2 cycles on each side, so the loop is 9 cycles.
+- Each input buffer holds 9 entries and returns 9 initial credits, so the
+  fabric's sender counts up to 9 credits on each ``sin_`` channel.
+- Its receive FIFO on each ``sout_`` channel needs 9 entries to take a beat
+  every cycle, because the registered ``sout_credit`` adds a cycle to that
+  loop, and it may hold at most 15, because the macro's credit counter
+  toward it counts to 15.
 - It sends whole blocks. A block that has started ends with ``last``.
 - Each block has exactly as many beats as the landing descriptor of the tile
   that lands it. Otherwise that tile sets an ERROR bit.
@@ -157,38 +269,67 @@ Scan
 
 The macro has 10 scan chains, from ``scan_in`` on the west edge to
 ``scan_out`` on the east edge. In shift mode ``scan_en`` is 1 and both clocks
-run at 100 MHz. In func mode ``scan_en`` must be 0. Chain 4r + j runs
-through chain j of the six tiles of row r and holds about 5,100 flip-flops
-(estimate), so a load takes about 51 us. Chains 8 and 9 run through the macro's own registers, and
-their lengths are set by the layout.
+run at 100 MHz. In func mode ``scan_en`` must be 0. The lengths below are
+those that the scan check (``make check-scan``) traces in the routed
+netlists of both levels.
+
+========== ============== ========== =================================================
+chain      clock          flops      path
+========== ============== ========== =================================================
+0 to 3     ``clk``        4,746 to   chain 0 to 3 of each tile in row 0, west to east
+                          4,752
+4 to 7     ``clk``        4,746 to   chain 0 to 3 of each tile in row 1, west to east
+                          4,752
+8          ``clk``        6,273      the strip and the credit buffers
+9          ``ring_clk``   168        the registers on ``ring_clk``
+========== ============== ========== =================================================
+
+Chain 8 is the longest, so a load takes 6,273 shift cycles (62.7 us at
+100 MHz). Chain 8 inverts and the others do not. The chip gives each scan port a fifth of the shift period
+on its side of the macro, as the shift constraints do.
 
 Power and layers
 ----------------
 
-The macro uses M1 to M7 for signals. M8 and M9 carry its power mesh, which is
-fed at bump positions on VDD and VSS. The bump positions and the supply pins
-are set by the layout and given with the LEF. The static drop within the
-macro, from the bumps to the cells, is at most 3% of the supply on each rail,
-and the drop ahead of the bumps is the chip's own. The macro's power is set
-by the layout, from the workload run on the final netlist.
+The macro's supply pins are ``VDD`` and ``VSS``. Each is given in the LEF by
+its straps on M8 and M9, 1.6 um wide, with an 8 um pitch for each supply and
+``VSS`` 4 um from ``VDD``. The mesh is fed from bumps of 16 um on a 35 um
+grid, 13 columns by 4 rows centred on the die, alternating ``VDD`` and
+``VSS``. The feed points under each bump, on the M9 straps of its supply,
+are listed in ``signoff/vtc_cluster_power.toml``, which the floorplan script
+writes.
 
-Deliverables
-------------
+Of the 3% of static drop that the specification allows from the bumps to the
+cells, the tile takes 1% and the cluster's own grid 2%. Sign-off measured
+0.32% in the tile (run T7) and 1.62% from the bumps in the cluster (run C4).
+The drop ahead of the bumps is the chip's own.
 
-The hand-off views below are built by the Makefile. None of them has been
-produced yet.
+The macro uses M1 to M7 for signals and the grid, and M8 and M9 for the
+supply mesh. The abstract obstructs M1 to M7 over the whole outline. On M8
+and M9 only the supply straps are drawn, as pins, and the space between them
+is left open in the abstract, but the bumps land on those straps, so the
+chip must not route signals over the macro on any layer.
 
-======================= =====================================================
-view                    contents
-======================= =====================================================
-GDS                     the cluster with its twelve tile layouts merged
-LEF                     outline, pins, obstructions and supply pins
-Liberty                 one view for SS and one for FF, each with the
-                        insertion delay of ``clk``
-netlist                 Verilog of ``vtc_cluster`` and ``vtc_tile``
-SPEF                    extracted parasitics of the cluster and the tile, per
-                        corner
-SDC                     func and shift modes
-tile pin order          positions of every ``vtc_tile`` pin, from the pin
-                        plan script
-======================= =====================================================
+Placement
+---------
+
+The pins lie on the west and east edges only, where the frame fabric abuts.
+No other block may abut the north or south edge: the cell rails on M1 and M2
+end there, and the abstract's obstructions reach 23 nm beyond the outline.
+Keep chip cells one row (0.27 um) clear of those edges. The macro's height is
+500 rows, so it sits on the chip's row grid.
+
+What was not checked
+--------------------
+
+- The DRC deck samples windows. On the release layout three runs with
+  different seeds covered 199 of the cluster's 630 windows together,
+  with no violation (run R1). The rest was not checked.
+- ASAP7 has no LVS deck. LVS traced metal and vias to the cells' pins.
+- Flat timing (``timing/flat_summary.txt``) covers the functional and shift
+  modes at SS and FF. TT is timed only through the tile's views, and the
+  cluster's TT view is not compared with flat timing.
+- The chip SDC files are generated and read by no tool here.
+- The hand-off views come from the layout that ``make cluster-final``
+  builds, which the flow rebuilds exactly (the DEF of the release run and of
+  the view build compared equal).

@@ -88,6 +88,8 @@ the windows (two more seeds are in run R1). ASAP7 has no LVS deck, so LVS
 traced metal and vias to the cells' pins. Mutant 98 (a tile's run flag that
 keeps no reset for one cycle) cannot be seen at the cluster's pins, since
 the strip holds ``ctl_run`` low through every core reset. Mutant 23 (the
-read bypass taking a write-back issued against the other buffer) survived
-because the cluster's generated workload has no write-back in flight to the
-vector that the next pass reads first.
+scoreboard stalling an issue on a write-back to the other buffer) changes no
+data, only lane throughput, and the cluster's workload had no write-back in
+flight to the vector that the next pass reads first. The workload now has
+one in every pass (commit ``08fa168``): the mutant drops the lanes to 79.98%
+busy and the run fails, and run R1 counts it caught.

@@ -21,6 +21,7 @@ C3    vtc_cluster  60bba0c   SIGNOFF PASS    +4.4    0      +7.9 (FF)    none   
 T6    vtc_tile     a trial   detailed route  +24.5   0      -6.0 (SS)    none     not run   lane-slice regions, not adopted
 T7    vtc_tile     8e0bb8e   SIGNOFF PASS    +27.6   0      +4.6 (FF)    none     0         2,562 um2 cells, 71%
 C4    vtc_cluster  8e0bb8e   SIGNOFF PASS    +49.6   0      +9.1 (FF)    none     0         60,062 um2 die, 3,829 um2 cells
+R1    both         08fa168   release PASS    +49.6   0      +9.1 (FF)    none     0         release 1.0, tile and cluster
 ===== ============ ========= =============== ======= ====== ============ ======== ========= ===============================
 
 .. [#] Before the clock tree, with ideal clocks. The west inputs carry a -30 ps
@@ -41,3 +42,8 @@ B, and its record both, against the flow's own report of T4's layout.
 T7 and C4 are one ``make signoff SIGNOFF_ARGS=--record`` from a clean
 checkout of commit ``8e0bb8e``, with the cluster's port registers (C4's
 record). The tile's figures equal T4's.
+
+R1 is the release: ``make signoff SIGNOFF_ARGS=--release`` from a clean
+checkout of ``08fa168``, with both levels passing the release bars, and the
+DRC deck on the release layout with two more seeds. Its slack figures are the
+cluster's.
