@@ -1,7 +1,7 @@
 # Equivalence of the last layout netlist to the RTL (targets equiv-*), with gatesyn's reference
 # and eqcheck. EQUIV_CLUSTER_DB names the cluster stage to prove, else the latest saved one.
 
-.PHONY: equiv-tile equiv-cluster equiv-selftest equiv-cluster-selftest equiv-cluster-deep-selftest
+.PHONY: equiv-tile equiv-tile-eco equiv-tile-eco-run equiv-cluster equiv-selftest equiv-cluster-selftest equiv-cluster-deep-selftest
 
 EQCHECK_THREADS ?= 4
 EQCHECK_BUDGET ?= 1200
@@ -45,12 +45,14 @@ eqcheck_run = cd $(1) && { timeout $(EQCHECK_TIMEOUT) eqcheck --config job.yaml 
 EQCHECK_TILE_NETLIST ?= $(ROOT)/$(TILE_RESULTS)/6_final.v
 EQCHECK_TILE_STAGES ?= $(ROOT)/$(TILE_REPORTS)/synth/stages
 
+EQCHECK_TILE_RTL ?= $(TILE_RTL)
+
 # Tile run: OUT_DIR "NETLIST OPTIONS" EXPECTED
 define eqcheck_tile
 	$(call eqcheck_need,tile netlist,$(EQCHECK_TILE_NETLIST))
 	$(call eqcheck_need,tile synthesis stages,$(EQCHECK_TILE_STAGES))
 	$(call eqcheck_folder,$(1))
-	$(call eqcheck_reference,vtc_tile,$(1),-G LANES=$(TILE_LANES),$(TILE_RTL))
+	$(call eqcheck_reference,vtc_tile,$(1),-G LANES=$(TILE_LANES),$(EQCHECK_TILE_RTL))
 	$(call eqcheck_stages,$(EQCHECK_TILE_STAGES),$(1))
 	$(EQCHECK_JOB) netlist $(EQCHECK_TILE_NETLIST) $(1)/in/net.v --top vtc_tile --remove-port scan_out $(2)
 	$(call eqcheck_job,vtc_tile,$(1),clk)
@@ -113,6 +115,16 @@ endef
 
 equiv-tile:
 	$(call eqcheck_tile,$(EQCHECK_WORK)/tile,,EQUIVALENT)
+
+# Release 1.1: the ECO netlist against the patched RTL, with the hints of
+# its synthesis
+equiv-tile-eco: $(ECO_SRC)/.applied $(ECO_TILE_RESULTS)/1_2_yosys.v
+	$(MAKE) --no-print-directory equiv-tile-eco-run EQCHECK_TILE_RTL="$(ECO_TILE_RTL)" \
+		EQCHECK_TILE_NETLIST=$(ROOT)/$(ECO_TILE_RESULTS)/6_final.v \
+		EQCHECK_TILE_STAGES=$(ROOT)/$(ECO_TILE_REPORTS)/synth/stages
+
+equiv-tile-eco-run:
+	$(call eqcheck_tile,$(EQCHECK_WORK)/tile_eco,,EQUIVALENT)
 
 equiv-cluster:
 	$(call eqcheck_cluster_inputs,$(EQCHECK_WORK)/cluster,)
