@@ -18,6 +18,7 @@ include tools/sim.mk
 include tools/sim_cluster.mk
 include flow/tile.mk
 include flow/cluster.mk
+include eco/eco.mk
 include formal/model.mk
 include tools/checks.mk
 include scripts/checks.mk

@@ -132,6 +132,7 @@ address   name      access   reset  fields
 0x13      DRAIN     RW       0      drain descriptor
 0x14      STATUS    RO       -      see below
 0x15      ERROR     R, W1C   0      sticky error bits
+0x16      SATURATE  R, W1C   0      sticky lane saturation flags (new in 1.1)
 ========= ========= ======== ====== ======================================
 
 PLEN values above 16 run 16 operations.
@@ -183,6 +184,44 @@ The registers PROG, PLEN, LAND and DRAIN take a write only while the tile is
 idle or stopped (STATUS.state 0 or 3). A write in any other state is
 dropped and sets ERROR bit 0. ERROR can be cleared in any state, and an error
 in the same cycle as its clear wins.
+
+SATURATE (new in release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 has no register at 0x16, so a read there returns 0 and a write
+does nothing. In release 1.1 it holds one sticky flag for each lane.
+
+============== ========================================================
+SATURATE bits  meaning
+============== ========================================================
+k (k < LANES)  lane k took its clamp path on a write-back since the bit
+               was last cleared
+31:LANES       always 0
+============== ========================================================
+
+A lane takes its clamp path in the RS stage of an operation with ``wb`` when
+the shifted value before rounding lies outside int16, or is 32767 with the
+round bit set. The written result is then 32767 or -32768. Note that the bit
+follows the path and not the result. A shifted value of -32769 with the round
+bit set rounds to exactly -32768, yet it takes the clamp path and sets the bit.
+For example, MUL(-256, 256) followed by MAC(-1, 1) with ``wb`` and shift 1
+leaves -65,537 in the accumulator, a shifted value of -32,769 and a result of
+-32,768, and sets the bit. Operations without ``wb`` never set it.
+
+For an operation issued in cycle t, RS is cycle t+5 and the bit is set at the
+end of it. A read with ``cfg_sel`` in cycle t+5 or later returns the bit (in
+``cfg_rdata`` at t+7), and a read in cycle t+4 does not.
+
+Writing 1 to a bit clears it in any state of the tile, like ERROR. The clear
+acts one cycle after ``cfg_sel``, so a read in the next cycle sees it. A set
+in the cycle in which the clear acts wins, so a clear with ``cfg_sel`` in cycle
+t+4 leaves the bit of that operation set. A write-back that lands after a swap
+or after the tile stops sets the bit like any other. A start, a stop and a
+dropped pass leave the register as it is, and reset clears it.
+
+At the cluster, SATURATE of tile t is read at address ``t*0x1000 + 0x16`` (target t,
+register 0x16), and a write of 0xF to address 0xC016 (every tile) clears it in
+all twelve.
 
 Operations
 ----------
@@ -321,8 +360,10 @@ Reset of the tile
 While ``rst_n`` is 0 the tile drives ``w_credit``, ``e_valid``, ``e_last``,
 ``cfg_rvalid``, ``ctl_swap`` and ``ctl_error`` low and ``ctl_stopped`` low,
 ignores configuration requests and drops west beats. Reset clears the
-descriptors, PLEN, ERROR, the accumulators, the credit counters and every
-state machine. The program buffer and the store are not cleared. ``rst_n``
+descriptors, PLEN, ERROR, SATURATE (release 1.1), the accumulators, the
+credit counters and every state machine. Operations in flight are dropped,
+so a write-back whose RS stage has not been reached when reset comes sets no
+SATURATE bit. The program buffer and the store are not cleared. ``rst_n``
 must stay low for at least 2 cycles.
 
 Cluster ports

@@ -585,10 +585,13 @@ Power grid
 ----------
 
 The tile has M1 and M2 rails under the cell rows and M5 straps every
-5.4 um, which are also its supply pins. The plan also had M4 straps, but the
-grid builder could not join them to the rails (it left a band of rows
-unconnected, or removed every M2 to M4 via), so the M5 straps drop straight
-to the rails. The routed tile's drop is 0.32% (run T4). At the cluster, M6 and M7 straps run over the tiles
+5.4 um, which are also its supply pins. The M5 straps drop straight to the
+rails. Our first grid plan had M4 straps under them as well, but the grid
+builder could not join them to the rails (it left a band of rows
+unconnected, or removed every M2 to M4 via). The tile does not need them.
+Its routed drop is 0.32% of the supply (run T4), a third of the tile's 1%
+share below, and the M4 tracks they would take stay free for signal
+routing. At the cluster, M6 and M7 straps run over the tiles
 and drop to their M5 pins, and the top's own cells in the strip and end
 columns get M1 and M2 rails too. M8 and M9 carry a mesh that is fed at bump
 positions, which the layout states.
@@ -673,3 +676,67 @@ vtc_cluster  444.9 x 135.0 um (3.30:1): channels   60,062 um2      C1
              end columns of 25.49 um
 ============ ===================================== =============== ==========
 
+
+Release 1.1: lane saturation flags
+----------------------------------
+
+Release 1.1 adds the SATURATE register (Interface, "SATURATE"), so that a
+program can tell that a write-back was clamped. Everything else of the tile
+and the cluster behaves as in release 1.0. The change is a functional ECO on
+the released layouts. Release 1.0's RTL, model, benches and flow scripts stay
+as they are, and ``make`` still rebuilds both 1.0 databases from them. The
+1.1 changes to the RTL, the model and the benches are patches in ``eco/``,
+which ``make`` applies to a copy of the sources in the build folder.
+
+In the RTL each lane reports its clamp path as ``saturate_set``, which is
+``round_load`` and (``below_range_q`` or the 32767-with-round-bit test that
+the RS stage already uses). The register block keeps one sticky flop a
+lane, cleared by reset and by a write of 1, with the set winning, and reads
+it at 0x16. No cluster RTL file changes. The cluster's 1.1 design file,
+bench and sign-off take the patched tile RTL.
+
+The layout change is a script on the routed 1.0 tile
+(``flow/scripts/eco_saturate.tcl``). It finds the RS, address, request and
+read data registers by their RTL names and builds the new logic from their
+outputs:
+
+- the clamp path of each lane from ``shifted_q``, ``round_q``,
+  ``below_range_q``, ``above_range_q`` and ``rs_valid_q`` (ten gates),
+- the address decode of 0x16 and the write of it (six gates),
+- each lane's flag flop with its set, clear and reset (three gates),
+- the read term, joined to the read word ahead of the 1.0 gate that applies
+  the reset to each read data flop, so that the reset path keeps its 1.0
+  timing (one gate a lane).
+
+The new cells are placed beside what they serve, with every 1.0 cell
+locked. Filler is taken out only in a window around each group of new
+cells, and the gaps are filled again after routing. The four flops join
+the nearest clock leaf that no clock gate stops, and their scan enable is
+that of the read data flops beside them. They go into the scan chain ahead
+of the nearest scan flop, which makes that chain four flops longer. Hold at
+FF is checked on every new path, and a delay cell goes ahead of an endpoint
+with less than 10 ps. The changed nets lose their wires and are routed
+again. The script's report gives the cells, places, nets and slacks of each
+run.
+
+Each level has a 1.1 sign-off configuration (``signoff/vtc_tile_eco.toml``,
+``signoff/vtc_cluster_eco.toml``) with the locked limits of 1.0, a frozen
+table against the 1.0 database and targets for the change. The targets were
+set from the plan before the first sign-off run:
+
+============== ====================== ======================================
+level          figure                 target
+============== ====================== ======================================
+vtc_tile       cells added            at most 70 (4 flops, about 60 gates,
+                                      hold delay cells)
+vtc_tile       cells moved, resized   0
+vtc_tile       nets rerouted          at most 200
+vtc_cluster    cells added, moved     0
+vtc_cluster    nets rerouted          0
+============== ====================== ======================================
+
+The tile keeps its ports, pin order, outline and placement, and its clock
+tree changes only by the four new sinks, which the frozen table lists. The
+cluster keeps everything of its own and takes the tile's new GDS, LEF and
+timing views. Equivalence is proved between the ECO netlist and a synthesis
+of the patched RTL.

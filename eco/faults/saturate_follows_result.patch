@@ -1,0 +1,12 @@
+deliberate test bug: SATURATE follows the written result (-32768 or 32767) instead of the clamp path
+
+--- a/build/eco/src/rtl/vtc_lane.sv
++++ b/build/eco/src/rtl/vtc_lane.sv
+@@ -196,6 +196,6 @@
+ 
+   // Release 1.1: the clamp path, taken in the RS cycle of a write-back. A shifted value of
+   // -32769 with the round bit set takes it too, though it rounds to exactly -32768.
+-  assign saturate_set = round_load && (below_range_q || saturate_high);
++  assign saturate_set = round_load && (rounded == 16'h8000 || rounded == 16'h7FFF);
+ 
+ endmodule
