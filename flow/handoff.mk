@@ -11,11 +11,13 @@ HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_LOGS := $(HANDOFF)/logs
 
 # The finished layouts are named by their real path, which no layout rule has as a target, so
-# that the hand-off takes them as they are and never starts a layout flow. Run tile-final and
-# cluster-final first.
+# that the hand-off takes them as they are and never starts a layout flow. The views are those
+# of release 1.1: run eco-cluster first. HANDOFF_RELEASE=base gives release 1.0's, after
+# tile-final and cluster-final.
 HANDOFF_BUILD := $(or $(realpath $(BUILD)),$(BUILD))
-HANDOFF_TILE_FINAL ?= $(HANDOFF_BUILD)/vtc_tile/results/asap7/vtc_tile/base
-HANDOFF_CLUSTER_FINAL ?= $(HANDOFF_BUILD)/vtc_cluster/results/asap7/vtc_cluster/base
+HANDOFF_RELEASE ?= eco
+HANDOFF_TILE_FINAL ?= $(HANDOFF_BUILD)/vtc_tile/results/asap7/vtc_tile/$(HANDOFF_RELEASE)
+HANDOFF_CLUSTER_FINAL ?= $(HANDOFF_BUILD)/vtc_cluster/results/asap7/vtc_cluster/$(HANDOFF_RELEASE)
 
 HANDOFF_THREADS ?= 4
 HANDOFF_PNR = $(PNR) -threads $(HANDOFF_THREADS)
@@ -208,6 +210,30 @@ $(HANDOFF_LOGS)/tile_lef.log: $(HANDOFF_TILE)/vtc_tile.lef flow/scripts/handoff_
 	$(call handoff_run,$@.part,$(PYTHON) flow/scripts/handoff_lef.py $< --obs M1 M2 M3 M4 M5 --supply VDD:M5 VSS:M5)
 	mv $@.part $@
 
+# Chip constraints of the cluster, read back on its shell with the hand-off netlist and
+# parasitics. The shell's clocks run at each mode's periods (clk, then ring_clk, in ps). They
+# are read in $(HANDOFF_PNR), not $(HANDOFF_STA): sta 3.1.0 takes the CLK to GCLK arc of ICGx1
+# as constant once scan_en is 1, which left 6603 endpoints of the shift mode unconstrained.
+HANDOFF_CHIP_PERIODS_func = 709 10000
+HANDOFF_CHIP_PERIODS_shift = 10000 10000
+
+# $(1) chip SDC, $(2) mode, $(3) stand-in SDC that the read-back writes
+handoff_chip_sdc = LIB_FILES="$(call tile_libs,SS) $(HANDOFF_TILE)/vtc_tile_slow.lib" \
+	NETLIST_IN=$(HANDOFF_CLUSTER)/vtc_cluster_logic.v SPEF_IN=$(HANDOFF_CLUSTER)/vtc_cluster_slow.spef \
+	SHELL_IN=$(HANDOFF_WORK)/vtc_cluster_shell.v SHELL_TOP=vtc_cluster_shell INSTANCE=u_cluster \
+	CLK_PERIOD=$(word 1,$(HANDOFF_CHIP_PERIODS_$(2))) RING_PERIOD=$(word 2,$(HANDOFF_CHIP_PERIODS_$(2))) \
+	CHIP_SDC=$(1) STAND_IN_OUT=$(3) $(HANDOFF_PNR) flow/scripts/handoff_sdc_readback.tcl
+
+# A chip SDC that fails leaves its verdict in the summary, and fails the hand-off at its end.
+$(HANDOFF_LOGS)/chip_sdc_%.log: $(HANDOFF_CLUSTER)/sdc/vtc_cluster_chip_%.sdc $(HANDOFF_CLUSTER)/vtc_cluster_logic.v \
+		$(HANDOFF_CLUSTER)/vtc_cluster_slow.spef $(HANDOFF_TILE)/vtc_tile_slow.lib $(HANDOFF_WORK)/vtc_cluster_shell.v \
+		flow/scripts/handoff_sdc_readback.tcl
+	@mkdir -p $(@D)
+	$(call handoff_chip_sdc,$<,$*,$(HANDOFF_WORK)/chip_sdc_$*.sdc) > $@ 2>&1 || true
+
+$(HANDOFF)/sdc_read_back.txt: $(HANDOFF_LOGS)/chip_sdc_func.log $(HANDOFF_LOGS)/chip_sdc_shift.log
+	for log in $^; do grep -h -m 1 '^PASS\|^FAIL' $$log || echo "FAIL no verdict in $$log"; done > $@
+
 # Everything, with its manifest
 HANDOFF_VIEWS = $(HANDOFF_TILE)/vtc_tile.gds $(HANDOFF_TILE_VIEWS) $(HANDOFF_TILE)/vtc_tile.v \
 	$(HANDOFF_TILE)/vtc_tile_logic.v $(HANDOFF_TILE)/vtc_tile_slow.spef $(HANDOFF_TILE)/vtc_tile_fast.spef \
@@ -221,14 +247,16 @@ HANDOFF_VIEWS = $(HANDOFF_TILE)/vtc_tile.gds $(HANDOFF_TILE_VIEWS) $(HANDOFF_TIL
 	$(HANDOFF_CLUSTER)/timing/view_comparison.txt
 HANDOFF_CHECKS = $(addprefix $(HANDOFF_LOGS)/,views_read_back.log tile_gds.log cluster_gds.log tile_lef.log)
 
-$(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) flow/scripts/handoff_manifest.py
+$(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) $(HANDOFF)/sdc_read_back.txt flow/scripts/handoff_manifest.py
 	$(PYTHON) flow/scripts/handoff_manifest.py --root $(HANDOFF) --out $@ vtc_tile vtc_cluster
 
 handoff: $(HANDOFF)/MANIFEST.txt
 	@grep -h 'PASS\|READ BACK' $(HANDOFF_CHECKS) $(HANDOFF_LOGS)/cluster_lef.log
 	@cat $(HANDOFF_CLUSTER)/timing/insertion.txt
 	@grep -h '^largest difference\|^FAIL\|COMPARISON PASS' $(HANDOFF_CLUSTER)/timing/view_comparison.txt
+	@cat $(HANDOFF)/sdc_read_back.txt
 	@grep -q '^VIEW COMPARISON PASS' $(HANDOFF_CLUSTER)/timing/view_comparison.txt
+	@test "$$(grep -c '^PASS' $(HANDOFF)/sdc_read_back.txt)" -eq 2
 
 # Broken inputs that each check must refuse
 # $(1) log, $(2) text that the failure prints, $(3) the run
@@ -270,3 +298,15 @@ handoff-selftest: $(HANDOFF)/MANIFEST.txt
 		LIB_FILES="$(call tile_libs,SS) $(HANDOFF_TILE)/vtc_tile_slow.lib" NETLIST_IN=$(HANDOFF_SELFTEST)/cut_netlist.v \
 		DESIGN=vtc_cluster SPEF_IN=$(HANDOFF_CLUSTER)/vtc_cluster_slow.spef SDC_IN=$(HANDOFF_CLUSTER)/sdc/vtc_cluster.sdc \
 		CORNER=ss REPORT_OUT=$(HANDOFF_SELFTEST)/cut_netlist.rpt $(HANDOFF_STA) flow/scripts/handoff_timing.tcl)
+	sed 's/ring_cluster_id\*/ring_cluster_idx*/' $(HANDOFF_CLUSTER)/sdc/vtc_cluster_chip_func.sdc > $(HANDOFF_SELFTEST)/chip_misspelt_port.sdc
+	$(call handoff_expect_fail,$(HANDOFF_SELFTEST)/chip_misspelt_port.log,FAIL.*STA-0366.*ring_cluster_idx,\
+		$(call handoff_chip_sdc,$(HANDOFF_SELFTEST)/chip_misspelt_port.sdc,func,$(HANDOFF_SELFTEST)/chip_misspelt_port_stand_in.sdc))
+	sed 's#$$cell/scan_en\]#$$cell/scan_enable]#' $(HANDOFF_CLUSTER)/sdc/vtc_cluster_chip_func.sdc > $(HANDOFF_SELFTEST)/chip_misspelt_pin.sdc
+	$(call handoff_expect_fail,$(HANDOFF_SELFTEST)/chip_misspelt_pin.log,FAIL.*STA-0363.*scan_enable,\
+		$(call handoff_chip_sdc,$(HANDOFF_SELFTEST)/chip_misspelt_pin.sdc,func,$(HANDOFF_SELFTEST)/chip_misspelt_pin_stand_in.sdc))
+	sed '/set_input_delay .*$$ring_inputs/d' $(HANDOFF_CLUSTER)/sdc/vtc_cluster_chip_func.sdc > $(HANDOFF_SELFTEST)/chip_no_ring_delay.sdc
+	$(call handoff_expect_fail,$(HANDOFF_SELFTEST)/chip_no_ring_delay.log,FAIL.*missing set_input_delay.*unconstrained endpoints,\
+		$(call handoff_chip_sdc,$(HANDOFF_SELFTEST)/chip_no_ring_delay.sdc,func,$(HANDOFF_SELFTEST)/chip_no_ring_delay_stand_in.sdc))
+	sed '/^#   set core_scan_in {}/,/^#   }/d' $(HANDOFF_CLUSTER)/sdc/vtc_cluster_chip_shift.sdc > $(HANDOFF_SELFTEST)/chip_no_scan_lists.sdc
+	$(call handoff_expect_fail,$(HANDOFF_SELFTEST)/chip_no_scan_lists.log,FAIL.*core_scan_in.*no such variable,\
+		$(call handoff_chip_sdc,$(HANDOFF_SELFTEST)/chip_no_scan_lists.sdc,shift,$(HANDOFF_SELFTEST)/chip_no_scan_lists_stand_in.sdc))

@@ -15,6 +15,31 @@ BUDGET = re.compile(r"^\s*(set_input_delay|set_output_delay|set \w+ \[get_ports|
                     r"(set_max_delay|set_false_path) .*get_ports)")
 
 
+def budget_lines(lines):
+    # A budget can name a port list that a loop gathers, so such a loop is kept whole, after
+    # the empty lists that it fills.
+    kept = []
+    index = 0
+    while index < len(lines):
+        line = lines[index]
+        if line.startswith("for ") and line.rstrip().endswith("{"):
+            end = index
+            depth = line.count("{") - line.count("}")
+            while depth > 0 and end + 1 < len(lines):
+                end += 1
+                depth += lines[end].count("{") - lines[end].count("}")
+            block = lines[index:end + 1]
+            if any("get_ports" in text for text in block):
+                lists = dict.fromkeys(re.findall(r"lappend (\w+)", "\n".join(block)))
+                kept += [f"set {name} {{}}" for name in lists] + [text.rstrip() for text in block]
+            index = end + 1
+            continue
+        if BUDGET.match(line):
+            kept.append(line.strip())
+        index += 1
+    return kept
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--block-sdc", required=True)
@@ -22,7 +47,7 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    budgets = [line.rstrip() for line in open(args.block_sdc) if BUDGET.match(line)]
+    budgets = budget_lines(open(args.block_sdc).read().splitlines())
     if len(budgets) < 10:
         print(f"FAIL {args.block_sdc}: {len(budgets)} budget lines found")
         return 1
@@ -43,7 +68,7 @@ def main():
         f"# registers ({args.block_sdc}):",
         "#",
     ]
-    lines += [f"#   {line.strip()}" for line in budgets]
+    lines += [f"#   {line}" for line in budgets]
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print(f"{args.out}: {len(budgets)} budget lines")
