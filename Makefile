@@ -7,7 +7,8 @@ BUILD := build
 PYTHON ?= python3
 JOBS ?= 4
 
-.PHONY: all test ci lint bench cases model signoff signoff-tile signoff-cluster \
+.PHONY: all test ci lint bench cases model signoff signoff-tile signoff-cluster signoff-1.0 \
+        signoff-tile-eco signoff-cluster-eco \
         early check-floorplan clean
 
 all: test
@@ -42,10 +43,21 @@ lint-signoff:
 test ci:
 	bash scripts/ci.sh
 
-# full sign-off at both levels, tile first, then the project's own checks
-# (SIGNOFF_ARGS="--release --record" for a release run)
+# Full sign-off of release 1.1 at both levels, tile first, then the
+# project's own checks. The 1.0 databases are built first, since the ECO
+# starts from them. SIGNOFF_ARGS takes --release or --record.
 SIGNOFF_ARGS ?=
-signoff: signoff-tile signoff-cluster
+signoff: signoff-tile-eco signoff-cluster-eco
+	$(MAKE) eco-checks
+
+signoff-tile-eco: eco-tile
+	signoff run signoff/vtc_tile_eco.toml -j 8 $(SIGNOFF_ARGS)
+
+signoff-cluster-eco: eco-cluster
+	signoff run signoff/vtc_cluster_eco.toml -j 8 $(SIGNOFF_ARGS)
+
+# Release 1.0 as it was signed off
+signoff-1.0: signoff-tile signoff-cluster
 	$(MAKE) checks check-ports-cluster check-floorplan-tile check-floorplan-cluster flat-timing \
 		equiv-tile equiv-cluster
 

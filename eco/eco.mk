@@ -88,10 +88,12 @@ eco-tile-layout: $(ECO_TILE_RESULTS)/6_final.gds
 eco-tile: eco-src eco-faults $(ECO_TILE_RESULTS)/1_2_yosys.v $(ECO_TILE_RESULTS)/6_final.gds \
 	$(addprefix $(ECO_TILE_RESULTS)/,vtc_tile_slow.lib vtc_tile_typical.lib vtc_tile_fast.lib vtc_tile.lef)
 
-# The cluster keeps its 1.0 layout and takes the tile's new GDS
+# The cluster keeps its 1.0 layout and takes the tile's new GDS. Its final
+# database, netlist, parasitics and SDC are copied beside that GDS, so that
+# the folder holds the whole release.
 ECO_CLUSTER_RESULTS = $(CLUSTER_WORK)/results/asap7/vtc_cluster/eco
 
-$(ECO_CLUSTER_RESULTS)/6_final.def: $(CLUSTER_RESULTS)/6_final.def
+$(ECO_CLUSTER_RESULTS)/6_final.%: $(CLUSTER_RESULTS)/6_final.%
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -102,7 +104,8 @@ $(ECO_CLUSTER_RESULTS)/6_final.gds: $(ECO_CLUSTER_RESULTS)/6_final.def $(ECO_TIL
 		TILE_LEF=$(ROOT)/$(ECO_TILE_RESULTS)/vtc_tile.lef do-gds
 
 .PHONY: eco-cluster
-eco-cluster: eco-tile $(ECO_CLUSTER_RESULTS)/6_final.gds
+eco-cluster: eco-tile $(ECO_CLUSTER_RESULTS)/6_final.gds \
+	$(addprefix $(ECO_CLUSTER_RESULTS)/6_final.,odb v spef sdc)
 
 # The project's own checks on release 1.1: scan flush, reset from X (the
 # tile reads SATURATE back too), SLVT share, skew, the cluster's port
@@ -130,3 +133,13 @@ doc/images/vtc_tile_eco.png: $(ECO_TILE_RESULTS)/6_final.def flow/scripts/eco_im
 
 .PHONY: eco-image
 eco-image: doc/images/vtc_tile_eco.png
+
+# The tile's scan flush and reset from X alone, for CI
+.PHONY: eco-checks-tile
+eco-checks-tile: eco-tile
+	$(MAKE) --no-print-directory check-scan-tile check-reset-x-rtl check-reset-x-tile $(ECO_CHECKS)
+
+# Flat timing of the cluster with the ECO tile's netlist and parasitics
+.PHONY: eco-flat-timing
+eco-flat-timing: eco-cluster
+	$(MAKE) --no-print-directory flat-timing FLAT_TILE_STAGES=$(ECO_TILE_RESULTS) FLAT_WORK=$(BUILD)/flat_eco

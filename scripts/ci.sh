@@ -51,6 +51,13 @@ step "tile function" verdict build/ci/tile_function.log \
 step "cluster function" verdict build/ci/cluster_function.log \
     signoff run signoff/vtc_cluster.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_cluster_function
 
+# release 1.1: the patched sources and their function at both levels
+step "release 1.1 sources" make eco-src eco-faults
+step "tile 1.1 function" verdict build/ci/tile_eco_function.log \
+    signoff run signoff/vtc_tile_eco.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_tile_eco_function
+step "cluster 1.1 function" verdict build/ci/cluster_eco_function.log \
+    signoff run signoff/vtc_cluster_eco.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_cluster_eco_function
+
 # tile layout at full size, its early sign-off and floorplan targets
 step "tile flow" make tile-place tile-final
 step "tile early" verdict build/ci/tile_early.log \
@@ -63,6 +70,14 @@ step "tile scan, reset, SLVT and skew" make check-scan-tile check-reset-x-rtl ch
 step "floorplan check fails on a bad input" make check-floorplan-selftest
 step "tile equivalence" make equiv-tile
 step "equivalence check fails on a bad input" make equiv-selftest
+
+# release 1.1: the ECO on the routed tile, through routing and its views,
+# held against the 1.0 layout and proved against the patched RTL
+step "tile ECO" make eco-tile
+step "tile ECO routed layout" verdict build/ci/tile_eco_routed.log \
+    signoff run signoff/vtc_tile_eco.toml --only frozen,$routed_checks -j 8 --out build/signoff/ci_tile_eco_routed
+step "tile ECO equivalence" make equiv-tile-eco
+step "tile ECO scan and reset" make eco-checks-tile
 
 # cluster layout at full size, through routing and GDS
 step "cluster flow" make cluster-final
@@ -81,9 +96,15 @@ step "cluster equivalence" make equiv-cluster EQUIV_CLUSTER_DB=$cluster_final_db
 step "cluster equivalence fails on a bad input" make equiv-cluster-selftest EQUIV_CLUSTER_DB=$cluster_final_db
 step "cluster equivalence fails on a deep fault" make equiv-cluster-deep-selftest EQUIV_CLUSTER_DB=$cluster_final_db
 
+# release 1.1 cluster: the 1.0 layout with the ECO tile's GDS and views
+step "cluster 1.1" make eco-cluster
+step "cluster 1.1 routed layout" verdict build/ci/cluster_eco_routed.log \
+    signoff run signoff/vtc_cluster_eco.toml --only frozen,$routed_checks -j 8 --out build/signoff/ci_cluster_eco_routed
+
 # flat timing across the hierarchy at SS and FF
 step "flat timing fails on bad inputs" make flat-timing-selftest
 step "flat timing" make flat-timing
+step "flat timing 1.1" make eco-flat-timing
 
 # hand-off views of both levels, read back and compared with flat timing
 step "hand-off views" make handoff
