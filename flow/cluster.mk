@@ -75,8 +75,9 @@ CLUSTER_FLOORPLAN_SCRIPTS = $(addprefix $(ROOT)/flow/scripts/, \
 CLUSTER_PLACE_SCRIPTS = $(addprefix $(ROOT)/flow/scripts/, cluster_global_place.tcl cluster_port_registers.tcl \
 	cluster_scan_stitch.tcl cluster_place_report.tcl)
 
+# The flow reads both corners' views of the tile from here on.
 $(CLUSTER_RESULTS)/2_floorplan.odb: $(CLUSTER_RESULTS)/1_2_yosys.v $(CLUSTER_FLOORPLAN_DIR)/floorplan.tcl \
-		$(CLUSTER_CONFIG) $(CLUSTER_FLOORPLAN_SCRIPTS)
+		$(CLUSTER_CONFIG) $(CLUSTER_FLOORPLAN_SCRIPTS) $(TILE_LIB_FAST)
 	$(CLUSTER_ORFS) do-1_synth do-floorplan
 
 # Placement, the top's scan chains, and timing at the slow corner
