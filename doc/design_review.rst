@@ -280,3 +280,65 @@ records, and found two cases at the cluster's stream ports.
      - ``vtc_cluster_tb +test=passthrough`` (fabric at the full 8-cycle
        round trip, two 400-beat blocks per channel, ``link_busy_pct`` 100),
        run C4
+
+A fourth review read the plan for release 1.1, the SATURATE register made
+as a functional ECO on the released layouts, and found five cases.
+
+.. list-table:: Fourth review
+   :header-rows: 1
+   :widths: 6 8 34 34 18
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covering test or run
+   * - R4-1
+     - high
+     - A flag defined by the rounded result cannot tell two cases apart
+       from the RS registers. MUL(-256, 256), then MAC(-1, 1) with ``wb``
+       and shift 1, gives -65,537, a shifted value of -32,769 and a result
+       of exactly -32,768. MUL(-32,768, 6), then the same MAC, gives
+       -196,609, which is clamped. Both leave ``below_range_q`` 1,
+       ``round_q`` 1 and ``shifted_q`` 0x7FFF.
+     - The bit follows the clamp path of RS, so both cases set it. The
+       interface and the model say so.
+     - model self-test (cases A and B), ``vtc_tile_tb +test=saturate``,
+       fault ``saturate_follows_result``, run E1
+   * - R4-2
+     - medium
+     - The RS registers hold their value between write-backs. A set term
+       built from them alone stays true through later operations without
+       ``wb``, so a clear always loses and the four-state check reads X.
+     - The set is qualified by ``round_load``, the RS stage's valid.
+     - ``vtc_tile_tb +test=saturate`` (clamped write-back, operations
+       without ``wb``, then a clear that must take), fault
+       ``saturate_unqualified``, reset from X reading 0x16 (run E1)
+   * - R4-3
+     - medium
+     - The routed 1.0 tile has filler in every free site, so a new cell has
+       no legal site unless a 1.0 cell moves.
+     - The ECO script takes filler out only in a window around each group
+       of new cells and fills again after routing. Every 1.0 cell is locked
+       while the new ones are placed.
+     - tile ECO sign-off, ``frozen`` with 0 cells moved (run E1)
+   * - R4-4
+     - high
+     - The new flops load a clock leaf, which delays its other sinks at FF,
+       where the tile's hold margin is 4.6 ps. Each new scan hop is a bare
+       Q-to-SI path.
+     - The clock tree changes only by the four new sinks, listed in the
+       frozen table. The script checks FF hold on every new path and puts a
+       delay cell ahead of an endpoint under 10 ps.
+     - tile ECO sign-off at FF in both modes, own skew check, scan flush
+       through the changed chain (run E1)
+   * - R4-5
+     - medium
+     - A 1.1 cluster configuration that kept the 1.0 tile RTL would read 0
+       at register 0x16 without testing it, and ``levels`` would compare
+       the cluster with a tile run on other RTL.
+     - The cluster's 1.1 design file, bench and sign-off take the patched
+       tile RTL.
+     - ``vtc_cluster_tb +test=workload`` (SATURATE of the tiles over the
+       ring, then a broadcast clear), cluster ECO sign-off with ``levels``
+       (run E1)

@@ -11,6 +11,15 @@ the macro must provide and keep to. Every view named here is built by
 ``build/handoff/vtc_tile`` and ``build/handoff/vtc_cluster``, and every
 figure without another source comes from that target.
 
+The views are those of release 1.1, which adds the tile register SATURATE
+(Interface, "SATURATE"). The macro's outline, pins, abstract, clocks, budgets
+and floorplan are those of release 1.0, and the cluster's own layout is
+unchanged. Only the tiles' layouts, netlists and timing views differ, by the
+four flops and 63 cells of the ECO in each tile. A chip that integrated
+release 1.0 takes the new GDS, netlists, SPEF and Liberty views and keeps
+its floorplan. ``make handoff HANDOFF_RELEASE=base`` still builds the 1.0
+views.
+
 Hand-off views
 --------------
 
@@ -47,7 +56,11 @@ Liberty files of both levels are read into OpenROAD, where each macro must
 have the same signal pins in its abstract and in all three timing views, and
 each is linked in a shell netlist. The routed netlists are read with their
 SPEF into OpenSTA at SS and FF, and the timing reports above come from those
-sessions. The cluster's GDS must hold twelve placed ``vtc_tile`` cells with
+sessions. Each chip SDC file is read back the way a chip uses it: sourced
+from a stand-in chip SDC on a shell that holds the cluster's hand-off
+netlist as ``u_cluster``, with its SPEF. Any warning while it is read fails
+it, and so does any unconstrained endpoint or port without a delay that
+``check_setup`` reports (``build/handoff/sdc_read_back.txt``). The cluster's GDS must hold twelve placed ``vtc_tile`` cells with
 their own layout, and no empty cell. ``make handoff-selftest`` shows each of
 these checks failing on a broken copy of its input.
 
@@ -277,14 +290,16 @@ netlists of both levels.
 chain      clock          flops      path
 ========== ============== ========== =================================================
 0 to 3     ``clk``        4,746 to   chain 0 to 3 of each tile in row 0, west to east
-                          4,752
+                          4,776
 4 to 7     ``clk``        4,746 to   chain 0 to 3 of each tile in row 1, west to east
-                          4,752
+                          4,776
 8          ``clk``        6,273      the strip and the credit buffers
 9          ``ring_clk``   168        the registers on ``ring_clk``
 ========== ============== ========== =================================================
 
-Chain 8 is the longest, so a load takes 6,273 shift cycles (62.7 us at
+In release 1.1 chain 3 of each tile holds the four SATURATE flops too
+(796 flops, against 791 to 792 in the others), so cluster chains 3 and 7
+hold 4,776 and the others 4,746 to 4,752. Chain 8 is the longest, so a load takes 6,273 shift cycles (62.7 us at
 100 MHz). Chain 8 inverts and the others do not. The chip gives each scan port a fifth of the shift period
 on its side of the macro, as the shift constraints do.
 
@@ -329,7 +344,14 @@ What was not checked
 - Flat timing (``timing/flat_summary.txt``) covers the functional and shift
   modes at SS and FF. TT is timed only through the tile's views, and the
   cluster's TT view is not compared with flat timing.
-- The chip SDC files are generated and read by no tool here.
-- The hand-off views come from the layout that ``make cluster-final``
-  builds, which the flow rebuilds exactly (the DEF of the release run and of
-  the view build compared equal).
+- The chip SDC files are read back at SS alone. They carry no exception
+  between ``clk`` and ``ring_clk``, since a chip that times the macro by its
+  Liberty views sees no path between them. A chip that times the macro from
+  its netlist must declare the two clocks asynchronous itself. Without that
+  the read-back shows the ring crossing timed as related clocks, -548.6 ps
+  of setup and -151.7 ps of hold at SS. Those paths end in the cluster's
+  synchronizers, which sign-off's crossing check accepts.
+- The chip SDC for func mode does not state the ``clk`` period that four of
+  its budgets use. The read-back takes 709 ps.
+- The hand-off views come from the layouts that ``make eco-cluster`` builds,
+  which the flow rebuilds exactly.
