@@ -62,6 +62,7 @@ ECO_TILE_ORFS = $(TILE_ORFS) FLOW_VARIANT=eco
 $(ECO_TILE_RESULTS)/6_1_fill.odb: $(TILE_RESULTS)/6_final.odb $(TILE_SDC) flow/scripts/eco_saturate.tcl
 	mkdir -p $(ECO_TILE_RESULTS) $(ECO_TILE_REPORTS) $(ECO_TILE_LOGS)
 	LIB_FILES_SLOW="$(call tile_libs,SS)" LIB_FILES_FAST="$(call tile_libs,FF)" DESIGN_DB=$< \
+	SPEF_IN=$(TILE_RESULTS)/6_final.spef \
 	SDC_IN=$(TILE_SDC) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
 	REPORT_OUT=$(ECO_TILE_REPORTS)/eco_saturate.rpt DESIGN_OUT=$@ \
 	$(PNR) flow/scripts/eco_saturate.tcl > $(ECO_TILE_LOGS)/6_0_eco.log 2>&1 || (tail -20 $(ECO_TILE_LOGS)/6_0_eco.log; exit 1)

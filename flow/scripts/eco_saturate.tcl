@@ -230,6 +230,58 @@ note "lane logic at (um): [lmap place $lane_places { format {%.1f %.1f} {*}[lmap
 note "address decode at (um): [format {%.1f %.1f} {*}[lmap v $decode_place { expr {$v / double($dbu)} }]]"
 note "flags at (um): [lmap place $flag_places { format {%.1f %.1f} {*}[lmap v $place { expr {$v / double($dbu)} }] }]"
 
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Clock leaves that no gate stops, and the timing of their sinks in the 1.0
+# layout, from its extraction. The new flops' scan enable is the one of
+# the read data flops beside them, whose hold the 1.0 flow has mended.
+set clock_leaves {}
+foreach candidate [tree_nets clk] {
+    lassign $candidate net where
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            lappend clock_leaves $candidate
+            break
+        }
+    }
+}
+note "ungated clock leaves: [llength $clock_leaves]"
+
+# Latest arrival at SS and earliest at FF over a leaf's clock pins, and the
+# worst hold over its flops' D and SI pins (the flow's SDC leaves scan_en
+# free, so functional and shift paths are both timed)
+proc leaf_timing {net} {
+    set latest 0.0
+    set earliest 1e9
+    set hold 1e9
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set clock_pin [get_pins [pin_name $iterm]]
+        set latest [expr {max($latest, [get_property $clock_pin arrival_max_rise])}]
+        set earliest [expr {min($earliest, [get_property $clock_pin arrival_min_rise])}]
+        foreach data {D SI} {
+            if {[$inst findITerm $data] ne "NULL"} {
+                set hold [expr {min($hold, [get_property [get_pins [pin_name [$inst findITerm $data]]] slack_min])}]
+            }
+        }
+        incr sinks
+    }
+    return [list $sinks $latest $earliest $hold]
+}
+
+read_spef $::env(SPEF_IN)
+set leaf_before [dict create]
+foreach candidate $clock_leaves {
+    set net [lindex $candidate 0]
+    dict set leaf_before [$net getName] [leaf_timing $net]
+}
+
 # Filler out of a window around each place, grown until the filler taken
 # out is three times as wide as the cells that go there. A window is kept
 # off the core's edge, where it would be cut in half.
@@ -351,20 +403,6 @@ set write_request [gate NOR2x1 saturate_write_request $decode_place {A B} \
     [list [inverted u_regs.request_q] [inverted u_regs.write_q]]]
 set not_cleared [gate NAND2x1 saturate_not_cleared $decode_place {A B} [list $selected $write_request]]
 set round_load_n [inverted u_sequencer.rs_valid_q]
-
-# Clock leaves that no gate stops. The scan enable is the one of the
-# read data flops beside the flags, whose hold the 1.0 flow has mended.
-set clock_leaves {}
-foreach candidate [tree_nets clk] {
-    lassign $candidate net where
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-            lappend clock_leaves $candidate
-            break
-        }
-    }
-}
-note "ungated clock leaves: [llength $clock_leaves]"
 
 set flag_flops {}
 
@@ -524,10 +562,6 @@ foreach flop $flag_flops {
 }
 lappend endpoints [$best findITerm SI]
 
-proc pin_name {iterm} {
-    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
 proc endpoint_slack {iterm corner kind} {
     set pin [get_pins [pin_name $iterm]]
     set paths [find_timing_paths -to $pin -corner $corner -path_delay $kind]
@@ -631,6 +665,14 @@ set spef [file rootname $::env(DESIGN_OUT)].spef
 write_spef $spef
 read_spef $spef
 report_new_paths "new paths after detailed routing (extracted)"
+
+note "clock leaves of the new flops, 1.0 and now (extracted): sinks, latest arrival SS, earliest arrival FF, worst hold of their flops"
+foreach name [lsort -unique [lmap flop $flag_flops { [[$flop findITerm CLK] getNet] getName }]] {
+    lassign [dict get $leaf_before $name] sinks latest earliest hold
+    note [format "  %-20s 1.0: %4d sinks %7.1f %7.1f %6.1f ps" $name $sinks $latest $earliest $hold]
+    lassign [leaf_timing [$block findNet $name]] sinks latest earliest hold
+    note [format "  %-20s now: %4d sinks %7.1f %7.1f %6.1f ps" $name $sinks $latest $earliest $hold]
+}
 
 write_db $::env(DESIGN_OUT)
 
