@@ -98,6 +98,13 @@ $(ECO_CLUSTER_RESULTS)/6_final.%: $(CLUSTER_RESULTS)/6_final.%
 	mkdir -p $(@D)
 	cp $< $@
 
+# The 1.1 DEF is written afresh from the 1.0 database, and the frozen table
+# compares it with the DEF that the 1.0 flow wrote.
+$(ECO_CLUSTER_RESULTS)/6_final.def: $(CLUSTER_RESULTS)/6_final.odb flow/scripts/write_def.tcl
+	mkdir -p $(@D)
+	DESIGN_DB=$< DEF_OUT=$@ $(PNR) flow/scripts/write_def.tcl > $(CLUSTER_WORK)/eco_write_def.log 2>&1 \
+		|| (tail -5 $(CLUSTER_WORK)/eco_write_def.log; exit 1)
+
 $(ECO_CLUSTER_RESULTS)/6_final.gds: $(ECO_CLUSTER_RESULTS)/6_final.def $(ECO_TILE_RESULTS)/6_final.gds \
 		$(ECO_TILE_RESULTS)/vtc_tile.lef
 	mkdir -p $(CLUSTER_WORK)/logs/asap7/vtc_cluster/eco $(CLUSTER_WORK)/reports/asap7/vtc_cluster/eco
@@ -106,7 +113,7 @@ $(ECO_CLUSTER_RESULTS)/6_final.gds: $(ECO_CLUSTER_RESULTS)/6_final.def $(ECO_TIL
 
 .PHONY: eco-cluster
 eco-cluster: eco-tile $(ECO_CLUSTER_RESULTS)/6_final.gds \
-	$(addprefix $(ECO_CLUSTER_RESULTS)/6_final.,odb v spef sdc)
+	$(addprefix $(ECO_CLUSTER_RESULTS)/6_final.,def odb v spef sdc)
 
 # The project's own checks on release 1.1: scan flush, reset from X (the
 # tile reads SATURATE back too), SLVT share, skew, the cluster's port

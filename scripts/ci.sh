@@ -45,11 +45,12 @@ step "tile pin order" make check-pin-order
 # and match real paths. A miss that signoff/pending lists leaves the verdict OPEN.
 routed_checks=placement,macros,grid,routing,parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions
 
-# function: lock, design, bench and mutants at both levels
+# function: lock, design, bench and mutants at both levels (the cluster's
+# mutants run on release 1.1 below, which holds the same cluster RTL)
 step "tile function" verdict build/ci/tile_function.log \
     signoff run signoff/vtc_tile.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_tile_function
 step "cluster function" verdict build/ci/cluster_function.log \
-    signoff run signoff/vtc_cluster.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_cluster_function
+    signoff run signoff/vtc_cluster.toml --only lock,design,bench -j 8 --out build/signoff/ci_cluster_function
 
 # release 1.1: the patched sources and their function at both levels
 step "release 1.1 sources" make eco-src eco-faults

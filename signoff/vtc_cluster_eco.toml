@@ -8,15 +8,18 @@ results = "build/vtc_cluster/results/asap7/vtc_cluster/base"
 eco = "build/vtc_cluster/results/asap7/vtc_cluster/eco"
 tile = "build/vtc_tile/results/asap7/vtc_tile/eco"
 
+# The 1.1 DEF is written afresh from the 1.0 database (make eco-cluster),
+# and the frozen table holds it against the DEF that the 1.0 flow wrote.
 [files]
 synth = "$results/1_2_yosys.v"
-def = "$results/6_final.def"
+def = "$eco/6_final.def"
 gds = "$eco/6_final.gds"
 
 # Nothing of the cluster's own changes; only the tile's GDS and views are new
 [frozen]
 start = "$results/6_final.def"
 keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
 
 [[goal]]
 figure = "cells_added"
