@@ -94,16 +94,17 @@ eco-tile: eco-src eco-faults $(ECO_TILE_RESULTS)/1_2_yosys.v $(ECO_TILE_RESULTS)
 # the folder holds the whole release.
 ECO_CLUSTER_RESULTS = $(CLUSTER_WORK)/results/asap7/vtc_cluster/eco
 
-$(ECO_CLUSTER_RESULTS)/6_final.%: $(CLUSTER_RESULTS)/6_final.%
+# The 1.0 flow's final step writes all of these with its DEF.
+$(addprefix $(ECO_CLUSTER_RESULTS)/6_final.,odb v spef sdc): $(ECO_CLUSTER_RESULTS)/6_final.%: $(CLUSTER_RESULTS)/6_final.def
 	mkdir -p $(@D)
-	cp $< $@
+	cp $(CLUSTER_RESULTS)/6_final.$* $@
 
 # The 1.1 DEF is written afresh from the 1.0 database, and the frozen table
 # compares it with the DEF that the 1.0 flow wrote.
-$(ECO_CLUSTER_RESULTS)/6_final.def: $(CLUSTER_RESULTS)/6_final.odb flow/scripts/write_def.tcl
+$(ECO_CLUSTER_RESULTS)/6_final.def: $(CLUSTER_RESULTS)/6_final.def flow/scripts/write_def.tcl
 	mkdir -p $(@D)
-	DESIGN_DB=$< DEF_OUT=$@ $(PNR) flow/scripts/write_def.tcl > $(CLUSTER_WORK)/eco_write_def.log 2>&1 \
-		|| (tail -5 $(CLUSTER_WORK)/eco_write_def.log; exit 1)
+	DESIGN_DB=$(CLUSTER_RESULTS)/6_final.odb DEF_OUT=$@ $(PNR) flow/scripts/write_def.tcl \
+		> $(CLUSTER_WORK)/eco_write_def.log 2>&1 || (tail -5 $(CLUSTER_WORK)/eco_write_def.log; exit 1)
 
 $(ECO_CLUSTER_RESULTS)/6_final.gds: $(ECO_CLUSTER_RESULTS)/6_final.def $(ECO_TILE_RESULTS)/6_final.gds \
 		$(ECO_TILE_RESULTS)/vtc_tile.lef
