@@ -22,6 +22,8 @@ T6    vtc_tile     a trial   detailed route  +24.5   0      -6.0 (SS)    none   
 T7    vtc_tile     8e0bb8e   SIGNOFF PASS    +27.6   0      +4.6 (FF)    none     0         2,562 um2 cells, 71%
 C4    vtc_cluster  8e0bb8e   SIGNOFF PASS    +49.6   0      +9.1 (FF)    none     0         60,062 um2 die, 3,829 um2 cells
 R1    both         08fa168   release PASS    +49.6   0      +9.1 (FF)    none     0         release 1.0, tile and cluster
+E1    tile 1.1     94d4ff3   SIGNOFF PASS    +27.6   0      +4.6 (FF)    none     0         ECO: 67 cells added, 0 moved, 71.4%
+E1    cluster 1.1  94d4ff3   SIGNOFF PASS    +49.6   0      +9.1 (FF)    none     0         1.0 layout, 1.1 tiles, 0 changed
 ===== ============ ========= =============== ======= ====== ============ ======== ========= ===============================
 
 .. [#] Before the clock tree, with ideal clocks. The west inputs carry a -30 ps
@@ -47,3 +49,8 @@ R1 is the release: ``make signoff SIGNOFF_ARGS=--release`` from a clean
 checkout of ``08fa168``, with both levels passing the release bars, and the
 DRC deck on the release layout with two more seeds. Its slack figures are the
 cluster's.
+
+E1 is release 1.1, the SATURATE register made as an ECO on the routed 1.0
+tile: one ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of
+``94d4ff3``, which rebuilt the 1.0 databases, ran the ECO and signed off both
+1.1 configurations (``vtc_tile-eco``, ``vtc_cluster-eco``).

@@ -14,6 +14,21 @@ vtc_cluster,setup_slack_ns,0.049609
 vtc_cluster,synth_cells,13273
 vtc_cluster,timed_endpoints,30618
 vtc_cluster,wire_length_um,248489
+vtc_cluster-eco,bench_lane_busy_pct,94.11
+vtc_cluster-eco,bench_link_busy_pct,100
+vtc_cluster-eco,cell_area_um2,3828.91
+vtc_cluster-eco,core_area_um2,60062.3
+vtc_cluster-eco,die_area_um2,60062.3
+vtc_cluster-eco,excepted_endpoints,328
+vtc_cluster-eco,exceptions,10
+vtc_cluster-eco,hold_slack_ns,0.009135
+vtc_cluster-eco,max_delays_ns,10.709
+vtc_cluster-eco,period_ns,0.709
+vtc_cluster-eco,power_mw,109.821
+vtc_cluster-eco,setup_slack_ns,0.049609
+vtc_cluster-eco,synth_cells,13273
+vtc_cluster-eco,timed_endpoints,30618
+vtc_cluster-eco,wire_length_um,248489
 vtc_tile,bench_cycles,1247
 vtc_tile,bench_lane_busy_pct,94.1
 vtc_tile,bench_link_busy_pct,100
@@ -29,3 +44,18 @@ vtc_tile,setup_slack_ns,0.027623
 vtc_tile,synth_cells,13149
 vtc_tile,timed_endpoints,13130
 vtc_tile,wire_length_um,84898.2
+vtc_tile-eco,bench_cycles,1248
+vtc_tile-eco,bench_lane_busy_pct,94.1
+vtc_tile-eco,bench_link_busy_pct,100
+vtc_tile-eco,cell_area_um2,2569.33
+vtc_tile-eco,core_area_um2,3625.24
+vtc_tile-eco,die_area_um2,3756.46
+vtc_tile-eco,excepted_endpoints,0
+vtc_tile-eco,exceptions,2
+vtc_tile-eco,hold_slack_ns,0.004618
+vtc_tile-eco,period_ns,0.709
+vtc_tile-eco,power_mw,8.36217
+vtc_tile-eco,setup_slack_ns,0.027623
+vtc_tile-eco,synth_cells,13185
+vtc_tile-eco,timed_endpoints,13146
+vtc_tile-eco,wire_length_um,85648.3
