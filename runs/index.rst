@@ -24,6 +24,7 @@ C4    vtc_cluster  8e0bb8e   SIGNOFF PASS    +49.6   0      +9.1 (FF)    none   
 R1    both         08fa168   release PASS    +49.6   0      +9.1 (FF)    none     0         release 1.0, tile and cluster
 E1    tile 1.1     94d4ff3   SIGNOFF PASS    +27.6   0      +4.6 (FF)    none     0         ECO: 67 cells added, 0 moved, 71.4%
 E1    cluster 1.1  94d4ff3   SIGNOFF PASS    +49.6   0      +9.1 (FF)    none     0         1.0 layout, 1.1 tiles, 0 changed
+R2    both 1.1     fa1352a   release PASS    +49.6   0      +9.1 (FF)    none     0         release 1.1, tile and cluster
 ===== ============ ========= =============== ======= ====== ============ ======== ========= ===============================
 
 .. [#] Before the clock tree, with ideal clocks. The west inputs carry a -30 ps
@@ -54,3 +55,7 @@ E1 is release 1.1, the SATURATE register made as an ECO on the routed 1.0
 tile: one ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of
 ``94d4ff3``, which rebuilt the 1.0 databases, ran the ECO and signed off both
 1.1 configurations (``vtc_tile-eco``, ``vtc_cluster-eco``).
+
+R2 is release 1.1: ``make signoff SIGNOFF_ARGS=--release`` from a clean
+checkout of ``fa1352a``, with both 1.1 configurations passing the release
+bars. Its slack figures are the cluster's.
