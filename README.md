@@ -121,8 +121,8 @@ early sign-off runs, the routed layouts' sign-off checks of 1.0 and 1.1,
 the project's own checks with the port register check, equivalence of both
 routed netlists to the RTL, the flat timing of 1.0 and 1.1 in both modes and
 the hand-off views, each own check also on a bad input, and ends with a line
-of passed and failed steps: 37 steps in about 34 minutes on 15 cores, in a
-clean clone of `94d4ff3` with a sign-off running beside it. Other targets:
+of passed and failed steps: 37 steps in 35 minutes on 15 cores, in a clean
+clone of `0dfc41c` with an empty HOME. Other targets:
 
 | target | what it does |
 |---|---|
