@@ -1,7 +1,7 @@
 # Equivalence of the last layout netlist to the RTL (targets equiv-*), with gatesyn's reference
 # and eqcheck. EQUIV_CLUSTER_DB names the cluster stage to prove, else the latest saved one.
 
-.PHONY: equiv-tile equiv-tile-eco equiv-tile-eco-run equiv-cluster equiv-selftest equiv-cluster-selftest equiv-cluster-deep-selftest
+.PHONY: equiv-tile equiv-tile-eco equiv-tile-eco-run equiv-cluster equiv-tile-1500 equiv-tile-1500-run equiv-cluster-1500 equiv-selftest equiv-cluster-selftest equiv-cluster-deep-selftest
 
 EQCHECK_THREADS ?= 4
 EQCHECK_BUDGET ?= 1200
@@ -126,10 +126,27 @@ equiv-tile-eco: $(ECO_SRC)/.applied $(ECO_TILE_RESULTS)/1_2_yosys.v
 equiv-tile-eco-run:
 	$(call eqcheck_tile,$(EQCHECK_WORK)/tile_eco,,EQUIVALENT)
 
+EQCHECK_CLUSTER_DIR ?= cluster
+
 equiv-cluster:
-	$(call eqcheck_cluster_inputs,$(EQCHECK_WORK)/cluster,)
-	$(call eqcheck_cluster_paired,$(EQCHECK_WORK)/cluster,EQUIVALENT)
-	$(call eqcheck_cluster_rtl,$(EQCHECK_WORK)/cluster,EQUIVALENT)
+	$(call eqcheck_cluster_inputs,$(EQCHECK_WORK)/$(EQCHECK_CLUSTER_DIR),)
+	$(call eqcheck_cluster_paired,$(EQCHECK_WORK)/$(EQCHECK_CLUSTER_DIR),EQUIVALENT)
+	$(call eqcheck_cluster_rtl,$(EQCHECK_WORK)/$(EQCHECK_CLUSTER_DIR),EQUIVALENT)
+
+# Release 1.2: both netlists of the 1.50 GHz grade against the release 1.1
+# RTL, each with the hints of its own synthesis
+equiv-tile-1500: $(ECO_SRC)/.applied
+	$(MAKE) --no-print-directory equiv-tile-1500-run EQCHECK_TILE_RTL="$(ECO_TILE_RTL)" \
+		EQCHECK_TILE_NETLIST=$(ROOT)/$(GRADE_TILE_RESULTS)/6_final.v \
+		EQCHECK_TILE_STAGES=$(ROOT)/$(GRADE_TILE_REPORTS)/synth/stages
+
+equiv-tile-1500-run:
+	$(call eqcheck_tile,$(EQCHECK_WORK)/tile_1500,,EQUIVALENT)
+
+equiv-cluster-1500: $(ECO_SRC)/.applied
+	$(MAKE) --no-print-directory equiv-cluster EQCHECK_CLUSTER_DIR=cluster_1500 \
+		EQCHECK_CLUSTER_RTL="$(GRADE_CLUSTER_RTL)" CLUSTER_RESULTS=$(GRADE_CLUSTER_RESULTS) \
+		EQCHECK_CLUSTER_STAGES=$(GRADE_CLUSTER_REPORTS)/stages
 
 # Self-tests: each netlist with one gate's function changed must be rejected
 EQCHECK_BROKEN_GATE ?= 100
