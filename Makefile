@@ -7,8 +7,8 @@ BUILD := build
 PYTHON ?= python3
 JOBS ?= 4
 
-.PHONY: all test ci lint bench cases model signoff signoff-tile signoff-cluster signoff-1.0 \
-        signoff-tile-eco signoff-cluster-eco \
+.PHONY: all test ci lint bench cases model signoff signoff-tile signoff-cluster signoff-1.0 signoff-1.1 \
+        signoff-tile-eco signoff-cluster-eco signoff-tile-1500 signoff-cluster-1500 \
         early check-floorplan clean
 
 all: test
@@ -20,6 +20,7 @@ include tools/sim_cluster.mk
 include flow/tile.mk
 include flow/cluster.mk
 include eco/eco.mk
+include flow/grade.mk
 include formal/model.mk
 include tools/checks.mk
 include scripts/checks.mk
@@ -43,11 +44,22 @@ lint-signoff:
 test ci:
 	bash scripts/ci.sh
 
-# Full sign-off of release 1.1 at both levels, tile first, then the
-# project's own checks. The 1.0 databases are built first, since the ECO
-# starts from them. SIGNOFF_ARGS takes --release or --record.
+# Full sign-off of the newest release, 1.2 (the 1.50 GHz grade), tile
+# first, then the project's own checks. The 1.0 databases are built first,
+# since the grade's frozen tables compare against them. SIGNOFF_ARGS takes
+# --release or --record.
 SIGNOFF_ARGS ?=
-signoff: signoff-tile-eco signoff-cluster-eco
+signoff: signoff-tile-1500 signoff-cluster-1500
+	$(MAKE) grade-checks
+
+signoff-tile-1500: grade-tile tile-final
+	signoff run signoff/vtc_tile_1500.toml -j 8 $(SIGNOFF_ARGS)
+
+signoff-cluster-1500: grade-cluster cluster-final
+	signoff run signoff/vtc_cluster_1500.toml -j 8 $(SIGNOFF_ARGS)
+
+# Release 1.1 as it was signed off
+signoff-1.1: signoff-tile-eco signoff-cluster-eco
 	$(MAKE) eco-checks
 
 signoff-tile-eco: eco-tile

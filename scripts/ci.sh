@@ -59,6 +59,37 @@ step "tile 1.1 function" verdict build/ci/tile_eco_function.log \
 step "cluster 1.1 function" verdict build/ci/cluster_eco_function.log \
     signoff run signoff/vtc_cluster_eco.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_cluster_eco_function
 
+# Release 1.2, the 1.50 GHz grade: its own chain of steps, run beside the
+# 1.0 and 1.1 layouts at four threads, since it needs only the patched
+# sources. Its verdicts are counted once it has ended.
+grade_steps() {
+    local grade_db=build/vtc_cluster/results/asap7/vtc_cluster/1500
+    step "tile 1.2 function" verdict build/ci/tile_1500_function.log \
+        signoff run signoff/vtc_tile_1500.toml --only lock,design,bench -j 4 --out build/signoff/ci_tile_1500_function
+    step "tile 1.2 flow" make grade-tile build/vtc_tile/placed_1500.def NUM_CORES=4
+    step "tile 1.2 early" verdict build/ci/tile_1500_early.log \
+        signoff run signoff/vtc_tile_1500.toml --early build/vtc_tile/placed_1500.def \
+        --out build/signoff/ci_tile_1500_early
+    step "tile 1.2 routed layout" verdict build/ci/tile_1500_routed.log \
+        signoff run signoff/vtc_tile_1500.toml --only $routed_checks -j 4 --out build/signoff/ci_tile_1500_routed
+    step "tile 1.2 equivalence" make equiv-tile-1500
+    step "cluster 1.2 function" verdict build/ci/cluster_1500_function.log \
+        signoff run signoff/vtc_cluster_1500.toml --only lock,design,bench -j 4 --out build/signoff/ci_cluster_1500_function
+    step "cluster 1.2 flow" make grade-cluster NUM_CORES=4 CLUSTER_CORES=4
+    step "cluster 1.2 early" verdict build/ci/cluster_1500_early.log \
+        signoff run signoff/vtc_cluster_1500.toml --early $grade_db/3_place.def --out build/signoff/ci_cluster_1500_early
+    step "cluster 1.2 routed layout" verdict build/ci/cluster_1500_routed.log \
+        signoff run signoff/vtc_cluster_1500.toml --only $routed_checks -j 4 --out build/signoff/ci_cluster_1500_routed
+    step "cluster 1.2 equivalence" make equiv-cluster-1500 EQUIV_CLUSTER_DB=$grade_db/6_final.odb
+    step "1.2 scan, reset, SLVT, skew, port registers and flat timing" make grade-own-checks
+    step "1.2 floorplan targets" make grade-check-floorplan
+    echo "$passed $failed" > build/ci/grade_counts
+    printf '%s\n' "${failures[@]}" > build/ci/grade_failures
+}
+
+( passed=0; failed=0; failures=(); grade_steps ) > build/ci/grade.log 2>&1 &
+grade_pid=$!
+
 # tile layout at full size, its early sign-off and floorplan targets
 step "tile flow" make tile-place tile-final
 step "tile early" verdict build/ci/tile_early.log \
@@ -110,6 +141,21 @@ step "flat timing 1.1" make eco-flat-timing
 # hand-off views of both levels, read back and compared with flat timing
 step "hand-off views" make handoff
 step "hand-off checks fail on bad inputs" make handoff-selftest
+
+# the grade's chain
+wait $grade_pid
+cat build/ci/grade.log
+if [ -f build/ci/grade_counts ]; then
+    read -r grade_passed grade_failed < build/ci/grade_counts
+    passed=$((passed + grade_passed))
+    failed=$((failed + grade_failed))
+    while read -r name; do
+        [ -n "$name" ] && failures+=("$name")
+    done < build/ci/grade_failures
+else
+    failed=$((failed + 1))
+    failures+=("release 1.2 chain ended without its counts")
+fi
 
 for name in "${failures[@]}"; do
     echo "failed: $name"
