@@ -22,6 +22,7 @@ include flow/cluster.mk
 include eco/eco.mk
 include flow/grade.mk
 include formal/model.mk
+include formal/proof.mk
 include tools/checks.mk
 include scripts/checks.mk
 include tools/flat.mk

@@ -38,6 +38,8 @@ step "model self-test" python3 -m model.selftest
 step "own checks fail on bad inputs" make checks-selftest
 step "port register check fails on bad inputs" make check-ports-selftest
 step "tile pin order" make check-pin-order
+step "sequencer proof" make proof-sequencer
+step "sequencer proof fails on a bad input" make proof-sequencer-selftest
 
 # The routed layouts' checks: legal placement and macros, a whole grid, routing
 # without opens or shorts, extracted parasitics, slack in every mode and corner,
