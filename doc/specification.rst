@@ -740,3 +740,65 @@ tree changes only by the four new sinks, which the frozen table lists. The
 cluster keeps everything of its own and takes the tile's new GDS, LEF and
 timing views. Equivalence is proved between the ECO netlist and a synthesis
 of the patched RTL.
+
+Release 1.2: the 1.50 GHz grade
+-------------------------------
+
+Release 1.2 is release 1.1 laid out again at 1.50 GHz (period 666 ps) at
+both levels, with the same function, outlines, pins and pin order. A chip
+can take either grade with the same abstract. Every other target of this
+specification stands, and releases 1.0 and 1.1 stay buildable with their
+own constraints, which keep every value.
+
+Both levels are laid out anew from the release 1.1 sources with the 1.0
+floorplan, grid, pin, clock and scan scripts and the grade's constraints
+(``constraints/vtc_tile_1500.sdc``, ``constraints/vtc_cluster_1500.sdc``).
+Time is taken first by threshold swaps to SLVT on the failing paths, which
+keep the footprint, then by sizing, and last by a restructure of the RTL
+that keeps every register. Flip-flops stay LVT, because an SLVT scan flop's
+clock-to-output at FF is about 4 ps shorter, most of the tile's hold margin
+on a bare Q-to-SI hop. The grade's netlists are proved equivalent to the
+release 1.1 RTL.
+
+The hop has 666 - 21 = 645 ps, and 92 ps stay for the channel and the skew
+between two tiles, as at 1.41 GHz. On release 1.1's routed tile the worst
+hop paths took 203 ps from the east register to the pin and 259 ps from the
+west pin to the register with setup. The 91 ps left over are shared
+equally:
+
+================================================= ======= ========
+share                                             1.41    1.50 GHz
+================================================= ======= ========
+sending tile, register to east pin                288     248
+channel and the skew between the two tiles        92      92
+receiving tile, west pin to register with setup   308     305
+tile ``w_`` and ``scan_in`` input delay           380     340
+tile ``e_`` and ``scan_out`` output delay         400     397
+================================================= ======= ========
+
+The control edge also has 645 ps, from the strip's register stage across
+about 20 um of strip to a tile's register. At 1.41 GHz the tile's control
+delays were 330 ps on each side, so the tile could take 358 ps and the
+28 ps of wire was counted on neither side. The grade counts the wire once,
+outside the tile: the strip side takes 308 ps, the wire 28 ps and the tile
+309 ps, so the tile's control input and output delays (``cfg_``, ``ctl_``,
+``rst_n`` and ``scan_en``) are 308 + 28 = 336 ps. On release 1.1's tile the
+worst control path (``rst_n`` into ``u_regs.ctl_error``) took 333 ps, so it
+is one of the paths that the grade must improve.
+
+The crossing bounds of the cluster (one period of the capturing clock) and
+the bound on ``rst_n`` follow the period, and so does the func mode's scan
+port budget of a fifth of the period (133 ps). The stream ports keep the
+frame fabric's 320 ps, which leaves 325 ps from the pin to the port
+register.
+
+Dynamic power scales with the clock, from 109.8 mW at TT to about 117 mW,
+so the cluster's IR drop moves from 1.63% to about 1.74% of its 2%. Both
+grade design files give the benches 0.666 ns, so the workload, the power
+and the IR drop are those of 1.50 GHz.
+
+Each level has a sign-off configuration for the grade
+(``signoff/vtc_tile_1500.toml``, ``signoff/vtc_cluster_1500.toml``) with
+the locked limits, a goal of at most 0.666 ns on the functional period, and
+a frozen table against the 1.0 layout of its level that keeps ports, pins,
+pin order and outline.

@@ -191,3 +191,16 @@ grade-check-floorplan: $(TILE_WORK)/placed_$(GRADE).def $(GRADE_CLUSTER_RESULTS)
 
 # Both grade netlists against the release 1.1 RTL
 grade-equiv: equiv-tile-$(GRADE) equiv-cluster-$(GRADE)
+
+# Layout pictures of the grade
+doc/images/vtc_tile_1500.png: $(GRADE_TILE_RESULTS)/6_final.def flow/scripts/layout_image.tcl
+	mkdir -p doc/images
+	LEF_FILES="$(TILE_SYNTH_LEFS)" DEF_IN=$< IMAGE_OUT=$@ $(IMAGE) flow/scripts/layout_image.tcl
+
+$(ROOT)/doc/images/vtc_cluster_1500.png: $(GRADE_CLUSTER_RESULTS)/6_final.def $(ROOT)/flow/scripts/cluster_image.tcl
+	mkdir -p $(dir $@)
+	CLUSTER_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CLUSTER_CELL_LEFS) $(GRADE_TILE_VIEWS)/vtc_tile.lef" \
+	CLUSTER_DEF=$< CLUSTER_IMAGE=$@ CLUSTER_ROUTED=1 CLUSTER_IMAGE_WIDTH=800 $(IMAGE) $(ROOT)/flow/scripts/cluster_image.tcl
+
+.PHONY: grade-image
+grade-image: doc/images/vtc_tile_1500.png $(ROOT)/doc/images/vtc_cluster_1500.png
