@@ -8,8 +8,9 @@ through the clusters of the chip reaches its registers. The ports are
 defined in Interface ("Cluster ports"). This page gives what the chip around
 the macro must provide and keep to. Every view named here is built by
 ``make handoff`` from the finished layouts of both levels, into
-``build/handoff/vtc_tile`` and ``build/handoff/vtc_cluster``, and every
-figure without another source comes from that target.
+``build/handoff/<release>/vtc_tile`` and ``build/handoff/<release>/vtc_cluster``,
+and every figure without another source comes from that target. Figures
+without a release are those of release 1.1.
 
 The views are those of release 1.1, which adds the tile register SATURATE
 (Interface, "SATURATE"). The macro's outline, pins, abstract, clocks, budgets
@@ -19,6 +20,32 @@ four flops and 63 cells of the ECO in each tile. A chip that integrated
 release 1.0 takes the new GDS, netlists, SPEF and Liberty views and keeps
 its floorplan. ``make handoff HANDOFF_RELEASE=base`` still builds the 1.0
 views.
+
+Grades
+------
+
+Release 1.2 is a 1.50 GHz grade of release 1.1. Both levels were laid out
+again at a ``clk`` period of 666 ps, with the same outline, pins, pin order
+and floorplan. The grades differ in their GDS, netlists, SPEF, Liberty views
+and constraints, so a chip takes all of these from the folder of the grade
+that it runs at, and never mixes the folders of two grades.
+
+======= ========= ========== ============================ ================================
+release ``clk``   folder     tile constraints             cluster constraints
+======= ========= ========== ============================ ================================
+1.1     709 ps    ``eco``    ``vtc_tile.sdc``,            ``vtc_cluster.sdc``,
+                             ``vtc_tile_func.sdc``        ``vtc_cluster_shift.sdc``
+1.2     666 ps    ``1500``   ``vtc_tile_1500.sdc``,       ``vtc_cluster_1500.sdc``,
+                             ``vtc_tile_1500_func.sdc``   ``vtc_cluster_1500_shift.sdc``
+======= ========= ========== ============================ ================================
+
+The tile's shift constraints (``vtc_tile_shift.sdc``) are the same in both.
+Each folder also holds its own chip SDC files, which state the grade's
+period. Both grades share one abstract: ``make handoff`` builds and reads back
+the views of both, then compares their LEF files statement by statement, and
+the tile's and the cluster's abstracts are equal (``build/handoff/abstracts.txt``).
+A floorplan made with one grade's LEF therefore holds for the other.
+``make handoff HANDOFF_RELEASE=1500`` builds the grade alone.
 
 Hand-off views
 --------------
@@ -46,7 +73,8 @@ pins                ``vtc_cluster_pins.csv``                     ``vtc_tile_pins
                                                                  order in ``vtc_tile_pin_order.csv``
 =================== ============================================ ==========================================
 
-``build/handoff/MANIFEST.txt`` lists every file with its size and SHA-256.
+``build/handoff/<release>/MANIFEST.txt`` lists every file of a release with
+its size and SHA-256.
 The Liberty views hold the functional mode (``scan_en`` at 0). The platform
 has one RC corner, so each level's one extraction is delivered under both
 corner names.
@@ -60,8 +88,11 @@ sessions. Each chip SDC file is read back the way a chip uses it: sourced
 from a stand-in chip SDC on a shell that holds the cluster's hand-off
 netlist as ``u_cluster``, with its SPEF. Any warning while it is read fails
 it, and so does any unconstrained endpoint or port without a delay that
-``check_setup`` reports (``build/handoff/sdc_read_back.txt``). The cluster's GDS must hold twelve placed ``vtc_tile`` cells with
-their own layout, and no empty cell. ``make handoff-selftest`` shows each of
+``check_setup`` reports, a stated period other than the grade's, and any
+path of a reset or between ``clk`` and ``ring_clk`` that has no bound, misses
+it or keeps a hold check (``build/handoff/<release>/sdc_read_back.txt``).
+The cluster's GDS must hold twelve placed ``vtc_tile`` cells with their own
+layout, and no empty cell. ``make handoff-selftest`` shows each of
 these checks failing on a broken copy of its input.
 
 Pins
@@ -97,7 +128,8 @@ Clocks
 clock          func           shift        source
 ============== ============== ============ ===========================================
 ``clk``        709 ps         10 ns        the chip's core clock, which also clocks
-               (1.41 GHz)                  the frame fabric on both sides
+               (1.41 GHz),                 the frame fabric on both sides
+               666 ps in 1.2
 ``ring_clk``   10 ns          10 ns        the register ring's clock, asynchronous
                                            to ``clk``
 ============== ============== ============ ===========================================
@@ -118,7 +150,9 @@ clock          SS      TT      FF
 ``ring_clk``   147.0   111.1   90.6
 ============== ======= ======= =======
 
-(Mean register arrival in ps, ``timing/insertion.txt``.)
+(Mean register arrival in ps, ``timing/insertion.txt``. Release 1.2 gives
+357.3, 268.5 and 218.7 for ``clk``, and 156.5, 118.9 and 97.7 for
+``ring_clk``.)
 
 Port timing
 -----------
@@ -140,8 +174,7 @@ For example, a beat that the frame fabric launches toward ``sin_data`` must
 reach the pin at most 320 ps after the mean clock arrival, and must not
 change before it. In the other direction, ``sout_data`` is stable at least
 320 ps before the next edge. ``ring_cluster_id`` is static. The budgets are
-repeated as comments in the chip's SDC files, which otherwise only hold
-``scan_en`` of each instance by case analysis.
+repeated as comments in the chip's SDC files (see "Chip constraints").
 
 Seen from the clock pin, the Liberty views give the following arcs, the worst
 of each group at zero input slew. A negative setup time means that the data
@@ -187,6 +220,50 @@ port the slower arc of the shared net.
 The comparison reads the views with the constraints' 5% derate in force, as
 the chip's timing will, and the figures above hold with it.
 
+Chip constraints
+----------------
+
+The chip sources ``sdc/vtc_cluster_chip_func.sdc`` or
+``sdc/vtc_cluster_chip_shift.sdc`` once its own clocks exist, with
+``cluster_cells`` set to its instances of the macro. Each file states the
+periods that its bounds and budgets use (``vtc_cluster_clk_period`` and
+``vtc_cluster_ring_period``), holds ``scan_en`` of each instance by case
+analysis and carries the macro's own exceptions for each instance:
+
+============================================ ======================== ==========
+paths                                        bound                    hold check
+============================================ ======================== ==========
+from the chip through ``rst_n``              one ``clk`` period       cut
+from the chip through ``ring_rst_n``         one ``ring_clk`` period  cut
+``ring_clk`` registers to ``clk`` registers  one ``clk`` period       cut
+``clk`` registers to ``ring_clk`` registers  one ``ring_clk`` period  cut
+============================================ ======================== ==========
+
+The bounds count without clock latency. The resets are named by the
+instance's pins. A chip can't name the macro's own clocks, so the ring
+handshake is named by its registers' clock and data pins as the hand-off
+netlist names them (45 paths toward ``clk`` and 35 toward ``ring_clk``).
+Those names belong to one layout, so a grade's chip SDC fits only that
+grade's netlist. An instance timed by its Liberty view shows none of these
+paths, and the file sets the handshake bounds only on an instance that holds
+the netlist.
+
+The read-back at SS meets every bound with the hand-off netlist:
+
+==================================== ============= =============
+paths, func mode                     1.1 slack     1.2 slack
+==================================== ============= =============
+``rst_n`` to its synchronizer        551.9         521.6
+``ring_rst_n`` to its synchronizer   9903.9        9885.6
+``ring_clk`` to ``clk``              521.2         433.5
+``clk`` to ``ring_clk``              9650.8        9712.5
+==================================== ============= =============
+
+(Setup slack in ps, ``logs/chip_sdc_func.log``.) Without the bounds, the
+read-back of release 1.1 times the crossing as if the clocks were related,
+with -548.6 ps of setup toward ``ring_clk`` and -151.7 ps of hold toward
+``clk``, and ``make handoff-selftest`` shows it failing on such a file.
+
 Resets
 ------
 
@@ -201,7 +278,7 @@ cluster"). For the ring master the outcome is:
   master must give up on it and send it again.
 
 Each reset enters a two-stage synchronizer, and its path to the first stage
-is held to one period of that clock.
+is held to one period of that clock. The chip SDC files carry that bound.
 
 Frame fabric
 ------------
@@ -344,14 +421,10 @@ What was not checked
 - Flat timing (``timing/flat_summary.txt``) covers the functional and shift
   modes at SS and FF. TT is timed only through the tile's views, and the
   cluster's TT view is not compared with flat timing.
-- The chip SDC files are read back at SS alone. They carry no exception
-  between ``clk`` and ``ring_clk``, since a chip that times the macro by its
-  Liberty views sees no path between them. A chip that times the macro from
-  its netlist must declare the two clocks asynchronous itself. Without that
-  the read-back shows the ring crossing timed as related clocks, -548.6 ps
-  of setup and -151.7 ps of hold at SS. Those paths end in the cluster's
-  synchronizers, which sign-off's crossing check accepts.
-- The chip SDC for func mode does not state the ``clk`` period that four of
-  its budgets use. The read-back takes 709 ps.
-- The hand-off views come from the layouts that ``make eco-cluster`` builds,
-  which the flow rebuilds exactly.
+- The chip SDC files are read back at SS alone, and only on a shell that
+  holds the hand-off netlist. With the Liberty view in its place, the func
+  file of release 1.1 was sourced once by hand, without a warning and with
+  the ``rst_n`` bound in force. The hand-off does not repeat that.
+- The hand-off views of release 1.1 come from the layouts that ``make
+  eco-cluster`` builds, which the flow rebuilds exactly. Those of release 1.2
+  come from the layouts of ``make grade-cluster``, taken as they were.

@@ -2,20 +2,36 @@
 #
 # Included by the top Makefile after flow/tile.mk, flow/cluster.mk and scripts/flat.mk.
 
-.PHONY: handoff handoff-selftest
+.PHONY: handoff handoff-release handoff-selftest handoff-selftest-release
 
-HANDOFF := $(BUILD)/handoff
+# Releases and their settings
+# Each release is built into a folder of its own by a make of its own. A release named on the
+# command line is built alone, and otherwise 1.1 (eco) and its 1.50 GHz grade (1500) are
+# built, and their abstracts must agree. HANDOFF_RELEASE=base gives release 1.0's views.
+HANDOFF_ROOT := $(BUILD)/handoff
+HANDOFF_RELEASE ?= eco
+HANDOFF_RELEASES ?= $(if $(filter command line,$(origin HANDOFF_RELEASE)),$(HANDOFF_RELEASE),eco 1500)
+
+# Constraints (tile, tile func, cluster) and clk period (ps) of each release
+HANDOFF_SETTINGS_base = vtc_tile vtc_tile_func vtc_cluster 709
+HANDOFF_SETTINGS_eco = vtc_tile vtc_tile_func vtc_cluster 709
+HANDOFF_SETTINGS_1500 = vtc_tile_1500 vtc_tile_1500_func vtc_cluster_1500 666
+HANDOFF_SETTINGS = $(or $(HANDOFF_SETTINGS_$(HANDOFF_RELEASE)),$(error no hand-off settings for release $(HANDOFF_RELEASE)))
+HANDOFF_TILE_CONSTRAINTS = $(word 1,$(HANDOFF_SETTINGS))
+HANDOFF_TILE_FUNC_CONSTRAINTS = $(word 2,$(HANDOFF_SETTINGS))
+HANDOFF_CLUSTER_CONSTRAINTS = $(word 3,$(HANDOFF_SETTINGS))
+HANDOFF_CLK_PERIOD = $(word 4,$(HANDOFF_SETTINGS))
+
+HANDOFF := $(HANDOFF_ROOT)/$(HANDOFF_RELEASE)
 HANDOFF_TILE := $(HANDOFF)/vtc_tile
 HANDOFF_CLUSTER := $(HANDOFF)/vtc_cluster
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_LOGS := $(HANDOFF)/logs
 
 # The finished layouts are named by their real path, which no layout rule has as a target, so
-# that the hand-off takes them as they are and never starts a layout flow. The views are those
-# of release 1.1: run eco-cluster first. HANDOFF_RELEASE=base gives release 1.0's, after
-# tile-final and cluster-final.
+# that the hand-off takes them as they are and never starts a layout flow. Release 1.1 needs
+# eco-cluster first, the grade grade-cluster, and release 1.0 tile-final and cluster-final.
 HANDOFF_BUILD := $(or $(realpath $(BUILD)),$(BUILD))
-HANDOFF_RELEASE ?= eco
 HANDOFF_TILE_FINAL ?= $(HANDOFF_BUILD)/vtc_tile/results/asap7/vtc_tile/$(HANDOFF_RELEASE)
 HANDOFF_CLUSTER_FINAL ?= $(HANDOFF_BUILD)/vtc_cluster/results/asap7/vtc_cluster/$(HANDOFF_RELEASE)
 
@@ -66,13 +82,27 @@ $(HANDOFF_TILE)/sdc/%.sdc: constraints/%.sdc
 $(HANDOFF_CLUSTER)/sdc/%.sdc: constraints/%.sdc
 	$(handoff_copy)
 
-HANDOFF_TILE_SDC = $(addprefix $(HANDOFF_TILE)/sdc/,vtc_tile.sdc vtc_tile_func.sdc vtc_tile_shift.sdc)
-HANDOFF_CLUSTER_SDC = $(addprefix $(HANDOFF_CLUSTER)/sdc/,vtc_cluster.sdc vtc_cluster_shift.sdc \
-	vtc_cluster_chip_func.sdc vtc_cluster_chip_shift.sdc)
+HANDOFF_TILE_SDC = $(addprefix $(HANDOFF_TILE)/sdc/,$(HANDOFF_TILE_CONSTRAINTS).sdc \
+	$(HANDOFF_TILE_FUNC_CONSTRAINTS).sdc vtc_tile_shift.sdc)
+HANDOFF_CLUSTER_SDC = $(addprefix $(HANDOFF_CLUSTER)/sdc/,$(HANDOFF_CLUSTER_CONSTRAINTS).sdc \
+	$(HANDOFF_CLUSTER_CONSTRAINTS)_shift.sdc vtc_cluster_chip_func.sdc vtc_cluster_chip_shift.sdc)
+HANDOFF_CLUSTER_MODE_SDC_func = constraints/$(HANDOFF_CLUSTER_CONSTRAINTS).sdc
+HANDOFF_CLUSTER_MODE_SDC_shift = constraints/$(HANDOFF_CLUSTER_CONSTRAINTS)_shift.sdc
 
-$(HANDOFF_CLUSTER)/sdc/vtc_cluster_chip_%.sdc: constraints/vtc_cluster.sdc flow/scripts/handoff_sdc.py
+# The chip SDC names the ring crossings by the registers' pins, which each layout names anew,
+# so they are found in the hand-off netlist of the release, one mode at a time.
+.PRECIOUS: $(HANDOFF_WORK)/crossings_%.txt
+$(HANDOFF_WORK)/crossings_%.txt: $(HANDOFF_CLUSTER)/vtc_cluster_logic.v $(HANDOFF_TILE)/vtc_tile_slow.lib \
+		$(HANDOFF_CLUSTER_MODE_SDC_func) $(HANDOFF_CLUSTER_MODE_SDC_shift) flow/scripts/handoff_crossings.tcl
+	$(call handoff_run,$(HANDOFF_LOGS)/crossings_$*.log,\
+		LIB_FILES="$(call tile_libs,SS) $(HANDOFF_TILE)/vtc_tile_slow.lib" NETLIST_IN=$< \
+		SDC_IN=$(HANDOFF_CLUSTER_MODE_SDC_$*) CROSSINGS_OUT=$@ $(HANDOFF_PNR) flow/scripts/handoff_crossings.tcl)
+
+$(HANDOFF_CLUSTER)/sdc/vtc_cluster_chip_%.sdc: constraints/$(HANDOFF_CLUSTER_CONSTRAINTS).sdc \
+		$(HANDOFF_WORK)/crossings_%.txt flow/scripts/handoff_sdc.py
 	@mkdir -p $(@D)
-	$(PYTHON) flow/scripts/handoff_sdc.py --block-sdc $< --mode $* --out $@
+	$(PYTHON) flow/scripts/handoff_sdc.py --block-sdc $< --crossings $(HANDOFF_WORK)/crossings_$*.txt \
+		--mode $* --out $@
 
 # Routed and logic netlists and the pin list of each level
 $(HANDOFF_TILE)/vtc_tile.v $(HANDOFF_TILE)/vtc_tile_logic.v $(HANDOFF_TILE)/vtc_tile_pins.csv &: \
@@ -95,7 +125,7 @@ $(HANDOFF_TILE)/vtc_tile_pin_order.csv: doc/vtc_tile_pins.csv
 
 # Timing views of the cluster, one corner a session, from an SDC without set_driving_cell. The
 # slow session also writes the abstract.
-$(HANDOFF_WORK)/vtc_cluster_views.sdc: constraints/vtc_cluster.sdc
+$(HANDOFF_WORK)/vtc_cluster_views.sdc: constraints/$(HANDOFF_CLUSTER_CONSTRAINTS).sdc
 	@mkdir -p $(@D)
 	sed '/^set_driving_cell/d' $< > $@
 
@@ -130,8 +160,9 @@ $(HANDOFF_TILE)/timing/vtc_tile_%.rpt: $(HANDOFF_TILE)/vtc_tile_logic.v $(HANDOF
 	@mkdir -p $(@D)
 	$(call handoff_run,$(HANDOFF_LOGS)/tile_timing_$*.log,\
 		LIB_FILES="$(call tile_libs,$(HANDOFF_CORNER_$(HANDOFF_ROLE_$*)))" NETLIST_IN=$< DESIGN=vtc_tile \
-		SPEF_IN=$(HANDOFF_TILE)/vtc_tile_$(HANDOFF_ROLE_$*).spef SDC_IN=$(HANDOFF_TILE)/sdc/vtc_tile_func.sdc \
-		CORNER=$* REPORT_OUT=$@ $(HANDOFF_STA) flow/scripts/handoff_timing.tcl)
+		SPEF_IN=$(HANDOFF_TILE)/vtc_tile_$(HANDOFF_ROLE_$*).spef \
+		SDC_IN=$(HANDOFF_TILE)/sdc/$(HANDOFF_TILE_FUNC_CONSTRAINTS).sdc CORNER=$* REPORT_OUT=$@ \
+		$(HANDOFF_STA) flow/scripts/handoff_timing.tcl)
 
 $(HANDOFF_CLUSTER)/timing/vtc_cluster_%.rpt: $(HANDOFF_CLUSTER)/vtc_cluster_logic.v $(HANDOFF_CLUSTER)/vtc_cluster_slow.spef \
 		$(HANDOFF_TILE)/vtc_tile_slow.lib $(HANDOFF_TILE)/vtc_tile_fast.lib $(HANDOFF_CLUSTER_SDC) flow/scripts/handoff_timing.tcl
@@ -139,7 +170,8 @@ $(HANDOFF_CLUSTER)/timing/vtc_cluster_%.rpt: $(HANDOFF_CLUSTER)/vtc_cluster_logi
 	$(call handoff_run,$(HANDOFF_LOGS)/cluster_timing_$*.log,\
 		LIB_FILES="$(call tile_libs,$(HANDOFF_CORNER_$(HANDOFF_ROLE_$*))) $(HANDOFF_TILE)/vtc_tile_$(HANDOFF_ROLE_$*).lib" \
 		NETLIST_IN=$< DESIGN=vtc_cluster SPEF_IN=$(HANDOFF_CLUSTER)/vtc_cluster_$(HANDOFF_ROLE_$*).spef \
-		SDC_IN=$(HANDOFF_CLUSTER)/sdc/vtc_cluster.sdc CORNER=$* REPORT_OUT=$@ $(HANDOFF_STA) flow/scripts/handoff_timing.tcl)
+		SDC_IN=$(HANDOFF_CLUSTER)/sdc/$(HANDOFF_CLUSTER_CONSTRAINTS).sdc CORNER=$* REPORT_OUT=$@ \
+		$(HANDOFF_STA) flow/scripts/handoff_timing.tcl)
 
 # Flat timing of both levels, in a folder of its own
 $(HANDOFF_CLUSTER)/timing/flat_summary.txt: $(HANDOFF_TILE_FINAL)/6_final.v $(HANDOFF_TILE_FINAL)/6_final.spef \
@@ -147,7 +179,8 @@ $(HANDOFF_CLUSTER)/timing/flat_summary.txt: $(HANDOFF_TILE_FINAL)/6_final.v $(HA
 	@mkdir -p $(@D)
 	$(call handoff_run,$(HANDOFF_LOGS)/flat_timing.log,$(MAKE) --no-print-directory flat-timing \
 		FLAT_WORK=$(HANDOFF_WORK)/flat FLAT_THREADS=$(HANDOFF_THREADS) \
-		FLAT_TILE_STAGES=$(HANDOFF_TILE_FINAL) FLAT_CLUSTER_STAGES=$(HANDOFF_CLUSTER_FINAL))
+		FLAT_TILE_STAGES=$(HANDOFF_TILE_FINAL) FLAT_CLUSTER_STAGES=$(HANDOFF_CLUSTER_FINAL) \
+		FLAT_SDC=$(HANDOFF_CLUSTER_MODE_SDC_func) FLAT_SHIFT_SDC=$(HANDOFF_CLUSTER_MODE_SDC_shift))
 	cp $(HANDOFF_WORK)/flat/flat_summary.txt $@
 
 # The cluster's timing views against flat timing at SS and FF. Both sessions time every port
@@ -211,18 +244,21 @@ $(HANDOFF_LOGS)/tile_lef.log: $(HANDOFF_TILE)/vtc_tile.lef flow/scripts/handoff_
 	mv $@.part $@
 
 # Chip constraints of the cluster, read back on its shell with the hand-off netlist and
-# parasitics. The shell's clocks run at each mode's periods (clk, then ring_clk, in ps). They
-# are read in $(HANDOFF_PNR), not $(HANDOFF_STA): sta 3.1.0 takes the CLK to GCLK arc of ICGx1
-# as constant once scan_en is 1, which left 6603 endpoints of the shift mode unconstrained.
-HANDOFF_CHIP_PERIODS_func = 709 10000
+# parasitics. The shell's clocks run at each mode's periods (clk, then ring_clk, in ps), which
+# the chip SDC must state. They are read in $(HANDOFF_PNR), not $(HANDOFF_STA): sta 3.1.0 takes
+# the CLK to GCLK arc of ICGx1 as constant once scan_en is 1, which left 6603 endpoints of the
+# shift mode unconstrained.
+HANDOFF_CHIP_PERIODS_func = $(HANDOFF_CLK_PERIOD) 10000
 HANDOFF_CHIP_PERIODS_shift = 10000 10000
+HANDOFF_RESET_PORTS = rst_n ring_rst_n
 
 # $(1) chip SDC, $(2) mode, $(3) stand-in SDC that the read-back writes
 handoff_chip_sdc = LIB_FILES="$(call tile_libs,SS) $(HANDOFF_TILE)/vtc_tile_slow.lib" \
 	NETLIST_IN=$(HANDOFF_CLUSTER)/vtc_cluster_logic.v SPEF_IN=$(HANDOFF_CLUSTER)/vtc_cluster_slow.spef \
 	SHELL_IN=$(HANDOFF_WORK)/vtc_cluster_shell.v SHELL_TOP=vtc_cluster_shell INSTANCE=u_cluster \
 	CLK_PERIOD=$(word 1,$(HANDOFF_CHIP_PERIODS_$(2))) RING_PERIOD=$(word 2,$(HANDOFF_CHIP_PERIODS_$(2))) \
-	CHIP_SDC=$(1) STAND_IN_OUT=$(3) $(HANDOFF_PNR) flow/scripts/handoff_sdc_readback.tcl
+	RESET_PORTS="$(HANDOFF_RESET_PORTS)" CHIP_SDC=$(1) STAND_IN_OUT=$(3) \
+	$(HANDOFF_PNR) flow/scripts/handoff_sdc_readback.tcl
 
 # A chip SDC that fails leaves its verdict in the summary, and fails the hand-off at its end.
 $(HANDOFF_LOGS)/chip_sdc_%.log: $(HANDOFF_CLUSTER)/sdc/vtc_cluster_chip_%.sdc $(HANDOFF_CLUSTER)/vtc_cluster_logic.v \
@@ -250,13 +286,29 @@ HANDOFF_CHECKS = $(addprefix $(HANDOFF_LOGS)/,views_read_back.log tile_gds.log c
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) $(HANDOFF)/sdc_read_back.txt flow/scripts/handoff_manifest.py
 	$(PYTHON) flow/scripts/handoff_manifest.py --root $(HANDOFF) --out $@ vtc_tile vtc_cluster
 
-handoff: $(HANDOFF)/MANIFEST.txt
+handoff-release: $(HANDOFF)/MANIFEST.txt
+	@echo "release $(HANDOFF_RELEASE) in $(HANDOFF)"
 	@grep -h 'PASS\|READ BACK' $(HANDOFF_CHECKS) $(HANDOFF_LOGS)/cluster_lef.log
 	@cat $(HANDOFF_CLUSTER)/timing/insertion.txt
 	@grep -h '^largest difference\|^FAIL\|COMPARISON PASS' $(HANDOFF_CLUSTER)/timing/view_comparison.txt
+	@for mode in func shift; do echo "chip SDC, $$mode mode:"; grep -h '^reset\|^crossing' $(HANDOFF_LOGS)/chip_sdc_$$mode.log; done
 	@cat $(HANDOFF)/sdc_read_back.txt
 	@grep -q '^VIEW COMPARISON PASS' $(HANDOFF_CLUSTER)/timing/view_comparison.txt
 	@test "$$(grep -c '^PASS' $(HANDOFF)/sdc_read_back.txt)" -eq 2
+
+# Every release, then the abstracts of each level, which must agree across the releases
+HANDOFF_MACROS = vtc_tile vtc_cluster
+handoff_abstracts = $(foreach release,$(HANDOFF_RELEASES),$(HANDOFF_ROOT)/$(release)/$(1)/$(1).lef)
+
+handoff:
+	@for release in $(HANDOFF_RELEASES); do \
+		$(MAKE) --no-print-directory handoff-release HANDOFF_RELEASE=$$release || exit 1; \
+	done
+ifneq ($(word 2,$(HANDOFF_RELEASES)),)
+	{ $(foreach macro,$(HANDOFF_MACROS),$(PYTHON) flow/scripts/compare_lef.py $(call handoff_abstracts,$(macro)) &&) true; } \
+		> $(HANDOFF_ROOT)/abstracts.txt || { cat $(HANDOFF_ROOT)/abstracts.txt; exit 1; }
+	@cat $(HANDOFF_ROOT)/abstracts.txt
+endif
 
 # Broken inputs that each check must refuse
 # $(1) log, $(2) text that the failure prints, $(3) the run
@@ -269,7 +321,17 @@ endef
 
 HANDOFF_SELFTEST := $(HANDOFF_WORK)/selftest
 
-handoff-selftest: $(HANDOFF)/MANIFEST.txt
+handoff-selftest:
+	@for release in $(HANDOFF_RELEASES); do \
+		$(MAKE) --no-print-directory handoff-selftest-release HANDOFF_RELEASE=$$release || exit 1; \
+	done
+	@mkdir -p $(HANDOFF_ROOT)/selftest
+	sed '0,/^ *RECT /s/^\( *RECT  *\)[0-9.]*/\10.5/' $(HANDOFF)/vtc_cluster/vtc_cluster.lef \
+		> $(HANDOFF_ROOT)/selftest/moved_pin.lef
+	$(call handoff_expect_fail,$(HANDOFF_ROOT)/selftest/moved_pin.log,ABSTRACTS DIFFER,\
+		$(PYTHON) flow/scripts/compare_lef.py $(HANDOFF)/vtc_cluster/vtc_cluster.lef $(HANDOFF_ROOT)/selftest/moved_pin.lef)
+
+handoff-selftest-release: $(HANDOFF)/MANIFEST.txt
 	@mkdir -p $(HANDOFF_SELFTEST)
 	$(HANDOFF_KLAYOUT_PYTHON) -c "import klayout.db as db; layout = db.Layout(); layout.read('$(HANDOFF_CLUSTER)/vtc_cluster.gds'); \
 		layout.cell('vtc_tile').clear(); layout.write('$(HANDOFF_SELFTEST)/empty_tile.gds')"
@@ -289,7 +351,7 @@ handoff-selftest: $(HANDOFF)/MANIFEST.txt
 	$(call handoff_expect_fail,$(HANDOFF_SELFTEST)/missing_port.log,ports in one session only,\
 		$(PYTHON) flow/scripts/compare_views.py --corner ss $(HANDOFF_WORK)/ports_flat_ss.csv \
 		$(HANDOFF_SELFTEST)/ports_view_ss.csv --limit $(HANDOFF_COMPARE_LIMIT))
-	sed 's/^\(sin_data\[7\],input,setup,clk,709.00,\)\([0-9.-]*\)/\1100.00/' $(HANDOFF_WORK)/ports_flat_ss.csv > $(HANDOFF_SELFTEST)/ports_flat_ss.csv
+	sed 's/^\(sin_data\[7\],input,setup,clk,$(HANDOFF_CLK_PERIOD).00,\)\([0-9.-]*\)/\1100.00/' $(HANDOFF_WORK)/ports_flat_ss.csv > $(HANDOFF_SELFTEST)/ports_flat_ss.csv
 	$(call handoff_expect_fail,$(HANDOFF_SELFTEST)/shifted_port.log,sin_data\[7\] setup: view differs,\
 		$(PYTHON) flow/scripts/compare_views.py --corner ss $(HANDOFF_SELFTEST)/ports_flat_ss.csv \
 		$(HANDOFF_WORK)/ports_view_ss.csv --limit $(HANDOFF_COMPARE_LIMIT) --exempt sout_data[64])
@@ -310,3 +372,11 @@ handoff-selftest: $(HANDOFF)/MANIFEST.txt
 	sed '/^#   set core_scan_in {}/,/^#   }/d' $(HANDOFF_CLUSTER)/sdc/vtc_cluster_chip_shift.sdc > $(HANDOFF_SELFTEST)/chip_no_scan_lists.sdc
 	$(call handoff_expect_fail,$(HANDOFF_SELFTEST)/chip_no_scan_lists.log,FAIL.*core_scan_in.*no such variable,\
 		$(call handoff_chip_sdc,$(HANDOFF_SELFTEST)/chip_no_scan_lists.sdc,shift,$(HANDOFF_SELFTEST)/chip_no_scan_lists_stand_in.sdc))
+	sed '/-ignore_clock_latency\|set_false_path -hold/d' $(HANDOFF_CLUSTER)/sdc/vtc_cluster_chip_func.sdc \
+		> $(HANDOFF_SELFTEST)/chip_no_bounds.sdc
+	$(call handoff_expect_fail,$(HANDOFF_SELFTEST)/chip_no_bounds.log,FAIL.*crossing clk to ring_clk: [0-9]* of [0-9]* paths without a bound,\
+		$(call handoff_chip_sdc,$(HANDOFF_SELFTEST)/chip_no_bounds.sdc,func,$(HANDOFF_SELFTEST)/chip_no_bounds_stand_in.sdc))
+	sed 's/^set vtc_cluster_clk_period .*/set vtc_cluster_clk_period 700/' $(HANDOFF_CLUSTER)/sdc/vtc_cluster_chip_func.sdc \
+		> $(HANDOFF_SELFTEST)/chip_other_period.sdc
+	$(call handoff_expect_fail,$(HANDOFF_SELFTEST)/chip_other_period.log,FAIL.*vtc_cluster_clk_period is 700. not $(HANDOFF_CLK_PERIOD),\
+		$(call handoff_chip_sdc,$(HANDOFF_SELFTEST)/chip_other_period.sdc,func,$(HANDOFF_SELFTEST)/chip_other_period_stand_in.sdc))

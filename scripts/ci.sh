@@ -140,10 +140,6 @@ step "flat timing fails on bad inputs" make flat-timing-selftest
 step "flat timing" make flat-timing
 step "flat timing 1.1" make eco-flat-timing
 
-# hand-off views of both levels, read back and compared with flat timing
-step "hand-off views" make handoff
-step "hand-off checks fail on bad inputs" make handoff-selftest
-
 # the grade's chain
 wait $grade_pid
 cat build/ci/grade.log
@@ -158,6 +154,11 @@ else
     failed=$((failed + 1))
     failures+=("release 1.2 chain ended without its counts")
 fi
+
+# hand-off views of both levels and both grades, read back and compared with flat timing,
+# once the grade's layouts are there
+step "hand-off views" make handoff
+step "hand-off checks fail on bad inputs" make handoff-selftest
 
 for name in "${failures[@]}"; do
     echo "failed: $name"

@@ -25,18 +25,30 @@ if {[llength [get_cells -quiet $instance]] != 1} {
 }
 read_spef -path $instance $::env(SPEF_IN)
 
-# Budget lines
-# They follow the heading as comments indented by three spaces. The shell's ports stand for
-# the chip's logic around the macro, so the budgets are set on them, and a port that no budget
-# names is left without a delay.
+# Budget lines and periods
+# The budgets follow the heading as comments indented by three spaces. The shell's ports stand
+# for the chip's logic around the macro, so the budgets are set on them, and a port that no
+# budget names is left without a delay. The periods that the file states must be those of the
+# release.
 set budgets {}
+set stated {}
 set handle [open $::env(CHIP_SDC)]
 foreach line [split [read $handle] "\n"] {
     if {[regexp {^#   (.*)$} $line -> text]} {
         lappend budgets $text
+    } elseif {[regexp {^set vtc_cluster_(clk|ring)_period (\S+)$} $line -> clock value]} {
+        dict set stated $clock $value
     }
 }
 close $handle
+foreach {clock expected} [list clk $::env(CLK_PERIOD) ring $::env(RING_PERIOD)] {
+    if {![dict exists $stated $clock]} {
+        fail "no vtc_cluster_${clock}_period"
+    }
+    if {[dict get $stated $clock] != $expected} {
+        fail "vtc_cluster_${clock}_period is [dict get $stated $clock], not $expected"
+    }
+}
 set budget_commands [llength [lsearch -all -regexp $budgets {^set_}]]
 if {$budget_commands == 0} {
     fail "no budget lines"
@@ -136,17 +148,56 @@ if {[llength $failures]} {
     fail [join $failures "; "]
 }
 
-# Crossings inside the macro
-# The chip SDC has no exception for the ring handshake between clk and ring_clk, which the
-# timing views hide. The netlist shows those paths, timed as if the clocks were related. They
-# are reported for the record and are not held to a limit.
-foreach {from to} {ring_clk clk clk ring_clk} {
-    foreach delay {max min} {
-        report_checks -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay -format end \
-            -group_path_count 3 -digits 1
+# Resets and crossings inside the macro
+# The netlist shows the ring handshake between clk and ring_clk, which the timing views hide.
+# Every path of a reset to its synchronizer and every path between the clocks must carry a
+# bound of the chip SDC and meet it, and none may keep a hold check. Without the bounds the
+# crossings are timed as if the clocks were related.
+proc check_bounded {name selection} {
+    set paths [find_timing_paths {*}$selection -path_delay max -group_path_count 100000 \
+        -endpoint_path_count 1 -sort_by_slack]
+    if {![llength $paths]} {
+        fail "$name: no path"
     }
+    set report_file $::env(STAND_IN_OUT).[string map {" " _} $name]
+    report_checks {*}$selection -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+        -format full -digits 1 > $report_file
+    set handle [open $report_file]
+    set report [read $handle]
+    close $handle
+    set bounded [regexp -all -line {^\s*[-0-9.]+\s+[-0-9.]+\s+max_delay$} $report]
+    set worst [lindex $paths 0]
+    set slack [get_property $worst slack]
+    set endpoint [get_full_name [get_property $worst endpoint]]
+    set holds [find_timing_paths {*}$selection -path_delay min -group_path_count 100000 \
+        -endpoint_path_count 1 -sort_by_slack]
+    puts [format "%s: %d paths, %d under a bound, worst setup slack %.1f ps (%s), %d hold checks" \
+        $name [llength $paths] $bounded $slack $endpoint [llength $holds]]
+    if {$bounded != [llength $paths]} {
+        lappend ::bound_failures "$name: [expr {[llength $paths] - $bounded}] of [llength $paths] paths without\
+            a bound, worst setup slack [format %.1f $slack] ps at $endpoint"
+    } elseif {$slack < 0} {
+        lappend ::bound_failures "$name: setup slack [format %.1f $slack] ps at $endpoint"
+    }
+    if {[llength $holds]} {
+        lappend ::bound_failures "$name: [llength $holds] hold checks left,\
+            worst [format %.1f [get_property [lindex $holds 0] slack]] ps"
+    }
+    return [llength $paths]
+}
+
+set bound_failures {}
+set bounded_paths 0
+foreach port $::env(RESET_PORTS) {
+    incr bounded_paths [check_bounded "reset $port" [list -through [get_pins $instance/$port]]]
+}
+foreach {from to} {ring_clk clk clk ring_clk} {
+    incr bounded_paths [check_bounded "crossing $from to $to" [list -from [get_clocks $from] -to [get_clocks $to]]]
+}
+if {[llength $bound_failures]} {
+    fail [join $bound_failures "; "]
 }
 
 puts "PASS $sdc_name: [llength [all_inputs -no_clocks]] inputs and [llength [all_outputs]] outputs held by\
     $budget_commands budget commands or case analysis, [sta::endpoint_count] endpoints constrained,\
-    every name matched"
+    $bounded_paths reset and crossing paths bounded, clk period $::env(CLK_PERIOD) ps, every name matched"
