@@ -342,3 +342,47 @@ as a functional ECO on the released layouts, and found five cases.
      - ``vtc_cluster_tb +test=workload`` (SATURATE of the tiles over the
        ring, then a broadcast clear), cluster ECO sign-off with ``levels``
        (run E1)
+
+A fifth review read the plan for release 1.2, the 1.50 GHz grade of
+release 1.1, against the budgets and the limits, and found three cases.
+
+.. list-table:: Fifth review
+   :header-rows: 1
+   :widths: 6 8 34 34 18
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covering test or run
+   * - R5-1
+     - medium
+     - The tile's control input and output delays were 330 ps while the
+       edge was split as 330 (strip), 28 (wire) and 330 (tile), so the tile
+       could take 358 ps and the wire was counted on neither side. At
+       666 ps a ``cfg_`` strobe or ``rst_n`` path would pass both levels'
+       own sign-off and fail cluster and flat setup by up to 28 ps.
+     - The grade's tile constraints count the wire once: 308 ps for the
+       strip, 28 for the wire, so the tile's control delays are 336 ps and
+       the tile keeps 309 ps. Release 1.1's tile missed this by 24 ps on
+       ``rst_n`` into ``u_regs.ctl_error``, which the grade's layout mends.
+     - grade tile sign-off ``slack``; cluster sign-off and flat timing of
+       the grade at SS and FF, with the worst control-edge path in the
+       record (runs G1, G2)
+   * - R5-2
+     - medium
+     - One constraint file with budgets written as formulas of the period
+       would change the 1.0 values, the rebuilt 1.0 tile would differ from
+       the signed-off one, and the 1.1 ECO's frozen table, which compares
+       against the same rebuilt database, would still pass.
+     - The 1.0 and 1.1 constraint files are unchanged. The grade has its
+       own files with its own values.
+     - ``make signoff-1.1`` from a clean checkout after the grade, with the
+       DEF checksums of the rebuilt databases equal to run R2's (run G3)
+   * - R5-3
+     - low
+     - A bench running at 709 ps gives 1.41 GHz activity, so power and IR
+       drop would read about 6% low and could hide a miss of the 2% limit.
+     - The grade's design files give both benches 0.666 ns.
+     - grade sign-off ``power`` and ``ir`` with ``workload_ns`` and the
+       bench's printed period in the record (run G2)

@@ -25,6 +25,9 @@ R1    both         08fa168   release PASS    +49.6   0      +9.1 (FF)    none   
 E1    tile 1.1     94d4ff3   SIGNOFF PASS    +27.6   0      +4.6 (FF)    none     0         ECO: 67 cells added, 0 moved, 71.4%
 E1    cluster 1.1  94d4ff3   SIGNOFF PASS    +49.6   0      +9.1 (FF)    none     0         1.0 layout, 1.1 tiles, 0 changed
 R2    both 1.1     fa1352a   release PASS    +49.6   0      +9.1 (FF)    none     0         release 1.1, tile and cluster
+G1    tile 1.2     83e7374   sign-off        +25.2   0      +4.2 (FF)    none     0         666 ps, 72.8% utilized, 8.7% SLVT
+G1    cluster 1.2  0302bed   sign-off        +64.5   0      +8.4 (FF)    none     0         666 ps, 1.0 outline, flops LVT
+G2    both 1.2     0302bed   SIGNOFF PASS    +64.5   0      +8.4 (FF)    none     0         release 1.2, recorded, tile +25.2
 ===== ============ ========= =============== ======= ====== ============ ======== ========= ===============================
 
 .. [#] Before the clock tree, with ideal clocks. The west inputs carry a -30 ps
@@ -59,3 +62,10 @@ tile: one ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of
 R2 is release 1.1: ``make signoff SIGNOFF_ARGS=--release`` from a clean
 checkout of ``fa1352a``, with both 1.1 configurations passing the release
 bars. Its slack figures are the cluster's.
+
+G1 is the first layout of release 1.2, the 1.50 GHz grade, at both levels
+in the working tree, with the sign-off runs that showed it closed (only the
+record check open). G2 is one ``make signoff SIGNOFF_ARGS=--record`` from a
+clean checkout of ``0302bed``, which rebuilt the 1.0 databases and the
+grade's, signed off both grade configurations and ran the own checks. Its
+slack figures are the cluster's.

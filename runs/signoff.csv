@@ -14,6 +14,21 @@ vtc_cluster,setup_slack_ns,0.049609
 vtc_cluster,synth_cells,13273
 vtc_cluster,timed_endpoints,30618
 vtc_cluster,wire_length_um,248489
+vtc_cluster-1500,bench_lane_busy_pct,94.1
+vtc_cluster-1500,bench_link_busy_pct,100
+vtc_cluster-1500,cell_area_um2,3865.96
+vtc_cluster-1500,core_area_um2,60062.3
+vtc_cluster-1500,die_area_um2,60062.3
+vtc_cluster-1500,excepted_endpoints,328
+vtc_cluster-1500,exceptions,10
+vtc_cluster-1500,hold_slack_ns,0.008353
+vtc_cluster-1500,max_delays_ns,10.666
+vtc_cluster-1500,period_ns,0.666
+vtc_cluster-1500,power_mw,119.274
+vtc_cluster-1500,setup_slack_ns,0.064495
+vtc_cluster-1500,synth_cells,13272
+vtc_cluster-1500,timed_endpoints,30618
+vtc_cluster-1500,wire_length_um,251674
 vtc_cluster-eco,bench_lane_busy_pct,94.11
 vtc_cluster-eco,bench_link_busy_pct,100
 vtc_cluster-eco,cell_area_um2,3828.91
@@ -44,6 +59,21 @@ vtc_tile,setup_slack_ns,0.027623
 vtc_tile,synth_cells,13149
 vtc_tile,timed_endpoints,13130
 vtc_tile,wire_length_um,84898.2
+vtc_tile-1500,bench_cycles,1248
+vtc_tile-1500,bench_lane_busy_pct,94.1
+vtc_tile-1500,bench_link_busy_pct,100
+vtc_tile-1500,cell_area_um2,2617.91
+vtc_tile-1500,core_area_um2,3625.24
+vtc_tile-1500,die_area_um2,3756.46
+vtc_tile-1500,excepted_endpoints,0
+vtc_tile-1500,exceptions,2
+vtc_tile-1500,hold_slack_ns,0.004188
+vtc_tile-1500,period_ns,0.666
+vtc_tile-1500,power_mw,9.09547
+vtc_tile-1500,setup_slack_ns,0.025239
+vtc_tile-1500,synth_cells,13218
+vtc_tile-1500,timed_endpoints,13146
+vtc_tile-1500,wire_length_um,92629.2
 vtc_tile-eco,bench_cycles,1248
 vtc_tile-eco,bench_lane_busy_pct,94.1
 vtc_tile-eco,bench_link_busy_pct,100

@@ -1,7 +1,8 @@
 # Lichingo-VTC
 
 Lichingo-VTC is the vector tile cluster of a many-core vision processor,
-hardened as one ASAP7 macro at 1.41 GHz (709 ps). It holds twelve copies of
+hardened as one ASAP7 macro in two grades, 1.41 GHz (709 ps) and 1.50 GHz
+(666 ps), which share one abstract. It holds twelve copies of
 one logic-only tile in two rows of six, with the cluster controller in a
 strip between the rows and credit buffers at both ends of each row. A tile
 takes two 64-bit streams on its west edge and drives two on its east edge.
@@ -11,6 +12,49 @@ rounded and saturated write-back) compute on one buffer while the stream
 units fill and drain the other. A 100 MHz register ring configures it.
 
 ![The routed cluster: twelve hardened tiles, the strip and the end columns](doc/images/vtc_cluster_small.png)
+
+## Release 1.2
+
+Release 1.2 is a 1.50 GHz grade of release 1.1: the same function,
+SATURATE included, laid out again at 666 ps at both levels with the same
+outlines, pins and pin order, so that a chip can take either grade with the
+same abstract (Specification, "Release 1.2: the 1.50 GHz grade"). The grade
+has its own constraints (`constraints/vtc_tile_1500.sdc`,
+`constraints/vtc_cluster_1500.sdc`) and make rules (`flow/grade.mk`), and
+both levels are built from release 1.1's sources with the 1.0 flow scripts.
+The 1.0 and 1.1 constraints are unchanged. The time came from the flow's
+threshold swaps and sizing, without an RTL change: the tile has 8.7% SLVT
+cells (2.2% in 1.1), and every flop of both levels is LVT.
+
+![The release 1.2 tile](doc/images/vtc_tile_1500.png)
+
+![The release 1.2 cluster](doc/images/vtc_cluster_1500.png)
+
+Figures of 1.2 come from run G2, one `make signoff SIGNOFF_ARGS=--record`
+from a clean checkout of commit `0302bed` (`runs/G2_release_1_2_record.rst`),
+and those of 1.1 from run E1, unless the row says otherwise.
+
+| target | specification | 1.41 GHz (release 1.1) | 1.50 GHz (release 1.2) |
+|---|---|---|---|
+| clock | 709 ps, and 666 ps for the grade, at SS with OCV 5% and 21 ps setup uncertainty | tile +27.6 ps setup at SS, +4.6 ps hold at FF (E1) | tile +25.2 ps, +4.2 ps (G2) |
+| | | cluster +49.6 ps, +9.1 ps, tiles by their views (E1) | cluster +64.5 ps, +8.4 ps (G2) |
+| | | flat +23.3 ps setup at SS, +5.1 ps hold at FF (E1) | flat +21.6 ps setup at SS, +4.1 ps hold at FF; shift mode met at SS and FF (G2) |
+| control edge (R5-1) | strip 308, wire 28, tile 309 ps at 666 | tile control delays 330 ps | tile control delays 336 ps; worst flat control path +123.1 ps at SS, `u_tile_r0_c2/u_regs.cfg_rvalid` to the strip's return gate (+50.1 ps at 1.41 GHz), worst hold +41.3 ps at FF (G2) |
+| hop | 645 ps at 666, 92 ps for channel and skew | sender 288, receiver 308 ps | sender 248, receiver 305 ps; worst tile-to-tile hop +239.8 ps at SS (`r1` channel 1, `c2` to `c3`), +80.7 ps hold at FF (G2) |
+| store read in one cycle | every tile | +56.4 ps setup at SS, +24.8 ps hold at FF in all twelve tiles (E1) | +52.9 ps, +23.1 ps in all twelve tiles (G2) |
+| SLVT share | 28% of cells | tile 2.2% | tile 8.74%, cluster with its tiles 8.17% of 219,410 cells; no SLVT flop at either level (G2, own check) |
+| tile skew | 60 ps | 19.1 ps (sign-off) | 25.1 ps (sign-off) |
+| cluster skew | 120 ps | 22.6 ps (sign-off) | 17.9 ps (sign-off) |
+| IR drop | 1% tile, 2% cluster | tile 0.32%, cluster 1.63% | tile 0.27%, cluster 1.77% |
+| TT power on the bench workload | | tile 8.36 mW, cluster 109.8 mW | tile 9.10 mW, cluster 119.3 mW; workload 23,951 ns, bench clock 0.666 ns |
+| lane and link throughput | 88.8 and 100 | 94.1 / 100 | 94.1 / 100 (cycle counts unchanged) |
+| outlines | tile at most 3,760 um2, cluster at most 60,100 um2 | 3,756 um2 (71.4% utilized), 60,062 um2 | the same outlines, pins and pin order (frozen against 1.0); tile 72.8% utilized |
+| cells placed | about 310,000 | 171,263 (sign-off's count over both levels) | 171,656; tile 16,496 and top 21,458 placed |
+| equivalence | against the release 1.1 RTL | ECO netlist 386 of 386 points | tile 386 of 386, cluster 2,805 (15,687 register by register) |
+| scan | every chain flushes | tile 791 to 796, cluster 4,746 to 4,776, 6,273, 168 | tile 792, 793, 793, 793; cluster 4,752 to 4,758, 6,273, 168 (G2) |
+| DRC | no violation | tile 47 of 49 windows, cluster 126 of 630 | tile 49 of 49 windows in eight draws, cluster 126 of 630 (G1) |
+| coverage, mutants, faults | 90%; 85% of 30, 70% of 20; each caught | tile 100/100, 30/30, 20/20, 10 of 10; cluster 99.5/98.2, 30/30, 19/20, 25 of 25 | tile 100/100, 30/30, 20/20, 10 of 10; cluster 99.5/97.7, 30/30 (mutant 23 set aside, see Status), 19/20, 25 of 25 |
+| hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC | release 1.1's in `build/handoff/eco` (`make handoff`) | the grade's in `build/handoff/1500`, read back, chip SDC at 666 ps, views within 0.94 ps of flat timing, LEF abstracts of both levels equal to 1.1's (`make handoff` on G1's layouts, whose DEFs equal G2's) |
 
 ## Release 1.1
 
@@ -65,46 +109,54 @@ R1); `make signoff-1.0` signs it off again.
 
 Closed:
 
+- Release 1.2, the 1.50 GHz grade, passes sign-off at both levels
+  (`vtc_tile-1500`, `vtc_cluster-1500`) with the locked limits, a goal of
+  0.666 ns on the functional period and a frozen table that holds ports,
+  pins, pin order and outline to the 1.0 layout (run G2). The own checks
+  pass on its layouts, and both netlists are proved equivalent to the
+  release 1.1 RTL. The 1.0 DEFs that the grade's clean build rebuilt equal
+  release 1.0's (MD5 `6d2a3c32` tile, `da95be5f` cluster).
+- The grade's tile constraints count the strip wire of the control edge
+  once (R5-1). On release 1.1's tile the control input `rst_n` missed that
+  budget by 24 ps at 666 ps; the grade's tile meets it, and flat timing
+  shows +123.1 ps on the worst control path.
 - Release 1.1 is signed off at both levels with the release bars (run R2,
-  commit `fa1352a`), and was recorded in run E1: SIGNOFF PASS of
-  `vtc_tile-eco` (29 checks) and `vtc_cluster-eco` (31), each with the
-  locked limits, a frozen table against its 1.0 database and targets for
-  the change, and the own checks after them (scan flush, reset from X with
-  SATURATE read back, SLVT, skew, port registers, floorplan rules, flat
-  timing in both modes at SS and FF, equivalence).
-- The ECO keeps every 1.0 cell in place, and the tile's clock tree gains
-  only the four new sinks. The new paths have at least 12.4 ps of hold at
-  FF and 63.8 ps of setup at SS after extraction.
-- The tile bench checks SATURATE against the model after every write-back
-  of a dedicated run and after every phase of the others, at the exact
-  cycle it sets, and under clears, stops, drops and resets. The cluster
-  bench reads it over the ring in all twelve tiles and clears them by one
-  broadcast write.
-- `make handoff` reads back the chip SDC files with the hand-off netlist and
-  SPEF (no unmatched name, no unconstrained endpoint), and its self-test
-  fails on four broken files. The read-back found scan port lists missing
-  from those files, which is fixed.
-- The specification settles that the tile needs no M4 straps: the M5 straps
-  drop straight to the rails and the tile's drop is 0.32% of its 1% share.
+  commit `fa1352a`), recorded in run E1, with a frozen table against its
+  1.0 database and targets for the change.
+- Cluster mutant 23 (the buffer compare of `hit_b` stuck at 1 in the RD
+  stage) cannot be observed: a write-back in RD was issued in the cycle
+  before, which is never a start or a swap, so it is always for the compute
+  buffer and the compare is already true. `make proof-sequencer` proves
+  this without a depth limit on the 1.0 and 1.1 sequencer, and fails on a
+  copy whose swap does not wait for issue to end. Sign-off sets the mutant
+  aside when its own analysis ends within its time limit and counts it as a
+  survivor otherwise, so the count is 30 or 29 of 30 from run to run. Of
+  16 stored cluster mutation runs read on this machine, 10 set it aside and
+  6 counted it (two 1.0 runs and four CI runs; E1's folder was not kept),
+  so it was not only E1, as this file said before. Release 1.0's record,
+  which said the workload catches it, described the compare stuck at 1 in
+  all four stages, which the workload does catch (lanes 79.98% busy).
+- The chip SDC files state their grade's clk period and bound the ring
+  crossings and the resets of the macro by pin. The read-back with the
+  hand-off netlist meets them and fails without them (`doc/integration.rst`).
+- Every DRC window of the grade's tile was checked (49 of 49 in eight
+  draws, run G1).
 
 Open:
 
 - The cell count is below the requirements' figure of about 310,000 placed
-  cells: 171,263 in both levels. Nothing was padded.
+  cells: 171,656 in both levels of the grade. Nothing was padded.
 - Cluster mutant 98 survives (a tile's run flag that loses its reset; run
-  C4). Mutant 23 (a bypass hit for the other buffer) is caught by no run of
-  the cluster bench, although release 1.0's record said the workload
-  catches it; sign-off set it aside in R2 and other runs, but counted it
-  as a survivor in E1 (run E1).
+  C4).
 - The placed tile does not keep the specification's four lane slices (run
   T6).
-- The DRC deck samples windows: three seeds covered 47 of the ECO tile's 49
-  windows, every new cell among them (run E1), and 199 of the cluster's 630
-  on release 1.0 (run R1). ASAP7 has no LVS deck (metal and vias traced to
-  the cells' pins).
-- The chip SDC files carry no exception between `clk` and `ring_clk`, which
-  a chip that times the macro from its netlist must add
-  (`doc/integration.rst`, "What was not checked").
+- The DRC deck samples windows: the cluster's draw covered 126 of its 630
+  windows in the grade (run G1), 47 of the ECO tile's 49 were covered in
+  release 1.1 (run E1). ASAP7 has no LVS deck (metal and vias traced to the
+  cells' pins).
+- The chip SDC read-back runs at SS with the netlist only, and the
+  crossing pins it names belong to one layout, so each grade's chip SDC
+  fits only that grade's netlist.
 - LANES below 4 is not simulated with SATURATE (the bench may not override
   parameters).
 
@@ -119,27 +171,34 @@ mutants, both levels' flows at full size through routing and GDS, the tile
 ECO through routing with its frozen, routed and equivalence checks, the
 early sign-off runs, the routed layouts' sign-off checks of 1.0 and 1.1,
 the project's own checks with the port register check, equivalence of both
-routed netlists to the RTL, the flat timing of 1.0 and 1.1 in both modes and
-the hand-off views, each own check also on a bad input, and ends with a line
-of passed and failed steps: 37 steps in 35 minutes on 15 cores, in a clean
-clone of `0dfc41c` with an empty HOME. Other targets:
+routed netlists to the RTL, the sequencer proof, the flat timing of 1.0 and
+1.1 in both modes and the hand-off views of 1.1 and 1.2, each own check
+also on a bad input. Beside those, at four threads, it runs the 1.50 GHz
+grade's chain: the function of both levels at 666 ps, both flows through
+routing, their early and routed sign-off checks, equivalence, the own
+checks and flat timing. It ends with a line of passed and failed steps.
+The last full run of it before this change took 35 minutes (37 steps, a
+clean clone of `0dfc41c`); the figure for this commit is in the run index.
+Other targets:
 
 | target | what it does |
 |---|---|
 | `make model` | the two Murphi models (installs the model checker if missing) |
 | `make tile-final`, `make cluster-final` | the layouts, to GDS |
-| `make signoff` | release 1.1: rebuilds both 1.0 levels, runs the ECO, the full sign-off of both 1.1 configurations and the own checks (`SIGNOFF_ARGS="--release"` for the release bars, about 40 minutes) |
-| `make signoff-1.0` | release 1.0's sign-off |
+| `make signoff` | release 1.2, the 1.50 GHz grade: rebuilds both 1.0 levels and both grade levels, the full sign-off of both grade configurations and the own checks (`SIGNOFF_ARGS="--release"` for the release bars, about 35 minutes) |
+| `make signoff-1.1`, `make signoff-1.0` | release 1.1's and release 1.0's sign-off |
+| `make grade-tile`, `make grade-cluster`, `make grade-checks` | the grade's layouts with their views, and its own checks, floorplan rules and equivalence |
+| `make proof-sequencer` | the unbounded proof that a write-back in the RD stage is for the compute buffer, on the 1.0 and 1.1 RTL |
 | `make eco-tile`, `make eco-cluster`, `make eco-checks` | the patched sources, the ECO on the routed tile with its views, the 1.1 cluster's GDS; the own checks of 1.1 |
 | `make checks`, `make check-ports-cluster` | scan flush, reset from X, SLVT share and skew; the cluster's stream inputs into port registers |
 | `make flat-timing` | flat timing of both levels at SS and FF, functional and shift modes |
-| `make handoff` | the hand-off views of release 1.1 in `build/handoff/`, read back, with a manifest (`HANDOFF_RELEASE=base` for 1.0's) |
+| `make handoff` | the hand-off views of release 1.1 and its 1.50 GHz grade in `build/handoff/eco/` and `build/handoff/1500/`, read back, with a manifest each, and their abstracts compared (`HANDOFF_RELEASE=base` for 1.0's alone) |
 | `make tile-image`, `make cluster-image`, `make tile-units-image` | the layout pictures in `doc/images/` |
 | `make cluster-utilization` | cell utilization of the end columns and the strip |
 
 The project needs the `signoff` command (the sign-off tool), the
 OpenROAD-flow-scripts flow in `$FLOW_HOME` with its ASAP7 platform,
-OpenROAD, Verilator and Python 3. The programs that synthesize, lay out,
+OpenROAD, Verilator, Python 3, and SymbiYosys with Yosys for the sequencer proof. The programs that synthesize, lay out,
 simulate and check equivalence, with their versions and settings, are
 described in `tools/README.rst`.
 
@@ -150,12 +209,12 @@ described in `tools/README.rst`.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `tests/cases/` | testbenches and the cases that the reference model writes |
 | `eco/` | release 1.1: patches to the RTL, model and benches, faults of the change, make rules |
-| `designs/` | the tile's design file, and the 1.1 design files of both levels |
+| `designs/` | the tile's design file, and the 1.1 and 1.2 design files of both levels |
 | `tests/faults/`, `tests/netlists/` | faults planted by sign-off's `faults` check; a small netlist for the port check's self-test |
 | `model/` | Python reference model and case generators |
-| `formal/` | Murphi models of the link protocol and the tile pipeline |
+| `formal/` | Murphi models of the link protocol and the tile pipeline, and the sequencer's property with its proof job |
 | `constraints/` | SDC by level and mode |
-| `flow/` | flow settings, floorplan, pin plan, grid, scan and clock scripts |
+| `flow/` | flow settings, floorplan, pin plan, grid, scan and clock scripts; `grade.mk` for the 1.50 GHz grade |
 | `signoff/` | sign-off configurations, the locked limits, open items |
 | `scripts/` | CI and the project's own checks |
 | `doc/` | specification, interface, review table, integration notes, models |
@@ -163,6 +222,14 @@ described in `tools/README.rst`.
 | `tools/` | tool-specific make includes, scripts, notes and log excerpts |
 
 ## Release notes
+
+Release 1.2 is a 1.50 GHz grade of release 1.1 with the same function and
+abstract, laid out again at both levels with its own constraints and
+sign-off configurations. A chip takes the views of one grade from that
+grade's hand-off folder; the LEF abstracts of both grades are equal
+(`doc/integration.rst`, "Grades"). The chip SDC files of both grades now
+carry the macro's crossing and reset bounds by pin and state their clk
+period.
 
 Release 1.1 adds SATURATE to the tile, made as an ECO on the routed 1.0
 layouts, with its own sign-off configurations at both levels, the hand-off
