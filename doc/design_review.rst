@@ -378,7 +378,7 @@ release 1.1, against the budgets and the limits, and found three cases.
      - The 1.0 and 1.1 constraint files are unchanged. The grade has its
        own files with its own values.
      - ``make signoff-1.1`` from a clean checkout after the grade, with the
-       DEF checksums of the rebuilt databases equal to run R2's (run G3)
+       DEF checksums of the rebuilt databases equal to run R2's (``6d2a3c32``, ``f31dfacc``, ``da95be5f``; run G3)
    * - R5-3
      - low
      - A bench running at 709 ps gives 1.41 GHz activity, so power and IR

@@ -28,6 +28,8 @@ R2    both 1.1     fa1352a   release PASS    +49.6   0      +9.1 (FF)    none   
 G1    tile 1.2     83e7374   sign-off        +25.2   0      +4.2 (FF)    none     0         666 ps, 72.8% utilized, 8.7% SLVT
 G1    cluster 1.2  0302bed   sign-off        +64.5   0      +8.4 (FF)    none     0         666 ps, 1.0 outline, flops LVT
 G2    both 1.2     0302bed   SIGNOFF PASS    +64.5   0      +8.4 (FF)    none     0         release 1.2, recorded, tile +25.2
+R3    both 1.2     cbd13ff   release PASS    +64.5   0      +8.4 (FF)    none     0         release 1.2, tile and cluster
+G3    both 1.1     cbd13ff   SIGNOFF PASS    +49.6   0      +9.1 (FF)    none     0         release 1.1 again, 1.0 DEFs equal
 ===== ============ ========= =============== ======= ====== ============ ======== ========= ===============================
 
 .. [#] Before the clock tree, with ideal clocks. The west inputs carry a -30 ps
@@ -69,3 +71,11 @@ record check open). G2 is one ``make signoff SIGNOFF_ARGS=--record`` from a
 clean checkout of ``0302bed``, which rebuilt the 1.0 databases and the
 grade's, signed off both grade configurations and ran the own checks. Its
 slack figures are the cluster's.
+
+R3 is release 1.2: ``make signoff SIGNOFF_ARGS=--release`` from a clean
+checkout of ``cbd13ff``, run alone, with both grade configurations passing
+the release bars.
+
+G3 is ``make signoff-1.1`` from a clean checkout of ``cbd13ff``, after the
+grade landed: both 1.1 configurations passed again, and the rebuilt 1.0 and
+ECO DEFs equal those of run R2.

@@ -30,9 +30,13 @@ cells (2.2% in 1.1), and every flop of both levels is LVT.
 
 ![The release 1.2 cluster](doc/images/vtc_cluster_1500.png)
 
-Figures of 1.2 come from run G2, one `make signoff SIGNOFF_ARGS=--record`
-from a clean checkout of commit `0302bed` (`runs/G2_release_1_2_record.rst`),
-and those of 1.1 from run E1, unless the row says otherwise.
+The release commit is `cbd13ff`. Run R3, `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout of it, run alone, passed at
+both levels with the release bars and nothing open
+(`runs/R3_release_1_2.rst`). Figures of 1.2 come from run G2, one
+`make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit
+`0302bed` (`runs/G2_release_1_2_record.rst`), and R3 repeated them. Those
+of 1.1 come from run E1, unless the row says otherwise.
 
 | target | specification | 1.41 GHz (release 1.1) | 1.50 GHz (release 1.2) |
 |---|---|---|---|
@@ -109,13 +113,15 @@ R1); `make signoff-1.0` signs it off again.
 
 Closed:
 
-- Release 1.2, the 1.50 GHz grade, passes sign-off at both levels
-  (`vtc_tile-1500`, `vtc_cluster-1500`) with the locked limits, a goal of
+- Release 1.2, the 1.50 GHz grade, is signed off at both levels with the
+  release bars (run R3, commit `cbd13ff`; `vtc_tile-1500`,
+  `vtc_cluster-1500`) with the locked limits, a goal of
   0.666 ns on the functional period and a frozen table that holds ports,
   pins, pin order and outline to the 1.0 layout (run G2). The own checks
   pass on its layouts, and both netlists are proved equivalent to the
-  release 1.1 RTL. The 1.0 DEFs that the grade's clean build rebuilt equal
-  release 1.0's (MD5 `6d2a3c32` tile, `da95be5f` cluster).
+  release 1.1 RTL. After the grade, `make signoff-1.1` from a clean
+  checkout passed again, and the rebuilt DEFs equal those of run R2 (MD5
+  `6d2a3c32` 1.0 tile, `f31dfacc` ECO tile, `da95be5f` cluster; run G3).
 - The grade's tile constraints count the strip wire of the control edge
   once (R5-1). On release 1.1's tile the control input `rst_n` missed that
   budget by 24 ps at 666 ps; the grade's tile meets it, and flat timing
