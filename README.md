@@ -182,9 +182,9 @@ routed netlists to the RTL, the sequencer proof, the flat timing of 1.0 and
 also on a bad input. Beside those, at four threads, it runs the 1.50 GHz
 grade's chain: the function of both levels at 666 ps, both flows through
 routing, their early and routed sign-off checks, equivalence, the own
-checks and flat timing. It ends with a line of passed and failed steps.
-The last full run of it before this change took 35 minutes (37 steps, a
-clean clone of `0dfc41c`); the figure for this commit is in the run index.
+checks and flat timing. It ends with a line of passed and failed steps:
+51 steps in 39 minutes on 15 cores, in a clean clone of `42a2976` with an
+empty HOME.
 Other targets:
 
 | target | what it does |
