@@ -21,6 +21,7 @@ include flow/tile.mk
 include flow/cluster.mk
 include eco/eco.mk
 include flow/grade.mk
+include flow/spare.mk
 include formal/model.mk
 include formal/proof.mk
 include tools/checks.mk
