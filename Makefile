@@ -7,7 +7,8 @@ BUILD := build
 PYTHON ?= python3
 JOBS ?= 4
 
-.PHONY: all test ci lint bench cases model signoff signoff-tile signoff-cluster signoff-1.0 signoff-1.1 \
+.PHONY: all test ci lint bench cases model signoff signoff-tile signoff-cluster signoff-1.0 signoff-1.1 signoff-1.2 \
+        signoff-tile-1500-spare signoff-cluster-1500-spare signoff-tile-spare signoff-cluster-spare \
         signoff-tile-eco signoff-cluster-eco signoff-tile-1500 signoff-cluster-1500 \
         early check-floorplan clean
 
@@ -29,6 +30,7 @@ include scripts/checks.mk
 include tools/flat.mk
 include scripts/flat.mk
 include scripts/floorplan.mk
+include scripts/spares.mk
 include tools/equiv.mk
 include flow/handoff.mk
 
@@ -46,12 +48,28 @@ lint-signoff:
 test ci:
 	bash scripts/ci.sh
 
-# Full sign-off of the newest release, 1.2 (the 1.50 GHz grade), tile
-# first, then the project's own checks. The 1.0 databases are built first,
-# since the grade's frozen tables compare against them. SIGNOFF_ARGS takes
-# --release or --record.
+# Full sign-off of the newest release, 1.3 (spare groups in both grades):
+# each grade's tile first, then its cluster, then the project's own checks.
+# The 1.0 databases are built first, since the frozen tables compare against
+# them. SIGNOFF_ARGS takes --release or --record.
 SIGNOFF_ARGS ?=
-signoff: signoff-tile-1500 signoff-cluster-1500
+signoff: signoff-tile-1500-spare signoff-cluster-1500-spare signoff-tile-spare signoff-cluster-spare
+	$(MAKE) spare-checks-1500_spare spare-checks-spare
+
+signoff-tile-1500-spare: spare-tile-1500_spare tile-final
+	signoff run signoff/vtc_tile_1500_spare.toml -j 8 $(SIGNOFF_ARGS)
+
+signoff-cluster-1500-spare: spare-cluster-1500_spare cluster-final
+	signoff run signoff/vtc_cluster_1500_spare.toml -j 8 $(SIGNOFF_ARGS)
+
+signoff-tile-spare: spare-tile-spare tile-final
+	signoff run signoff/vtc_tile_spare.toml -j 8 $(SIGNOFF_ARGS)
+
+signoff-cluster-spare: spare-cluster-spare cluster-final
+	signoff run signoff/vtc_cluster_spare.toml -j 8 $(SIGNOFF_ARGS)
+
+# Release 1.2, the 1.50 GHz grade, as it was signed off
+signoff-1.2: signoff-tile-1500 signoff-cluster-1500
 	$(MAKE) grade-checks
 
 signoff-tile-1500: grade-tile tile-final

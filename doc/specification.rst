@@ -802,3 +802,82 @@ Each level has a sign-off configuration for the grade
 the locked limits, a goal of at most 0.666 ns on the functional period, and
 a frozen table against the 1.0 layout of its level that keeps ports, pins,
 pin order and outline.
+
+Release 1.3: spare cells
+------------------------
+
+Releases 1.1 and 1.2 have no spare cells, so once their base layers are
+made, a change of function needs a new mask for every layer. Release 1.3
+lays out both grades again from the release 1.1 sources with groups of
+spare cells, so that the next release can be a change of metal and via
+layers alone. The function, outlines, pins, pin order, budgets and each
+grade's constraints stay as released, and releases 1.0, 1.1 and 1.2 still
+build byte for byte, because only the release 1.3 flows run the spare step.
+
+A group holds 18 LVT cells at their smallest drive, side by side in two
+rows:
+
+=============== ====== ========================================================
+cell            count  connection
+=============== ====== ========================================================
+``SDFHx1``      1      ``D`` tied low, ``CLK`` on the free-running tree, in a
+                       scan chain of its clock
+``INVxp33``     2      inputs tied low
+``NAND2xp33``   3      inputs tied high
+``NOR2xp33``    3      inputs tied low
+``NAND3xp33``   1      inputs tied high
+``NOR3xp33``    1      inputs tied low
+``AOI21xp33``   1      inputs tied low
+``AOI22xp33``   1      inputs tied low
+``OAI22xp33``   1      inputs tied high
+``XOR2xp5``     1      inputs tied low
+``BUFx2``       1      input tied low
+``TIELOx1``     1      drives the group's low net
+``TIEHIx1``     1      drives the group's high net
+=============== ====== ========================================================
+
+The mix follows the SATURATE change of release 1.1, whose set logic needs
+mostly two- and three-input NAND and NOR gates once its ``OR4`` gates are
+split. Every logic output is left open. Each group has its own tie cells,
+so a later change can take any input off its tie without touching another
+group. Cells are named ``spare_<group>_<cell>_<n>`` (``spare_g07_nand2_1``),
+groups from ``g00``.
+
+``flow/scripts/spare_cells.tcl`` adds the groups after the tap cells, so
+after the floorplan's dead-logic removal and tie repair, and places them
+FIXED on their grid before global placement. The logic and tie cells and
+the tie nets are marked do-not-touch, so that no later step removes or
+resizes them. The flop can't be, because the scan stitch, the tree builder
+and hold repair must connect its ``SI`` and ``CLK``, but every flow bars
+``SDF*`` from repair, so its size holds too. Because its clock pin hangs on
+the clock's root net before the tree is built, the tree is balanced with it
+and a later change never touches the clock.
+
+The tile's core is 60.21 um square and gets a centred grid of 5 by 5 groups
+at a fifth of the core (12.04 um), each snapped to the nearest row boundary
+and site. The corners and the middle of four groups are then 12.04 um from
+a group's centre, so every placed cell's centre must be within 12.5 um
+(Manhattan) of a group's centre. The 25 groups are 450 cells, which add
+about 1.3 points of utilization.
+
+The cluster gets 19 groups. Two ``clk`` groups sit in the strip over each
+of the six strip stages, at a quarter and three quarters of their tile
+column's width, and three sit in each end column beside the credit buffers,
+at a sixth, a half and five sixths of the core's height. One ``ring_clk``
+group sits in the strip at the middle of column 1, where the ring
+endpoint's registers are placed, with its flop in the ring chain, so that a
+later change on ``ring_clk`` has a flop of its own clock and needs no
+crossing into the ``clk`` chains. Every standard cell of the top must be
+within 40 um (Manhattan) of a ``clk`` group's centre.
+
+Spare cells count in every cell figure. The four layouts are signed off
+with the locked limits in their own configurations, ``vtc_tile-spare`` and
+``vtc_cluster-spare`` at 1.41 GHz and ``vtc_tile-1500-spare`` and
+``vtc_cluster-1500-spare`` at 1.50 GHz (a goal of at most 0.666 ns), each
+with a frozen table against the 1.0 layout of its level that keeps ports,
+pins, pin order and outline. The netlists are proved equivalent to the
+release 1.1 RTL with ``scan_en`` at 0, where no spare cell can reach a port
+or a register of the design. ``scripts/check_spares.py`` checks the groups
+on each placed and routed layout: every group complete, tied and FIXED on
+its grid point, every spare flop a sink of its clock's free-running tree in
+a chain of that clock, and both distance rules.

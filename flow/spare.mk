@@ -34,7 +34,7 @@ $$(SPARE_$(1)_TILE_RESULTS)/1_synth.odb: $$(SPARE_$(1)_TILE_RESULTS)/1_2_yosys.v
 # The spare groups go in after the tap cells
 $$(SPARE_$(1)_TILE_RESULTS)/2_floorplan.odb: $$(SPARE_$(1)_TILE_RESULTS)/1_synth.odb flow/vtc_tile/config.mk \
 		flow/pinplan.py flow/scripts/tile_pins.tcl flow/scripts/scan_swap.tcl flow/scripts/tile_pdn.tcl \
-		$$(SPARE_SCRIPT) flow/spare.mk
+		$$(SPARE_SCRIPT)
 	env POST_TAPCELL_TCL=$$(SPARE_SCRIPT) SPARE_LAYOUT=tile SPARE_GRID=$$(SPARE_TILE_GRID) \
 		$$(SPARE_$(1)_TILE_ORFS) do-floorplan
 
@@ -95,8 +95,77 @@ spare-tile-timing-$(1): $$(foreach stage,3_place 4_cts 5_1_grt 6_final,$$(SPARE_
 
 endef
 
+define spare_cluster_flow
+
+# The cluster on the spare tile's views, synthesized again against them. Flops
+# stay LVT at both grades, as in the 1.2 grade.
+SPARE_$(1)_CLUSTER_SDC = $$(ROOT)/$(2)
+SPARE_$(1)_CLUSTER_RESULTS = $$(CLUSTER_WORK)/results/asap7/vtc_cluster/$(1)
+SPARE_$(1)_CLUSTER_REPORTS = $$(CLUSTER_WORK)/reports/asap7/vtc_cluster/$(1)
+SPARE_$(1)_CLUSTER_FLOORPLAN_DIR = $$(CLUSTER_WORK)/floorplan_$(1)
+SPARE_$(1)_TILE_VIEWS = $$(ROOT)/$$(SPARE_$(1)_TILE_RESULTS)
+SPARE_$(1)_CLUSTER_ORFS = $$(ORFS) DESIGN_CONFIG=$$(CLUSTER_CONFIG) WORK_HOME=$$(CLUSTER_WORK) NUM_CORES=$$(CLUSTER_CORES) \
+	FLOW_VARIANT=$(1) CLUSTER_FLOORPLAN_DIR=$$(SPARE_$(1)_CLUSTER_FLOORPLAN_DIR) TILE_VIEWS=$$(SPARE_$(1)_TILE_VIEWS) \
+	TILE_LEF=$$(SPARE_$(1)_TILE_VIEWS)/vtc_tile.lef TILE_LIB_SLOW=$$(SPARE_$(1)_TILE_VIEWS)/vtc_tile_slow.lib \
+	TILE_LIB_FAST=$$(SPARE_$(1)_TILE_VIEWS)/vtc_tile_fast.lib SDC_FILE=$$(SPARE_$(1)_CLUSTER_SDC) \
+	CLUSTER_SDC_FILE=$$(SPARE_$(1)_CLUSTER_SDC) DONT_USE_CELLS="$$(GRADE_CLUSTER_DONT_USE)"
+
+$$(SPARE_$(1)_CLUSTER_RESULTS)/1_2_yosys.v: $$(ECO_SRC)/.applied $$(SPARE_$(1)_CLUSTER_SDC) \
+		$$(SPARE_$(1)_TILE_RESULTS)/vtc_tile_slow.lib $$(ROOT)/tools/cluster_synth.tcl
+	mkdir -p $$(SPARE_$(1)_CLUSTER_RESULTS) $$(SPARE_$(1)_CLUSTER_REPORTS)
+	DESIGN_NAME=vtc_cluster VERILOG_FILES="$$(GRADE_CLUSTER_RTL)" SDC_FILE=$$(SPARE_$(1)_CLUSTER_SDC) \
+	LIB_FILES="$$(CLUSTER_LIBS)" BLOCK_LIB_FILES=$$(SPARE_$(1)_TILE_VIEWS)/vtc_tile_slow.lib SYNTH_BLACKBOXES=vtc_tile \
+	LEF_FILES="$$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $$(CLUSTER_CELL_LEFS) $$(SPARE_$(1)_TILE_VIEWS)/vtc_tile.lef" \
+	DONT_USE="$$(GRADE_CLUSTER_DONT_USE)" \
+	SET_RC_TCL=$$(PLATFORM_DIR)/setRC.tcl SYNTH_NETLIST=$$@ SYNTH_REPORTS=$$(SPARE_$(1)_CLUSTER_REPORTS) \
+	NUM_CORES=$$(CLUSTER_CORES) $$(CLUSTER_SYNTHESIZE) > $$(SPARE_$(1)_CLUSTER_REPORTS)/synth.log 2>&1 \
+		|| (tail -20 $$(SPARE_$(1)_CLUSTER_REPORTS)/synth.log; exit 1)
+	cp $$(SPARE_$(1)_CLUSTER_SDC) $$(SPARE_$(1)_CLUSTER_RESULTS)/1_2_yosys.sdc
+
+$$(SPARE_$(1)_CLUSTER_FLOORPLAN_DIR)/floorplan.tcl: $$(ROOT)/flow/cluster_floorplan.py $$(ROOT)/flow/cluster.mk $$(CLUSTER_CONFIG) \
+		$$(SPARE_$(1)_CLUSTER_RESULTS)/1_2_yosys.v $$(SPARE_$(1)_TILE_RESULTS)/vtc_tile.lef
+	$$(PYTHON) $$(ROOT)/flow/cluster_floorplan.py --tile-lef $$(SPARE_$(1)_TILE_VIEWS)/vtc_tile.lef \
+		$$(foreach lef,$$(CLUSTER_CELL_LEFS),--cell-lef $$(lef)) --netlist $$(SPARE_$(1)_CLUSTER_RESULTS)/1_2_yosys.v \
+		--out $$(SPARE_$(1)_CLUSTER_FLOORPLAN_DIR) --sources $$(CLUSTER_POWER_SOURCES) $$(CLUSTER_FLOORPLAN_ARGS) \
+		| tee $$(SPARE_$(1)_CLUSTER_REPORTS)/floorplan.txt
+
+# The spare groups go in after the tap cells
+$$(SPARE_$(1)_CLUSTER_RESULTS)/2_floorplan.odb: $$(SPARE_$(1)_CLUSTER_RESULTS)/1_2_yosys.v \
+		$$(SPARE_$(1)_CLUSTER_FLOORPLAN_DIR)/floorplan.tcl $$(CLUSTER_CONFIG) $$(CLUSTER_FLOORPLAN_SCRIPTS) \
+		$$(SPARE_$(1)_TILE_RESULTS)/vtc_tile_fast.lib $$(SPARE_SCRIPT)
+	env POST_TAPCELL_TCL=$$(SPARE_SCRIPT) SPARE_LAYOUT=cluster $$(SPARE_$(1)_CLUSTER_ORFS) do-1_synth do-floorplan
+
+$$(SPARE_$(1)_CLUSTER_RESULTS)/3_place.def: $$(SPARE_$(1)_CLUSTER_RESULTS)/2_floorplan.odb $$(CLUSTER_PLACE_SCRIPTS)
+	$$(SPARE_$(1)_CLUSTER_ORFS) do-place
+	cat $$(SPARE_$(1)_CLUSTER_REPORTS)/3_place_cells.txt $$(SPARE_$(1)_CLUSTER_REPORTS)/3_place_wns.txt \
+		$$(SPARE_$(1)_CLUSTER_REPORTS)/3_place_tns.txt
+
+$$(SPARE_$(1)_CLUSTER_RESULTS)/4_cts.odb: $$(SPARE_$(1)_CLUSTER_RESULTS)/3_place.def $$(CLUSTER_CTS_SCRIPTS) $$(SPARE_$(1)_CLUSTER_SDC)
+	$$(SPARE_$(1)_CLUSTER_ORFS) do-cts
+
+$$(SPARE_$(1)_CLUSTER_RESULTS)/5_1_grt.odb: $$(SPARE_$(1)_CLUSTER_RESULTS)/4_cts.odb $$(ROOT)/flow/scripts/cluster_route_layers.tcl
+	$$(SPARE_$(1)_CLUSTER_ORFS) do-5_1_grt
+
+$$(SPARE_$(1)_CLUSTER_RESULTS)/5_route.odb: $$(SPARE_$(1)_CLUSTER_RESULTS)/5_1_grt.odb
+	$$(SPARE_$(1)_CLUSTER_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$$(SPARE_$(1)_CLUSTER_RESULTS)/6_final.def: $$(SPARE_$(1)_CLUSTER_RESULTS)/5_route.odb $$(ROOT)/flow/scripts/cluster_mesh_rc.tcl
+	$$(SPARE_$(1)_CLUSTER_ORFS) do-finish
+
+$$(SPARE_$(1)_CLUSTER_RESULTS)/6_final.gds: $$(SPARE_$(1)_CLUSTER_RESULTS)/6_final.def $$(SPARE_$(1)_TILE_RESULTS)/6_final.gds
+	$$(SPARE_$(1)_CLUSTER_ORFS) do-gds
+
+.PHONY: spare-cluster-place-$(1) spare-cluster-grt-$(1) spare-cluster-$(1)
+spare-cluster-place-$(1): spare-tile-$(1) $$(SPARE_$(1)_CLUSTER_RESULTS)/3_place.def
+spare-cluster-grt-$(1): spare-cluster-place-$(1) $$(SPARE_$(1)_CLUSTER_RESULTS)/5_1_grt.odb
+spare-cluster-$(1): spare-cluster-grt-$(1) $$(SPARE_$(1)_CLUSTER_RESULTS)/6_final.def $$(SPARE_$(1)_CLUSTER_RESULTS)/6_final.gds
+
+endef
+
 $(eval $(call spare_flow,1500_spare,constraints/vtc_tile_1500.sdc,constraints/vtc_tile_1500_func.sdc,$(GRADE_TILE_RESULTS),constraints/vtc_cluster_1500.sdc,constraints/vtc_cluster_1500_shift.sdc,666))
 $(eval $(call spare_flow,spare,constraints/vtc_tile.sdc,constraints/vtc_tile_func.sdc,$(ECO_TILE_RESULTS),constraints/vtc_cluster.sdc,constraints/vtc_cluster_shift.sdc,709))
+$(eval $(call spare_cluster_flow,1500_spare,constraints/vtc_cluster_1500.sdc))
+$(eval $(call spare_cluster_flow,spare,constraints/vtc_cluster.sdc))
 
 # Global routing overflow of the 1.50 GHz spare tile, routed again from its
 # global route database: the total line of the congestion table must read
@@ -121,3 +190,53 @@ spare-tile-overflow-selftest: $(SPARE_OVERFLOW_DB)
 .PHONY: spare-tile-overflow-reserve
 spare-tile-overflow-reserve: $(SPARE_OVERFLOW_DB)
 	$(call spare_overflow,ROUTE_ADJUSTMENT=0.4,$(SPARE_1500_spare_TILE_LOGS)/route_overflow_reserve.log)
+
+# The project's own checks on one variant: scan flush (the spare flops in the
+# chains), reset from X (the tile reads SATURATE back too), SLVT share, skew,
+# the cluster's port registers, flat timing at the variant's period, the
+# floorplan rules, the spare groups and equivalence to the release 1.1 RTL.
+#
+# $(call spare_checks,VARIANT,PERIOD_PS,TILE_FUNC_SDC,CLUSTER_SDC,CLUSTER_SHIFT_SDC)
+define spare_checks
+
+SPARE_$(1)_CHECKS = CHECKS_WORK=$$(BUILD)/checks_$(1) \
+	CHECKS_TILE_STAGES=$$(SPARE_$(1)_TILE_RESULTS) CHECKS_CLUSTER_STAGES=$$(SPARE_$(1)_CLUSTER_RESULTS) \
+	CHECKS_TILE_DB=$$(SPARE_$(1)_TILE_RESULTS)/6_final.odb CHECKS_CLUSTER_DB=$$(SPARE_$(1)_CLUSTER_RESULTS)/6_final.odb \
+	CHECKS_TILE_SYNTH=$$(SPARE_$(1)_TILE_RESULTS)/1_2_yosys.v CHECKS_CLUSTER_SYNTH=$$(SPARE_$(1)_CLUSTER_RESULTS)/1_2_yosys.v \
+	CHECKS_TILE_LIB_slow=$$(SPARE_$(1)_TILE_RESULTS)/vtc_tile_slow.lib \
+	CHECKS_TILE_LIB_fast=$$(SPARE_$(1)_TILE_RESULTS)/vtc_tile_fast.lib \
+	CHECKS_RTL="$$(addprefix $$(ECO_SRC)/,$$(sort $$(wildcard rtl/*.sv)))" \
+	CHECKS_TILE_RESET="--top vtc_tile --header $$(ECO_SRC)/rtl/vtc_tile.sv --clock clk=$(2) --reset rst_n=clk:2 \
+		--watch w_credit,e_valid,e_last,cfg_rvalid,ctl_stopped,ctl_swap,ctl_error \
+		--read 0x10,0x11,0x12,0x13,0x14,0x15,0x16" \
+	CHECKS_CLUSTER_RESET="--top vtc_cluster --header $$(ECO_SRC)/rtl/vtc_cluster.sv --clock clk=$(2) \
+		--clock ring_clk=10000 --reset rst_n=clk:57 --reset ring_rst_n=ring_clk:4 \
+		--watch sin_credit,sout_valid,sout_last --watch ring_out_valid@ring_clk --cycles 600" \
+	CHECKS_TILE_SDC_func=$(3) \
+	CHECKS_CLUSTER_SDC_func=$(4) CHECKS_CLUSTER_SDC_shift=$(5) \
+	FLAT_TILE_STAGES=$$(SPARE_$(1)_TILE_RESULTS) FLAT_CLUSTER_STAGES=$$(SPARE_$(1)_CLUSTER_RESULTS) \
+	FLAT_SDC=$(4) FLAT_SHIFT_SDC=$(5) FLAT_WORK=$$(BUILD)/flat_$(1)
+
+.PHONY: spare-checks-$(1) spare-own-checks-$(1) spare-check-floorplan-$(1) spare-check-groups-$(1)
+spare-checks-$(1): spare-cluster-$(1)
+	$$(MAKE) --no-print-directory spare-own-checks-$(1) spare-check-floorplan-$(1) spare-check-groups-$(1) \
+		spare-equiv-$(1)
+
+spare-own-checks-$(1):
+	$$(MAKE) --no-print-directory checks check-ports-cluster flat-timing $$(SPARE_$(1)_CHECKS)
+
+spare-check-floorplan-$(1): $$(TILE_WORK)/placed_$(1).def $$(SPARE_$(1)_CLUSTER_RESULTS)/3_place.def
+	$$(PYTHON) scripts/check_floorplan.py tile $$(TILE_WORK)/placed_$(1).def $$(FLOORPLAN_LEFS) \
+		--config flow/vtc_tile/config.mk
+	$$(PYTHON) scripts/check_floorplan.py cluster $$(SPARE_$(1)_CLUSTER_RESULTS)/3_place.def $$(FLOORPLAN_LEFS) \
+		--lef $$(SPARE_$(1)_TILE_RESULTS)/vtc_tile.lef --config flow/vtc_cluster/config.mk
+
+# The groups on the placed and the routed layouts of both levels
+spare-check-groups-$(1): $$(TILE_WORK)/placed_$(1).def $$(SPARE_$(1)_TILE_RESULTS)/6_final.def \
+		$$(SPARE_$(1)_CLUSTER_RESULTS)/3_place.def $$(SPARE_$(1)_CLUSTER_RESULTS)/6_final.def
+	$$(MAKE) --no-print-directory check-spares-tile check-spares-cluster SPARES_VARIANT=$(1)
+
+endef
+
+$(eval $(call spare_checks,1500_spare,666,constraints/vtc_tile_1500_func.sdc,constraints/vtc_cluster_1500.sdc,constraints/vtc_cluster_1500_shift.sdc))
+$(eval $(call spare_checks,spare,709,constraints/vtc_tile_func.sdc,constraints/vtc_cluster.sdc,constraints/vtc_cluster_shift.sdc))
