@@ -386,3 +386,72 @@ release 1.1, against the budgets and the limits, and found three cases.
      - The grade's design files give both benches 0.666 ns.
      - grade sign-off ``power`` and ``ir`` with ``workload_ns`` and the
        bench's printed period in the record (run G2)
+
+A sixth review read the plan for release 1.3, spare cells in both grades,
+with the tile's flow settings, the kit's LEF and the overflow history of
+runs T2, T4 and G1, and found five cases.
+
+.. list-table:: Sixth review
+   :header-rows: 1
+   :widths: 6 8 34 34 18
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covering test or run
+   * - R6-1
+     - medium
+     - A 5 by 5 grid at 12 um pitch can't keep every point of a 60.21 um
+       core within 12 um (Manhattan) of a group: the corners and the middle
+       of four groups are 12.04 um away at best, more after snapping to the
+       rows, so the spare check would fail on every tile.
+     - The pitch is a fifth of the core (12.04 um, snapped to rows and
+       sites), and the rule is every placed cell's centre within 12.5 um of
+       a group's centre.
+     - ``scripts/check_spares.py`` on every placed and routed layout, with
+       the worst cell and distance printed (12.096 um at 1.50 GHz, 12.042 at
+       1.41), and ``make check-spares-selftest``, which fails on a layout
+       with a group removed and on one with a spare flop off its chain
+   * - R6-2
+     - medium
+     - The first mix was sized by count. The SATURATE set logic of one
+       lane is about 20 two-input gates once its ``OR4`` gates are split,
+       so a lane needs about three groups where a 12 um reach holds about
+       two.
+     - A group has one flop and 15 logic cells, among them three
+       ``NAND2``, three ``NOR2``, a ``NAND3``, a ``NOR3`` and an
+       ``AOI21``. A trial change rebuilds the four SATURATE flags from
+       spare cells alone before the base is released.
+     - the trial on a scratch copy of the 1.50 GHz spare tile (run S3)
+   * - R6-3
+     - medium
+     - The spare cells add 1.1 to 1.3 points of utilization and their scan
+       hops add hold buffers, on a 1.50 GHz tile that had 16 overflowing
+       edges after repair at 72.8% (run G1), with the routing reserve
+       already lowered.
+     - The 1.50 GHz spare tile is routed first and gates the other three
+       layouts, with its levers named and a fallback to 1.41 GHz alone.
+     - global and detailed routing of the 1.50 GHz spare tile with no
+       overflow and no router violation, recorded before the other
+       layouts (run S1), and ``make spare-tile-overflow``, which routes it
+       again from its global-route database and fails on any overflow
+   * - R6-4
+     - medium
+     - Every spare flop hung on the ``clk`` tree, and the ring endpoint's
+       168 flops on ``ring_clk`` had none. A ``clk`` spare moved onto
+       ``ring_clk`` in metal would stay in a ``clk`` chain and cross trees
+       without a lockup latch.
+     - One group in the strip has its flop on ``ring_clk``, in the ring
+       chain.
+     - the spare check (group g18 in chain 9), the scan flush of chain 9
+       at 169 flops, sign-off ``crossings`` of both spare clusters
+   * - R6-5
+     - medium
+     - Four more full layouts in CI would not fit the 15 cores beside the
+       present chains, and run G2 filled the disk while sign-off copied the
+       project for its faults.
+     - CI runs the 1.50 GHz spare chain in place of the 1.2 chain and
+       leaves the 1.41 GHz spare layouts and 1.2 to their make targets.
+     - a CI trial from a clean clone, with its time and peak disk use in
+       the README

@@ -47,6 +47,59 @@ the tile's and the cluster's abstracts are equal (``build/handoff/abstracts.txt`
 A floorplan made with one grade's LEF therefore holds for the other.
 ``make handoff HANDOFF_RELEASE=1500`` builds the grade alone.
 
+Spare cells
+-----------
+
+Release 1.3 lays out both grades again with groups of spare cells, so that
+a later fix of function can be made in metal and via layers alone. The
+function, outline, pins, pin order and constraints of each grade are those
+of release 1.1 (1.41 GHz, folder ``spare``) and release 1.2 (1.50 GHz,
+folder ``1500_spare``), and the abstracts equal release 1.0's. The spare
+cells are in the GDS, netlists and SPEF like every other cell.
+
+A group holds 18 LVT cells: one ``SDFHx1``, two ``INVxp33``, three
+``NAND2xp33``, three ``NOR2xp33``, one each of ``NAND3xp33``,
+``NOR3xp33``, ``AOI21xp33``, ``AOI22xp33``, ``OAI22xp33``, ``XOR2xp5`` and
+``BUFx2``, and a ``TIELOx1`` and a ``TIEHIx1`` of its own. Every logic input
+is tied to the group's tie cells (the NAND and OAI inputs high, the others
+low) and every logic output is open. The flop's ``D`` is tied low, its
+``CLK`` is a leaf of the free-running clock tree and it sits in a scan
+chain of its clock. Cells are named ``spare_gNN_<cell>_<n>``
+(``spare_g07_nand2_1``), and every spare cell is FIXED.
+
+The tile has 25 groups (450 cells) on a 5 by 5 grid at a fifth of its core,
+so every cell of the tile is within 12.5 um (Manhattan) of a group. The
+cluster has 19 groups of its own (342 cells): two over each strip stage,
+three in each end column and one on ``ring_clk`` in the strip, and every
+cell of the top is within 40 um of a ``clk`` group. The group centres
+below are those of the routed layouts. Both grades place their groups
+alike.
+
+.. include:: spare_groups_tile.rst
+
+.. include:: spare_groups_cluster.rst
+
+A metal-only change takes spare cells off their ties and wires them, and
+disconnects the cells that it replaces and ties their inputs, in metal and
+vias alone. A spare flop that is taken into use keeps its clock leaf and its
+place in the scan chain, so the chains keep their order. The tile's and the
+cluster's chains are each one flop per group longer than in releases 1.1
+and 1.2:
+
+========== ============== ===================== =====================
+chain      clock          release 1.3           releases 1.1 and 1.2
+========== ============== ===================== =====================
+0 to 7     ``clk``        4,794 (six tile       4,746 to 4,776
+                          chains of 799)
+8          ``clk``        6,291                 6,273
+9          ``ring_clk``   169                   168
+========== ============== ===================== =====================
+
+In release 1.3 every tile chain holds 799 flops (3,196 registers in four
+chains, 25 of them spare), so all eight tile chains of the cluster are
+equal. The flop of the ``ring_clk`` group is in chain 9, so a change on
+``ring_clk`` takes a flop of its own clock and needs no lockup latch.
+
 Hand-off views
 --------------
 

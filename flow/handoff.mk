@@ -6,16 +6,19 @@
 
 # Releases and their settings
 # Each release is built into a folder of its own by a make of its own. A release named on the
-# command line is built alone, and otherwise 1.1 (eco) and its 1.50 GHz grade (1500) are
-# built, and their abstracts must agree. HANDOFF_RELEASE=base gives release 1.0's views.
+# command line is built alone, and otherwise both grades of release 1.3 (spare and 1500_spare)
+# are built. The abstracts of every release built must equal release 1.0's. HANDOFF_RELEASE=base
+# gives release 1.0's views, eco release 1.1's and 1500 release 1.2's.
 HANDOFF_ROOT := $(BUILD)/handoff
 HANDOFF_RELEASE ?= eco
-HANDOFF_RELEASES ?= $(if $(filter command line,$(origin HANDOFF_RELEASE)),$(HANDOFF_RELEASE),eco 1500)
+HANDOFF_RELEASES ?= $(if $(filter command line,$(origin HANDOFF_RELEASE)),$(HANDOFF_RELEASE),spare 1500_spare)
 
 # Constraints (tile, tile func, cluster) and clk period (ps) of each release
 HANDOFF_SETTINGS_base = vtc_tile vtc_tile_func vtc_cluster 709
 HANDOFF_SETTINGS_eco = vtc_tile vtc_tile_func vtc_cluster 709
 HANDOFF_SETTINGS_1500 = vtc_tile_1500 vtc_tile_1500_func vtc_cluster_1500 666
+HANDOFF_SETTINGS_spare = vtc_tile vtc_tile_func vtc_cluster 709
+HANDOFF_SETTINGS_1500_spare = vtc_tile_1500 vtc_tile_1500_func vtc_cluster_1500 666
 HANDOFF_SETTINGS = $(or $(HANDOFF_SETTINGS_$(HANDOFF_RELEASE)),$(error no hand-off settings for release $(HANDOFF_RELEASE)))
 HANDOFF_TILE_CONSTRAINTS = $(word 1,$(HANDOFF_SETTINGS))
 HANDOFF_TILE_FUNC_CONSTRAINTS = $(word 2,$(HANDOFF_SETTINGS))
@@ -296,19 +299,21 @@ handoff-release: $(HANDOFF)/MANIFEST.txt
 	@grep -q '^VIEW COMPARISON PASS' $(HANDOFF_CLUSTER)/timing/view_comparison.txt
 	@test "$$(grep -c '^PASS' $(HANDOFF)/sdc_read_back.txt)" -eq 2
 
-# Every release, then the abstracts of each level, which must agree across the releases
+# Every release, then the abstracts of each level, which must equal release 1.0's. Only the
+# abstracts of 1.0 are built for the comparison.
 HANDOFF_MACROS = vtc_tile vtc_cluster
-handoff_abstracts = $(foreach release,$(HANDOFF_RELEASES),$(HANDOFF_ROOT)/$(release)/$(1)/$(1).lef)
+HANDOFF_LEF_REFERENCE = base
+handoff_abstracts = $(foreach release,$(HANDOFF_LEF_REFERENCE) $(HANDOFF_RELEASES),$(HANDOFF_ROOT)/$(release)/$(1)/$(1).lef)
 
 handoff:
 	@for release in $(HANDOFF_RELEASES); do \
 		$(MAKE) --no-print-directory handoff-release HANDOFF_RELEASE=$$release || exit 1; \
 	done
-ifneq ($(word 2,$(HANDOFF_RELEASES)),)
+	$(MAKE) --no-print-directory HANDOFF_RELEASE=$(HANDOFF_LEF_REFERENCE) \
+		$(foreach macro,$(HANDOFF_MACROS),$(HANDOFF_ROOT)/$(HANDOFF_LEF_REFERENCE)/$(macro)/$(macro).lef)
 	{ $(foreach macro,$(HANDOFF_MACROS),$(PYTHON) flow/scripts/compare_lef.py $(call handoff_abstracts,$(macro)) &&) true; } \
 		> $(HANDOFF_ROOT)/abstracts.txt || { cat $(HANDOFF_ROOT)/abstracts.txt; exit 1; }
 	@cat $(HANDOFF_ROOT)/abstracts.txt
-endif
 
 # Broken inputs that each check must refuse
 # $(1) log, $(2) text that the failure prints, $(3) the run

@@ -240,3 +240,15 @@ endef
 
 $(eval $(call spare_checks,1500_spare,666,constraints/vtc_tile_1500_func.sdc,constraints/vtc_cluster_1500.sdc,constraints/vtc_cluster_1500_shift.sdc))
 $(eval $(call spare_checks,spare,709,constraints/vtc_tile_func.sdc,constraints/vtc_cluster.sdc,constraints/vtc_cluster_shift.sdc))
+
+# Tables of the group places for the integration notes, from the routed
+# 1.50 GHz layouts (both grades place their groups alike)
+doc/spare_groups_tile.rst: $(SPARE_1500_spare_TILE_RESULTS)/6_final.def scripts/check_spares.py
+	$(PYTHON) scripts/check_spares.py tile $< $(addprefix --lef ,$(SPARES_TILE_LEFS)) --table $@ > /dev/null
+
+doc/spare_groups_cluster.rst: $(SPARE_1500_spare_CLUSTER_RESULTS)/6_final.def scripts/check_spares.py
+	$(PYTHON) scripts/check_spares.py cluster $(patsubst $(ROOT)/%,%,$<) $(addprefix --lef ,$(SPARES_TILE_LEFS) \
+		$(SPARE_1500_spare_TILE_RESULTS)/vtc_tile.lef) --table $@ > /dev/null
+
+.PHONY: spare-tables
+spare-tables: doc/spare_groups_tile.rst doc/spare_groups_cluster.rst

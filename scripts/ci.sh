@@ -61,30 +61,40 @@ step "tile 1.1 function" verdict build/ci/tile_eco_function.log \
 step "cluster 1.1 function" verdict build/ci/cluster_eco_function.log \
     signoff run signoff/vtc_cluster_eco.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_cluster_eco_function
 
-# Release 1.2, the 1.50 GHz grade: its own chain of steps, run beside the
-# 1.0 and 1.1 layouts at four threads, since it needs only the patched
-# sources. Its verdicts are counted once it has ended.
+# Release 1.3 at 1.50 GHz, the grade with spare groups: its own chain of
+# steps, run beside the 1.0 and 1.1 layouts at four threads, since it needs
+# only the patched sources. The 1.41 GHz spare layouts and release 1.2 are
+# left to their make targets. Its verdicts are counted once it has ended.
 grade_steps() {
-    local grade_db=build/vtc_cluster/results/asap7/vtc_cluster/1500
-    step "tile 1.2 function" verdict build/ci/tile_1500_function.log \
-        signoff run signoff/vtc_tile_1500.toml --only lock,design,bench -j 4 --out build/signoff/ci_tile_1500_function
-    step "tile 1.2 flow" make grade-tile build/vtc_tile/placed_1500.def NUM_CORES=4
-    step "tile 1.2 early" verdict build/ci/tile_1500_early.log \
-        signoff run signoff/vtc_tile_1500.toml --early build/vtc_tile/placed_1500.def \
-        --out build/signoff/ci_tile_1500_early
-    step "tile 1.2 routed layout" verdict build/ci/tile_1500_routed.log \
-        signoff run signoff/vtc_tile_1500.toml --only $routed_checks -j 4 --out build/signoff/ci_tile_1500_routed
-    step "tile 1.2 equivalence" make equiv-tile-1500
-    step "cluster 1.2 function" verdict build/ci/cluster_1500_function.log \
-        signoff run signoff/vtc_cluster_1500.toml --only lock,design,bench -j 4 --out build/signoff/ci_cluster_1500_function
-    step "cluster 1.2 flow" make grade-cluster NUM_CORES=4 CLUSTER_CORES=4
-    step "cluster 1.2 early" verdict build/ci/cluster_1500_early.log \
-        signoff run signoff/vtc_cluster_1500.toml --early $grade_db/3_place.def --out build/signoff/ci_cluster_1500_early
-    step "cluster 1.2 routed layout" verdict build/ci/cluster_1500_routed.log \
-        signoff run signoff/vtc_cluster_1500.toml --only $routed_checks -j 4 --out build/signoff/ci_cluster_1500_routed
-    step "cluster 1.2 equivalence" make equiv-cluster-1500 EQUIV_CLUSTER_DB=$grade_db/6_final.odb
-    step "1.2 scan, reset, SLVT, skew, port registers and flat timing" make grade-own-checks
-    step "1.2 floorplan targets" make grade-check-floorplan
+    local spare_db=build/vtc_cluster/results/asap7/vtc_cluster/1500_spare
+    step "tile 1.3 (1.50 GHz) function" verdict build/ci/tile_1500_spare_function.log \
+        signoff run signoff/vtc_tile_1500_spare.toml --only lock,design,bench -j 4 \
+        --out build/signoff/ci_tile_1500_spare_function
+    step "tile 1.3 (1.50 GHz) flow" make spare-tile-1500_spare build/vtc_tile/placed_1500_spare.def NUM_CORES=4
+    step "tile 1.3 (1.50 GHz) early" verdict build/ci/tile_1500_spare_early.log \
+        signoff run signoff/vtc_tile_1500_spare.toml --early build/vtc_tile/placed_1500_spare.def \
+        --out build/signoff/ci_tile_1500_spare_early
+    step "tile 1.3 (1.50 GHz) routed layout" verdict build/ci/tile_1500_spare_routed.log \
+        signoff run signoff/vtc_tile_1500_spare.toml --only $routed_checks -j 4 \
+        --out build/signoff/ci_tile_1500_spare_routed
+    step "tile 1.3 (1.50 GHz) global route overflow" make spare-tile-overflow
+    step "overflow check fails on a bad input" make spare-tile-overflow-selftest
+    step "tile 1.3 (1.50 GHz) equivalence" make equiv-tile-1500-spare
+    step "cluster 1.3 (1.50 GHz) function" verdict build/ci/cluster_1500_spare_function.log \
+        signoff run signoff/vtc_cluster_1500_spare.toml --only lock,design,bench -j 4 \
+        --out build/signoff/ci_cluster_1500_spare_function
+    step "cluster 1.3 (1.50 GHz) flow" make spare-cluster-1500_spare NUM_CORES=4 CLUSTER_CORES=4
+    step "cluster 1.3 (1.50 GHz) early" verdict build/ci/cluster_1500_spare_early.log \
+        signoff run signoff/vtc_cluster_1500_spare.toml --early $spare_db/3_place.def \
+        --out build/signoff/ci_cluster_1500_spare_early
+    step "cluster 1.3 (1.50 GHz) routed layout" verdict build/ci/cluster_1500_spare_routed.log \
+        signoff run signoff/vtc_cluster_1500_spare.toml --only $routed_checks -j 4 \
+        --out build/signoff/ci_cluster_1500_spare_routed
+    step "cluster 1.3 (1.50 GHz) equivalence" make equiv-cluster-1500-spare EQUIV_CLUSTER_DB=$spare_db/6_final.odb
+    step "1.3 (1.50 GHz) scan, reset, SLVT, skew, port registers and flat timing" make spare-own-checks-1500_spare
+    step "1.3 (1.50 GHz) floorplan targets" make spare-check-floorplan-1500_spare
+    step "1.3 (1.50 GHz) spare groups" make spare-check-groups-1500_spare
+    step "spare group check fails on bad inputs" make check-spares-selftest
     echo "$passed $failed" > build/ci/grade_counts
     printf '%s\n' "${failures[@]}" > build/ci/grade_failures
 }
