@@ -1,7 +1,7 @@
 # Equivalence of the last layout netlist to the RTL (targets equiv-*), with gatesyn's reference
 # and eqcheck. EQUIV_CLUSTER_DB names the cluster stage to prove, else the latest saved one.
 
-.PHONY: equiv-tile equiv-tile-eco equiv-tile-eco-run equiv-cluster equiv-tile-1500 equiv-tile-1500-run equiv-cluster-1500 equiv-selftest equiv-cluster-selftest equiv-cluster-deep-selftest
+.PHONY: equiv-tile equiv-tile-eco equiv-tile-eco-run equiv-cluster equiv-tile-1500 equiv-tile-1500-run equiv-cluster-1500 equiv-tile-spare-trial equiv-tile-spare-trial-run equiv-tile-1500-spare equiv-tile-spare equiv-tile-spare-run equiv-cluster-1500-spare equiv-cluster-spare equiv-selftest equiv-cluster-selftest equiv-cluster-deep-selftest
 
 EQCHECK_THREADS ?= 4
 EQCHECK_BUDGET ?= 1200
@@ -147,6 +147,49 @@ equiv-cluster-1500: $(ECO_SRC)/.applied
 	$(MAKE) --no-print-directory equiv-cluster EQCHECK_CLUSTER_DIR=cluster_1500 \
 		EQCHECK_CLUSTER_RTL="$(GRADE_CLUSTER_RTL)" CLUSTER_RESULTS=$(GRADE_CLUSTER_RESULTS) \
 		EQCHECK_CLUSTER_STAGES=$(GRADE_CLUSTER_REPORTS)/stages
+
+# Trial of a metal-only change on the 1.50 GHz spare tile: its netlist against
+# the release 1.1 RTL. The run takes no synthesis hints: they pair the RTL
+# flags with the original flops, which the trial leaves unread, and with them
+# eqcheck found no relation between the registers.
+EQCHECK_SPARE_TRIAL_NETLIST ?= $(ROOT)/$(TILE_WORK)/results/asap7/vtc_tile/1500_spare_trial/6_final.v
+EQCHECK_SPARE_TRIAL_DIR ?= tile
+EQCHECK_SPARE_TRIAL_EXPECT ?= EQUIVALENT
+EQCHECK_SPARE_TRIAL_WORK = $(realpath $(BUILD))/equiv_spare_trial/$(EQCHECK_SPARE_TRIAL_DIR)
+
+equiv-tile-spare-trial: $(ECO_SRC)/.applied
+	$(MAKE) --no-print-directory equiv-tile-spare-trial-run EQCHECK_TILE_RTL="$(ECO_TILE_RTL)"
+
+equiv-tile-spare-trial-run:
+	$(call eqcheck_need,tile netlist,$(EQCHECK_SPARE_TRIAL_NETLIST))
+	$(call eqcheck_folder,$(EQCHECK_SPARE_TRIAL_WORK))
+	$(call eqcheck_reference,vtc_tile,$(EQCHECK_SPARE_TRIAL_WORK),-G LANES=$(TILE_LANES),$(EQCHECK_TILE_RTL))
+	$(EQCHECK_JOB) netlist $(EQCHECK_SPARE_TRIAL_NETLIST) $(EQCHECK_SPARE_TRIAL_WORK)/in/net.v --top vtc_tile --remove-port scan_out
+	$(EQCHECK_JOB) job $(EQCHECK_SPARE_TRIAL_WORK)/job.yaml --top vtc_tile --reference in/ref.v --netlist in/net.v \
+		$(addprefix --lib=,$(EQCHECK_LIBS)) --clock=clk --constant scan_en=0 \
+		--threads $(EQCHECK_THREADS) --budget $(EQCHECK_BUDGET)
+	$(call eqcheck_run,$(EQCHECK_SPARE_TRIAL_WORK),$(EQCHECK_SPARE_TRIAL_EXPECT))
+
+# Release 1.3: the spare layouts of both grades against the release 1.1 RTL.
+# Each tile was laid out from its release's synthesized netlist, so it takes
+# the hints of that synthesis; each cluster takes its own.
+equiv-tile-1500-spare: $(ECO_SRC)/.applied
+	$(MAKE) --no-print-directory equiv-tile-spare-run EQCHECK_SPARE_VARIANT=1500_spare EQCHECK_TILE_RTL="$(ECO_TILE_RTL)" \
+		EQCHECK_TILE_NETLIST=$(ROOT)/$(SPARE_1500_spare_TILE_RESULTS)/6_final.v \
+		EQCHECK_TILE_STAGES=$(ROOT)/$(GRADE_TILE_REPORTS)/synth/stages
+
+equiv-tile-spare: $(ECO_SRC)/.applied
+	$(MAKE) --no-print-directory equiv-tile-spare-run EQCHECK_SPARE_VARIANT=spare EQCHECK_TILE_RTL="$(ECO_TILE_RTL)" \
+		EQCHECK_TILE_NETLIST=$(ROOT)/$(SPARE_spare_TILE_RESULTS)/6_final.v \
+		EQCHECK_TILE_STAGES=$(ROOT)/$(ECO_TILE_REPORTS)/synth/stages
+
+equiv-tile-spare-run:
+	$(call eqcheck_tile,$(EQCHECK_WORK)/tile_$(EQCHECK_SPARE_VARIANT),,EQUIVALENT)
+
+equiv-cluster-1500-spare equiv-cluster-spare: equiv-cluster-%: $(ECO_SRC)/.applied
+	$(MAKE) --no-print-directory equiv-cluster EQCHECK_CLUSTER_DIR=cluster_$(subst -,_,$*) \
+		EQCHECK_CLUSTER_RTL="$(GRADE_CLUSTER_RTL)" CLUSTER_RESULTS=$(SPARE_$(subst -,_,$*)_CLUSTER_RESULTS) \
+		EQCHECK_CLUSTER_STAGES=$(SPARE_$(subst -,_,$*)_CLUSTER_REPORTS)/stages
 
 # Self-tests: each netlist with one gate's function changed must be rejected
 EQCHECK_BROKEN_GATE ?= 100
