@@ -23,6 +23,7 @@ include flow/cluster.mk
 include eco/eco.mk
 include flow/grade.mk
 include flow/spare.mk
+include flow/spare_trial.mk
 include formal/model.mk
 include formal/proof.mk
 include tools/checks.mk
