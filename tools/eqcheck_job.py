@@ -122,6 +122,28 @@ def break_gate(text, skip, within=None, feeding=None):
     return text[:hit.start(1)] + new + text[hit.end(1):]
 
 
+def scan_inputs_low(text):
+    """Every scan flop's SI tied low. With scan_en held at 0 no SI is read, so the
+    function is the same, and an added flop that feeds only scan inputs (a spare)
+    is then read by nothing."""
+    flops = re.compile(r"^( SDFH\w+ \S+\s*\()(.*?)(\);)", re.M | re.S)
+    count = 0
+
+    def tie(hit):
+        nonlocal count
+        body, changed = re.subn(r"\.SI\((\\\S+ |[^()]*?)\)", ".SI(1'b0)", hit.group(2), count=1)
+        if changed != 1:
+            sys.exit(f"eqcheck_job: no SI pin on {hit.group(1).split()[1]}")
+        count += 1
+        return hit.group(1) + body + hit.group(3)
+
+    text = flops.sub(tie, text)
+    if count == 0:
+        sys.exit("eqcheck_job: no scan flop to tie")
+    print(f"scan inputs tied low: {count}")
+    return text
+
+
 def copy_stages(source, out, boxes):
     """Copy gatesyn's stages, each with the black boxes that it instantiates."""
     source = Path(source)
@@ -218,6 +240,8 @@ def main():
     netlist.add_argument("out")
     netlist.add_argument("--top", required=True)
     netlist.add_argument("--remove-port", action="append", default=[])
+    netlist.add_argument("--scan-inputs-low", action="store_true",
+                         help="tie every scan flop's SI low, for a comparison with scan_en held at 0")
     netlist.add_argument("--break-gate", type=int, metavar="N",
                          help="swap the function of the Nth swappable gate")
     netlist.add_argument("--break-within", metavar="REGEX",
@@ -264,6 +288,8 @@ def main():
     text = Path(args.source).read_text()
     if args.remove_port:
         text = drop_outputs(text, args.top, args.remove_port)
+    if args.scan_inputs_low:
+        text = scan_inputs_low(text)
     if args.break_gate is not None:
         text = break_gate(text, args.break_gate, args.break_within, args.break_feeding)
     Path(args.out).write_text(text)

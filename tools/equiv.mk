@@ -1,7 +1,7 @@
 # Equivalence of the last layout netlist to the RTL (targets equiv-*), with gatesyn's reference
 # and eqcheck. EQUIV_CLUSTER_DB names the cluster stage to prove, else the latest saved one.
 
-.PHONY: equiv-tile equiv-tile-eco equiv-tile-eco-run equiv-cluster equiv-tile-1500 equiv-tile-1500-run equiv-cluster-1500 equiv-tile-spare-trial equiv-tile-spare-trial-run equiv-tile-1500-spare equiv-tile-spare equiv-tile-spare-run equiv-cluster-1500-spare equiv-cluster-spare equiv-selftest equiv-cluster-selftest equiv-cluster-deep-selftest
+.PHONY: equiv-tile equiv-tile-eco equiv-tile-eco-run equiv-cluster equiv-tile-1500 equiv-tile-1500-run equiv-cluster-1500 equiv-tile-spare-trial equiv-tile-spare-trial-run equiv-tile-1500-spare equiv-tile-spare equiv-tile-spare-run equiv-cluster-1500-spare equiv-cluster-spare equiv-cluster-spare-selftest equiv-selftest equiv-cluster-selftest equiv-cluster-deep-selftest
 
 EQCHECK_THREADS ?= 4
 EQCHECK_BUDGET ?= 1200
@@ -103,6 +103,7 @@ endef
 # of thousands of cycles to reach a port got no answer there.
 define eqcheck_cluster_paired
 	rm -rf $(1)/paired && mkdir -p $(1)/paired/in && cp $(1)/in/net.v $(1)/in/ref.v.boxes $(1)/paired/in/
+	$(if $(EQCHECK_PAIRED_SCAN_LOW),$(EQCHECK_JOB) netlist $(1)/paired/in/net.v $(1)/paired/in/net.v --top vtc_cluster --scan-inputs-low)
 	database=$$(cat $(1)/stage.txt); synthesis=$$(dirname $$database)/1_2_yosys.v; \
 	test -f $$synthesis || { echo "eqcheck: no synthesis netlist ($$synthesis)"; exit 1; }; \
 	$(EQCHECK_JOB) netlist $$synthesis $(1)/paired/in/synthesis.v --top vtc_cluster --remove-port scan_out; \
@@ -186,10 +187,25 @@ equiv-tile-spare: $(ECO_SRC)/.applied
 equiv-tile-spare-run:
 	$(call eqcheck_tile,$(EQCHECK_WORK)/tile_$(EQCHECK_SPARE_VARIANT),,EQUIVALENT)
 
+#
+# Register by register, the spare flops have no partner in the synthesis
+# netlist, and eqcheck would not pair the registers whose scan inputs they
+# drive. The paired run therefore ties every scan input low in its copy of
+# the netlist, which changes nothing with scan_en held at 0, and the spare
+# flops are then read by nothing. The RTL run takes the netlist as it is.
+EQCHECK_PAIRED_SCAN_LOW ?=
+
 equiv-cluster-1500-spare equiv-cluster-spare: equiv-cluster-%: $(ECO_SRC)/.applied
-	$(MAKE) --no-print-directory equiv-cluster EQCHECK_CLUSTER_DIR=cluster_$(subst -,_,$*) \
+	$(MAKE) --no-print-directory equiv-cluster EQCHECK_CLUSTER_DIR=cluster_$(subst -,_,$*) EQCHECK_PAIRED_SCAN_LOW=1 \
 		EQCHECK_CLUSTER_RTL="$(GRADE_CLUSTER_RTL)" CLUSTER_RESULTS=$(SPARE_$(subst -,_,$*)_CLUSTER_RESULTS) \
 		EQCHECK_CLUSTER_STAGES=$(SPARE_$(subst -,_,$*)_CLUSTER_REPORTS)/stages
+
+# The deep fault on the 1.50 GHz spare cluster, with the scan inputs tied low
+# as its paired run ties them
+equiv-cluster-spare-selftest: $(ECO_SRC)/.applied
+	$(MAKE) --no-print-directory equiv-cluster-deep-selftest EQCHECK_PAIRED_SCAN_LOW=1 \
+		EQCHECK_CLUSTER_RTL="$(GRADE_CLUSTER_RTL)" CLUSTER_RESULTS=$(SPARE_1500_spare_CLUSTER_RESULTS) \
+		EQCHECK_CLUSTER_STAGES=$(SPARE_1500_spare_CLUSTER_REPORTS)/stages
 
 # Self-tests: each netlist with one gate's function changed must be rejected
 EQCHECK_BROKEN_GATE ?= 100
