@@ -217,7 +217,7 @@ SPARE_$(1)_CHECKS = CHECKS_WORK=$$(BUILD)/checks_$(1) \
 	FLAT_TILE_STAGES=$$(SPARE_$(1)_TILE_RESULTS) FLAT_CLUSTER_STAGES=$$(SPARE_$(1)_CLUSTER_RESULTS) \
 	FLAT_SDC=$(4) FLAT_SHIFT_SDC=$(5) FLAT_WORK=$$(BUILD)/flat_$(1)
 
-.PHONY: spare-checks-$(1) spare-own-checks-$(1) spare-check-floorplan-$(1) spare-check-groups-$(1)
+.PHONY: spare-checks-$(1) spare-own-checks-$(1) spare-check-floorplan-$(1) spare-check-groups-$(1) spare-equiv-$(1)
 spare-checks-$(1): spare-cluster-$(1)
 	$$(MAKE) --no-print-directory spare-own-checks-$(1) spare-check-floorplan-$(1) spare-check-groups-$(1) \
 		spare-equiv-$(1)
@@ -230,6 +230,8 @@ spare-check-floorplan-$(1): $$(TILE_WORK)/placed_$(1).def $$(SPARE_$(1)_CLUSTER_
 		--config flow/vtc_tile/config.mk
 	$$(PYTHON) scripts/check_floorplan.py cluster $$(SPARE_$(1)_CLUSTER_RESULTS)/3_place.def $$(FLOORPLAN_LEFS) \
 		--lef $$(SPARE_$(1)_TILE_RESULTS)/vtc_tile.lef --config flow/vtc_cluster/config.mk
+
+spare-equiv-$(1): equiv-tile-$(subst _,-,$(1)) equiv-cluster-$(subst _,-,$(1))
 
 # The groups on the placed and the routed layouts of both levels
 spare-check-groups-$(1): $$(TILE_WORK)/placed_$(1).def $$(SPARE_$(1)_TILE_RESULTS)/6_final.def \

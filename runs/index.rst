@@ -30,6 +30,8 @@ G1    cluster 1.2  0302bed   sign-off        +64.5   0      +8.4 (FF)    none   
 G2    both 1.2     0302bed   SIGNOFF PASS    +64.5   0      +8.4 (FF)    none     0         release 1.2, recorded, tile +25.2
 R3    both 1.2     cbd13ff   release PASS    +64.5   0      +8.4 (FF)    none     0         release 1.2, tile and cluster
 G3    both 1.1     cbd13ff   SIGNOFF PASS    +49.6   0      +9.1 (FF)    none     0         release 1.1 again, 1.0 DEFs equal
+S1    tile 1.3     6d322b6   detailed route  +19.6   0      +5.6 (FF)    none     0         666 ps, 450 spare cells, 74.1%
+S3    tile trial   6d322b6   metal-only ECO  +19.4   0      +2.2 (FF)    n/a      0         26 spares used, base layers held
 ===== ============ ========= =============== ======= ====== ============ ======== ========= ===============================
 
 .. [#] Before the clock tree, with ideal clocks. The west inputs carry a -30 ps
@@ -79,3 +81,12 @@ the release bars.
 G3 is ``make signoff-1.1`` from a clean checkout of ``cbd13ff``, after the
 grade landed: both 1.1 configurations passed again, and the rebuilt 1.0 and
 ECO DEFs equal those of run R2.
+
+S1 is the 1.50 GHz spare tile of release 1.3, laid out and routed first, in
+the working tree with the scripts of ``6d322b6``, before any other 1.3
+layout. Its overflow column is a global route of its own from the
+global-route database (``make spare-tile-overflow``).
+
+S3 is the trial of a metal-only change on a copy of the S1 layout: the
+SATURATE flags and their set and clear logic rebuilt from spare cells, the
+base layers held (sign-off ``frozen``). It is a trial, not a release.

@@ -91,6 +91,8 @@ grade_steps() {
         signoff run signoff/vtc_cluster_1500_spare.toml --only $routed_checks -j 4 \
         --out build/signoff/ci_cluster_1500_spare_routed
     step "cluster 1.3 (1.50 GHz) equivalence" make equiv-cluster-1500-spare EQUIV_CLUSTER_DB=$spare_db/6_final.odb
+    step "spare cluster equivalence fails on a deep fault" make equiv-cluster-spare-selftest \
+        EQUIV_CLUSTER_DB=$spare_db/6_final.odb
     step "1.3 (1.50 GHz) scan, reset, SLVT, skew, port registers and flat timing" make spare-own-checks-1500_spare
     step "1.3 (1.50 GHz) floorplan targets" make spare-check-floorplan-1500_spare
     step "1.3 (1.50 GHz) spare groups" make spare-check-groups-1500_spare
