@@ -136,9 +136,10 @@ eco-checks: eco-cluster
 	$(MAKE) --no-print-directory equiv-tile-eco equiv-cluster
 
 # Layout picture of the release 1.1 tile, the ECO's cells highlighted
-doc/images/vtc_tile_eco.png: $(ECO_TILE_RESULTS)/6_final.def flow/scripts/eco_image.tcl
+doc/images/vtc_tile_eco.png: $(ECO_TILE_RESULTS)/6_final.def flow/scripts/highlight_image.tcl
 	mkdir -p doc/images
-	LEF_FILES="$(TILE_SYNTH_LEFS)" DEF_IN=$< IMAGE_OUT=$@ $(IMAGE) flow/scripts/eco_image.tcl
+	LEF_FILES="$(TILE_SYNTH_LEFS)" DEF_IN=$< IMAGE_OUT=$@ IMAGE_WIDTH=1000 HIGHLIGHT="eco_* u_regs.saturate_q*" \
+		$(IMAGE) flow/scripts/highlight_image.tcl
 
 .PHONY: eco-image
 eco-image: doc/images/vtc_tile_eco.png

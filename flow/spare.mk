@@ -257,14 +257,14 @@ spare-tables: doc/spare_groups_tile.rst doc/spare_groups_cluster.rst
 
 # Layout pictures of both levels of each grade, the spare cells highlighted
 SPARE_IMAGE_LEFS = $(TILE_SYNTH_LEFS)
-doc/images/vtc_tile_%.png: $(TILE_WORK)/results/asap7/vtc_tile/%/6_final.def flow/scripts/spare_image.tcl
+doc/images/vtc_tile_%.png: $(TILE_WORK)/results/asap7/vtc_tile/%/6_final.def flow/scripts/highlight_image.tcl
 	mkdir -p doc/images
-	LEF_FILES="$(SPARE_IMAGE_LEFS)" DEF_IN=$< IMAGE_OUT=$@ IMAGE_WIDTH=1000 $(IMAGE) flow/scripts/spare_image.tcl
+	LEF_FILES="$(SPARE_IMAGE_LEFS)" DEF_IN=$< IMAGE_OUT=$@ IMAGE_WIDTH=1000 HIGHLIGHT="spare_g*" $(IMAGE) flow/scripts/highlight_image.tcl
 
-doc/images/vtc_cluster_%.png: $(CLUSTER_WORK)/results/asap7/vtc_cluster/%/6_final.def flow/scripts/spare_image.tcl
+doc/images/vtc_cluster_%.png: $(CLUSTER_WORK)/results/asap7/vtc_cluster/%/6_final.def flow/scripts/highlight_image.tcl
 	mkdir -p doc/images
 	LEF_FILES="$(SPARE_IMAGE_LEFS) $(TILE_WORK)/results/asap7/vtc_tile/$*/vtc_tile.lef" DEF_IN=$< IMAGE_OUT=$@ \
-		IMAGE_WIDTH=1600 $(IMAGE) flow/scripts/spare_image.tcl
+		IMAGE_WIDTH=1600 HIGHLIGHT="spare_g*" $(IMAGE) flow/scripts/highlight_image.tcl
 
 .PHONY: spare-images
 spare-images: $(foreach level,tile cluster,$(foreach variant,spare 1500_spare,doc/images/vtc_$(level)_$(variant).png))

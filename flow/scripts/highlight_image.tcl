@@ -1,4 +1,4 @@
-# Picture of a release 1.3 layout with its spare cells highlighted
+# Picture of a routed layout with some cells highlighted, by name pattern
 #
 # The GUI stays open after an error, so the whole script runs under catch
 # and always exits.
@@ -19,12 +19,15 @@ gui::set_display_controls "Layers/*" visible false
 set block [ord::get_db_block]
 set added {}
 foreach inst [$block getInsts] {
-    if {[string match spare_g* [$inst getName]]} {
-        lappend added $inst
+    foreach pattern $::env(HIGHLIGHT) {
+        if {[string match $pattern [$inst getName]]} {
+            lappend added $inst
+            break
+        }
     }
 }
 if {[llength $added] == 0} {
-    error "no spare cell in $::env(DEF_IN)"
+    error "no cell matching $::env(HIGHLIGHT) in $::env(DEF_IN)"
 }
 foreach inst $added {
     gui::highlight_inst [$inst getName] 0
