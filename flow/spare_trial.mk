@@ -50,7 +50,7 @@ $(SPARE_TRIAL_REPORTS)/6_final_timing.rpt: $(SPARE_TRIAL_RESULTS)/6_final.odb $(
 .PHONY: spare-trial spare-trial-timing spare-trial-equiv spare-trial-frozen
 spare-trial: $(SPARE_TRIAL_RESULTS)/6_final.gds
 
-spare-trial-timing: $(SPARE_TRIAL_REPORTS)/6_final_timing.rpt
+spare-trial-timing: $(SPARE_TRIAL_REPORTS)/6_final_timing.rpt $(SPARE_1500_spare_TILE_REPORTS)/6_final_timing.rpt
 	head -3 $(SPARE_1500_spare_TILE_REPORTS)/6_final_timing.rpt
 	head -3 $<
 

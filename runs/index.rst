@@ -32,6 +32,7 @@ R3    both 1.2     cbd13ff   release PASS    +64.5   0      +8.4 (FF)    none   
 G3    both 1.1     cbd13ff   SIGNOFF PASS    +49.6   0      +9.1 (FF)    none     0         release 1.1 again, 1.0 DEFs equal
 S1    tile 1.3     6d322b6   detailed route  +19.6   0      +5.6 (FF)    none     0         666 ps, 450 spare cells, 74.1%
 S3    tile trial   6d322b6   metal-only ECO  +19.4   0      +2.2 (FF)    n/a      0         26 spares used, base layers held
+S2    all 1.3      50f2803   SIGNOFF PASS    +67.2   0      +7.6 (FF)    none     0         release 1.3, recorded, 4 configs
 ===== ============ ========= =============== ======= ====== ============ ======== ========= ===============================
 
 .. [#] Before the clock tree, with ideal clocks. The west inputs carry a -30 ps
@@ -90,3 +91,8 @@ global-route database (``make spare-tile-overflow``).
 S3 is the trial of a metal-only change on a copy of the S1 layout: the
 SATURATE flags and their set and clear logic rebuilt from spare cells, the
 base layers held (sign-off ``frozen``). It is a trial, not a release.
+
+S2 is one ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of
+``50f2803``, run alone: the four release 1.3 configurations passed, with
+the own checks of both grades, and the rebuilt 1.0, 1.1 and 1.2 DEFs kept
+their checksums. Its slack figures are the 1.50 GHz cluster's.

@@ -29,6 +29,21 @@ vtc_cluster-1500,setup_slack_ns,0.064495
 vtc_cluster-1500,synth_cells,13272
 vtc_cluster-1500,timed_endpoints,30618
 vtc_cluster-1500,wire_length_um,251674
+vtc_cluster-1500-spare,bench_lane_busy_pct,94.1
+vtc_cluster-1500-spare,bench_link_busy_pct,100
+vtc_cluster-1500-spare,cell_area_um2,3883.27
+vtc_cluster-1500-spare,core_area_um2,60062.3
+vtc_cluster-1500-spare,die_area_um2,60062.3
+vtc_cluster-1500-spare,excepted_endpoints,328
+vtc_cluster-1500-spare,exceptions,10
+vtc_cluster-1500-spare,hold_slack_ns,0.007616
+vtc_cluster-1500-spare,max_delays_ns,10.666
+vtc_cluster-1500-spare,period_ns,0.666
+vtc_cluster-1500-spare,power_mw,120.874
+vtc_cluster-1500-spare,setup_slack_ns,0.067157
+vtc_cluster-1500-spare,synth_cells,13323
+vtc_cluster-1500-spare,timed_endpoints,30656
+vtc_cluster-1500-spare,wire_length_um,255205
 vtc_cluster-eco,bench_lane_busy_pct,94.11
 vtc_cluster-eco,bench_link_busy_pct,100
 vtc_cluster-eco,cell_area_um2,3828.91
@@ -44,6 +59,21 @@ vtc_cluster-eco,setup_slack_ns,0.049609
 vtc_cluster-eco,synth_cells,13273
 vtc_cluster-eco,timed_endpoints,30618
 vtc_cluster-eco,wire_length_um,248489
+vtc_cluster-spare,bench_lane_busy_pct,94.11
+vtc_cluster-spare,bench_link_busy_pct,100
+vtc_cluster-spare,cell_area_um2,3884.77
+vtc_cluster-spare,core_area_um2,60062.3
+vtc_cluster-spare,die_area_um2,60062.3
+vtc_cluster-spare,excepted_endpoints,328
+vtc_cluster-spare,exceptions,10
+vtc_cluster-spare,hold_slack_ns,0.008823
+vtc_cluster-spare,max_delays_ns,10.709
+vtc_cluster-spare,period_ns,0.709
+vtc_cluster-spare,power_mw,110.828
+vtc_cluster-spare,setup_slack_ns,0.088789
+vtc_cluster-spare,synth_cells,13281
+vtc_cluster-spare,timed_endpoints,30656
+vtc_cluster-spare,wire_length_um,248696
 vtc_tile,bench_cycles,1247
 vtc_tile,bench_lane_busy_pct,94.1
 vtc_tile,bench_link_busy_pct,100
@@ -74,6 +104,21 @@ vtc_tile-1500,setup_slack_ns,0.025239
 vtc_tile-1500,synth_cells,13218
 vtc_tile-1500,timed_endpoints,13146
 vtc_tile-1500,wire_length_um,92629.2
+vtc_tile-1500-spare,bench_cycles,1248
+vtc_tile-1500-spare,bench_lane_busy_pct,94.1
+vtc_tile-1500-spare,bench_link_busy_pct,100
+vtc_tile-1500-spare,cell_area_um2,2665.31
+vtc_tile-1500-spare,core_area_um2,3625.24
+vtc_tile-1500-spare,die_area_um2,3756.46
+vtc_tile-1500-spare,excepted_endpoints,0
+vtc_tile-1500-spare,exceptions,2
+vtc_tile-1500-spare,hold_slack_ns,0.002443
+vtc_tile-1500-spare,period_ns,0.666
+vtc_tile-1500-spare,power_mw,9.23005
+vtc_tile-1500-spare,setup_slack_ns,0.023969
+vtc_tile-1500-spare,synth_cells,13218
+vtc_tile-1500-spare,timed_endpoints,13196
+vtc_tile-1500-spare,wire_length_um,92914.9
 vtc_tile-eco,bench_cycles,1248
 vtc_tile-eco,bench_lane_busy_pct,94.1
 vtc_tile-eco,bench_link_busy_pct,100
@@ -89,3 +134,18 @@ vtc_tile-eco,setup_slack_ns,0.027623
 vtc_tile-eco,synth_cells,13185
 vtc_tile-eco,timed_endpoints,13146
 vtc_tile-eco,wire_length_um,85648.3
+vtc_tile-spare,bench_cycles,1248
+vtc_tile-spare,bench_lane_busy_pct,94.1
+vtc_tile-spare,bench_link_busy_pct,100
+vtc_tile-spare,cell_area_um2,2611.63
+vtc_tile-spare,core_area_um2,3625.24
+vtc_tile-spare,die_area_um2,3756.46
+vtc_tile-spare,excepted_endpoints,0
+vtc_tile-spare,exceptions,2
+vtc_tile-spare,hold_slack_ns,0.004697
+vtc_tile-spare,period_ns,0.709
+vtc_tile-spare,power_mw,8.43507
+vtc_tile-spare,setup_slack_ns,0.025625
+vtc_tile-spare,synth_cells,13185
+vtc_tile-spare,timed_endpoints,13196
+vtc_tile-spare,wire_length_um,87542.6

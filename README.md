@@ -2,7 +2,8 @@
 
 Lichingo-VTC is the vector tile cluster of a many-core vision processor,
 hardened as one ASAP7 macro in two grades, 1.41 GHz (709 ps) and 1.50 GHz
-(666 ps), which share one abstract. It holds twelve copies of
+(666 ps), which share one abstract. Release 1.3 lays out both grades with
+spare-cell groups, so that a later fix can be a metal-only change. It holds twelve copies of
 one logic-only tile in two rows of six, with the cluster controller in a
 strip between the rows and credit buffers at both ends of each row. A tile
 takes two 64-bit streams on its west edge and drives two on its east edge.
@@ -12,6 +13,62 @@ rounded and saturated write-back) compute on one buffer while the stream
 units fill and drain the other. A 100 MHz register ring configures it.
 
 ![The routed cluster: twelve hardened tiles, the strip and the end columns](doc/images/vtc_cluster_small.png)
+
+## Release 1.3
+
+Release 1.3 is both grades laid out again with groups of spare cells, so
+that the next release can change metal and via layers alone
+(Specification, "Release 1.3: spare cells"). The function is release 1.1's,
+and the outlines, pins, pin order, budgets and each grade's constraints are
+those of releases 1.1 and 1.2. A group is 18 LVT cells at their smallest
+drive (a scan flop, 15 logic gates and a tie-low and tie-high cell of its
+own), added by `flow/scripts/spare_cells.tcl` after the tap cells and placed
+FIXED on a grid: 25 groups in the tile (5 by 5 at a fifth of the core) and 19
+in the cluster's own logic (two over each strip stage, three in each end
+column and one on `ring_clk` in the ring chain). Only the release 1.3 flows
+(`flow/spare.mk`) run the step, so releases 1.0, 1.1 and 1.2 rebuild byte
+for byte. The 1.50 GHz spare tile was laid out and routed first (run S1), with
+no global-route overflow and no router violation on the first attempt.
+
+![The release 1.3 tile at 1.50 GHz, spare groups in green](doc/images/vtc_tile_1500_spare.png)
+
+![The release 1.3 cluster at 1.50 GHz, spare groups in green](doc/images/vtc_cluster_1500_spare.png)
+
+Figures of 1.3 come from run S2, one `make signoff SIGNOFF_ARGS=--record`
+from a clean checkout of commit `50f2803`, run alone, which passed all four
+configurations (`runs/S2_release_1_3_record.rst`), and those of 1.2 from run
+G2. The release run (R4, `make signoff SIGNOFF_ARGS=--release` from a clean checkout of the release commit, run alone) is recorded once it has run.
+
+| target | specification | 1.41 GHz, release 1.3 | 1.50 GHz, release 1.3 | 1.50 GHz, release 1.2 (G2) |
+|---|---|---|---|---|
+| tile timing | 709 or 666 ps at SS with OCV 5% and 21 ps setup uncertainty, hold at FF | +25.6 ps setup at SS, +4.7 ps hold at FF | +24.0 ps, +2.4 ps | +25.2 ps setup, +4.2 ps hold |
+| cluster timing | | +88.8 ps, +8.8 ps, tiles by their views | +67.2 ps, +7.6 ps | +64.5 ps, +8.4 ps |
+| flat timing, both netlists and SPEF | | +22.0 ps setup at SS, +5.5 ps hold at FF; shift mode met | +20.0 ps, +5.6 ps; shift mode met | +21.6 ps, +4.1 ps |
+| store read into the operand registers | every tile | +61.6 ps, +36.4 ps in all twelve tiles | +69.9 ps, +25.0 ps in all twelve tiles | +52.9 ps, +23.1 ps |
+| worst tile-to-tile hop | | +285.8 ps at SS (`r1` channel 0, `c2` to `c3`), +90.5 ps hold at FF | +245.7 ps (`r1` channel 0, `c0` to `c1`), +73.7 ps | +239.8 ps, +80.7 ps |
+| worst control-edge path | | +152.2 ps, top to `u_tile_r0_c5` | +135.4 ps, top to `u_tile_r0_c0` | +123.1 ps |
+| SLVT share | 28% of cells, no SLVT flop | tile 2.09%, cluster with its tiles 2.19%; no SLVT flop | tile 9.82%, cluster with its tiles 9.24%; no SLVT flop | tile 8.74%, cluster with tiles 8.17% |
+| skew | 60 ps tile, 120 ps cluster | 16.9 ps, 17.6 ps | 23.2 ps, 24.4 ps | 25.1 ps, 17.9 ps |
+| IR drop | 1% tile, 2% cluster | 0.25%, 1.64% | 0.35%, 1.80% | 0.27%, 1.77% |
+| TT power on the bench workload | | tile 8.44 mW, cluster 110.8 mW | tile 9.23 mW, cluster 120.9 mW | 9.10 mW, 119.3 mW |
+| tile utilization | | 72.6% (1.1: 71.4%) | 74.1% | 72.8% (1.1: 71.4%) |
+| cluster end columns and strip | | west 44.7%, east 43.6%, strip 17.2% | west 44.3%, east 44.2%, strip 17.1% | west 44.8%, east 43.5%, strip 16.8% (1.1: 44.0%, 43.6%, 16.7%) |
+| placed cells, with (without) the spare cells | about 310,000 | tile 16,115 (15,665), top 22,183 (21,841); 215,563 (209,821) in the macro | tile 16,942 (16,492), top 21,893 (21,551); 225,197 (219,455) in the macro | tile 16,496, top 21,458; 219,410 in the macro |
+| spare cells | | tile 450 (25 groups), top 342 (19 groups), 5,742 in the macro | the same | none |
+| equivalence to the release 1.1 RTL | | tile 386 of 386, cluster 2,805 (15,687 register by register) | the same counts | tile 386 of 386, cluster 2,805 and 15,687 |
+| scan chains | every chain flushes | tile 4 x 799, cluster 8 x 4,794, 6,291, 169 | the same | tile 792 to 793, cluster 4,752 to 4,758, 6,273, 168 |
+| DRC | no violation | tile 36 of 49 windows, cluster 126 of 630 (sign-off's own draws, S2) | tile 49 of 49 in seven draws, cluster 126 of 630 | tile 49 of 49, cluster 126 of 630 |
+| abstract | equal to 1.0's | tile and cluster LEF equal to 1.0's (`make handoff`) | the same | equal to 1.1's |
+
+A trial metal-only change on a copy of the 1.50 GHz spare tile (run S3)
+rebuilt the four SATURATE flags and their set and clear logic from 26 spare
+cells in four groups, with no cell added, moved or resized. It passed
+sign-off's `frozen` check with `base_layers`, was proved equivalent to the
+release 1.1 RTL and met 666 ps (+19.4 ps setup at SS, +2.2 ps hold at FF). Its
+read term could not be built from spare cells: with the xp33 gates and the
+detour to a group, read data missed setup by 32 to 76 ps, so the trial moved
+the original read gates' flag pins instead. The record names the mix that
+would serve (NAND2 and NOR2 at x1, four NAND2 and a second NAND3 and NOR3).
 
 ## Release 1.2
 
@@ -113,6 +170,28 @@ R1); `make signoff-1.0` signs it off again.
 
 Closed:
 
+- Release 1.3 is signed off at both grades and both levels: run S2, from a
+  clean checkout of `50f2803`, gave SIGNOFF PASS at all four configurations
+  and wrote their records, and the release run with the release bars
+  follows this commit. Each configuration
+  (`vtc_tile-spare`, `vtc_cluster-spare`, `vtc_tile-1500-spare`,
+  `vtc_cluster-1500-spare`) holds ports, pins, pin order and outline to the
+  1.0 layout, and the 1.50 GHz pair has the goal of 0.666 ns. The own
+  checks pass on all four layouts, with the scan chains flushed at their new
+  lengths (the ring chain at 169), and the four netlists are proved
+  equivalent to the release 1.1 RTL with `scan_en` at 0.
+- The 1.50 GHz spare tile was routed first, with no global-route overflow
+  (routed again from its global-route database by `make
+  spare-tile-overflow`) and no router violation, on the first attempt (run
+  S1). None of the levers named for it was needed.
+- The spare groups are checked on every placed and routed layout by
+  `scripts/check_spares.py`: each group complete, tied and FIXED on its grid
+  point, each spare flop a sink of its clock's free-running tree in a chain
+  of that clock, and both distance rules (worst 12.10 um of 12.5 in the
+  tile, 35.96 um of 40 in the cluster). It fails on a layout with a group
+  removed and on one with a spare flop off its chain.
+- After release 1.3, the rebuilt 1.0 DEFs and the 1.1 ECO DEF keep the MD5s
+  of run R2 and the 1.2 DEFs those of run G2 (run S2).
 - Release 1.2, the 1.50 GHz grade, is signed off at both levels with the
   release bars (run R3, commit `cbd13ff`; `vtc_tile-1500`,
   `vtc_cluster-1500`) with the locked limits, a goal of
@@ -150,8 +229,15 @@ Closed:
 
 Open:
 
+- The trial metal-only change (run S3) could not build the SATURATE read
+  term from spare cells at 666 ps (read data missed setup by 32 to 76 ps
+  with the xp33 gates), so it moved the original read gates' flag pins. Its
+  set and clear logic and flags came from spare cells alone. A mix with
+  NAND2 and NOR2 at x1 and one more NAND2, NAND3 and NOR3 a group would
+  likely serve; the groups were not changed, since the mix is the plan's.
+- The DRC deck samples windows. Of release 1.3, the 1.50 GHz tile's 49 windows were all checked (seven draws), but the 1.41 GHz tile's and cluster's further draws had not yet run at this commit: 36 of 49 and 126 of 630 windows are checked. ASAP7 has no LVS deck (metal and vias traced to the cells' pins).
 - The cell count is below the requirements' figure of about 310,000 placed
-  cells: 171,656 in both levels of the grade. Nothing was padded.
+  cells: 225,197 in the 1.50 GHz macro and 215,563 at 1.41 GHz with the spare cells (run S2). Nothing was padded.
 - Cluster mutant 98 survives (a tile's run flag that loses its reset; run
   C4).
 - The placed tile does not keep the specification's four lane slices (run
@@ -178,27 +264,31 @@ ECO through routing with its frozen, routed and equivalence checks, the
 early sign-off runs, the routed layouts' sign-off checks of 1.0 and 1.1,
 the project's own checks with the port register check, equivalence of both
 routed netlists to the RTL, the sequencer proof, the flat timing of 1.0 and
-1.1 in both modes and the hand-off views of 1.1 and 1.2, each own check
-also on a bad input. Beside those, at four threads, it runs the 1.50 GHz
-grade's chain: the function of both levels at 666 ps, both flows through
-routing, their early and routed sign-off checks, equivalence, the own
-checks and flat timing. It ends with a line of passed and failed steps:
-51 steps in 39 minutes on 15 cores, in a clean clone of `42a2976` with an
-empty HOME.
+1.1 in both modes, each own check also on a bad input. Beside those, at four
+threads, it runs the chain of release 1.3 at 1.50 GHz: the function of both
+levels at 666 ps, both spare flows through routing, the tile's global-route
+overflow, their early and routed sign-off checks, equivalence, the own
+checks, flat timing, the floorplan rules and the spare groups, with the
+self-tests of the new checks. The 1.41 GHz spare layouts and release 1.2 are
+left to their make targets. It ends with a line of passed and failed steps:
+not yet timed for release 1.3 at this commit (51 steps in 39 minutes for release 1.2, in a clean clone of `42a2976`).
 Other targets:
 
 | target | what it does |
 |---|---|
 | `make model` | the two Murphi models (installs the model checker if missing) |
 | `make tile-final`, `make cluster-final` | the layouts, to GDS |
-| `make signoff` | release 1.2, the 1.50 GHz grade: rebuilds both 1.0 levels and both grade levels, the full sign-off of both grade configurations and the own checks (`SIGNOFF_ARGS="--release"` for the release bars, about 35 minutes) |
-| `make signoff-1.1`, `make signoff-1.0` | release 1.1's and release 1.0's sign-off |
+| `make signoff` | release 1.3, both grades with spare groups: rebuilds both 1.0 levels and the four spare layouts, the full sign-off of the four configurations and the own checks of both grades (`SIGNOFF_ARGS="--release"` for the release bars, 83 minutes for `--record` in run S2) |
+| `make signoff-1.2`, `make signoff-1.1`, `make signoff-1.0` | the sign-off of releases 1.2, 1.1 and 1.0 |
+| `make spare-tile-VARIANT`, `make spare-cluster-VARIANT`, `make spare-checks-VARIANT` | a release 1.3 layout (`spare` at 1.41 GHz, `1500_spare` at 1.50 GHz) with its views, and its own checks, floorplan rules, spare-group check and equivalence |
+| `make spare-tile-overflow` | the 1.50 GHz spare tile's global route again from its database, failing on any overflow |
+| `make spare-trial spare-trial-timing spare-trial-equiv spare-trial-frozen` | the trial metal-only change on a copy of the 1.50 GHz spare tile (run S3) |
 | `make grade-tile`, `make grade-cluster`, `make grade-checks` | the grade's layouts with their views, and its own checks, floorplan rules and equivalence |
 | `make proof-sequencer` | the unbounded proof that a write-back in the RD stage is for the compute buffer, on the 1.0 and 1.1 RTL |
 | `make eco-tile`, `make eco-cluster`, `make eco-checks` | the patched sources, the ECO on the routed tile with its views, the 1.1 cluster's GDS; the own checks of 1.1 |
 | `make checks`, `make check-ports-cluster` | scan flush, reset from X, SLVT share and skew; the cluster's stream inputs into port registers |
 | `make flat-timing` | flat timing of both levels at SS and FF, functional and shift modes |
-| `make handoff` | the hand-off views of release 1.1 and its 1.50 GHz grade in `build/handoff/eco/` and `build/handoff/1500/`, read back, with a manifest each, and their abstracts compared (`HANDOFF_RELEASE=base` for 1.0's alone) |
+| `make handoff` | the hand-off views of release 1.3 at both grades in `build/handoff/spare/` and `build/handoff/1500_spare/`, read back, with a manifest each, and their abstracts compared with release 1.0's (`HANDOFF_RELEASE=eco`, `1500` or `base` for the views of 1.1, 1.2 or 1.0 alone) |
 | `make tile-image`, `make cluster-image`, `make tile-units-image` | the layout pictures in `doc/images/` |
 | `make cluster-utilization` | cell utilization of the end columns and the strip |
 
@@ -220,7 +310,7 @@ described in `tools/README.rst`.
 | `model/` | Python reference model and case generators |
 | `formal/` | Murphi models of the link protocol and the tile pipeline, and the sequencer's property with its proof job |
 | `constraints/` | SDC by level and mode |
-| `flow/` | flow settings, floorplan, pin plan, grid, scan and clock scripts; `grade.mk` for the 1.50 GHz grade |
+| `flow/` | flow settings, floorplan, pin plan, grid, scan and clock scripts; `grade.mk` for the 1.50 GHz grade, `spare.mk` and `spare_cells.tcl` for release 1.3, `spare_trial.mk` for its trial change |
 | `signoff/` | sign-off configurations, the locked limits, open items |
 | `scripts/` | CI and the project's own checks |
 | `doc/` | specification, interface, review table, integration notes, models |
@@ -228,6 +318,13 @@ described in `tools/README.rst`.
 | `tools/` | tool-specific make includes, scripts, notes and log excerpts |
 
 ## Release notes
+
+Release 1.3 lays out both grades again with spare-cell groups (450 cells in
+each tile, 342 in the cluster's own logic), with the function, abstract,
+budgets and constraints of releases 1.1 and 1.2. For a chip, the LEF
+abstracts equal release 1.0's and the chip SDC files are made as in 1.2;
+the GDS, netlists, SPEF and Liberty views are new, and each scan chain is
+longer by the spare flops in it (`doc/integration.rst`, "Spare cells").
 
 Release 1.2 is a 1.50 GHz grade of release 1.1 with the same function and
 abstract, laid out again at both levels with its own constraints and
