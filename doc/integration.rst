@@ -433,6 +433,11 @@ hold 4,776 and the others 4,746 to 4,752. Chain 8 is the longest, so a load take
 100 MHz). Chain 8 inverts and the others do not. The chip gives each scan port a fifth of the shift period
 on its side of the macro, as the shift constraints do.
 
+Release 1.3 adds one spare flop a group to these chains: every tile chain
+holds 799 flops, cluster chains 0 to 7 hold 4,794, chain 8 holds 6,291 and
+chain 9 holds 169, so a load takes 6,291 shift cycles (section "Spare
+cells").
+
 Power and layers
 ----------------
 

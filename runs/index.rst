@@ -33,6 +33,7 @@ G3    both 1.1     cbd13ff   SIGNOFF PASS    +49.6   0      +9.1 (FF)    none   
 S1    tile 1.3     6d322b6   detailed route  +19.6   0      +5.6 (FF)    none     0         666 ps, 450 spare cells, 74.1%
 S3    tile trial   6d322b6   metal-only ECO  +19.4   0      +2.2 (FF)    n/a      0         26 spares used, base layers held
 S2    all 1.3      50f2803   SIGNOFF PASS    +67.2   0      +7.6 (FF)    none     0         release 1.3, recorded, 4 configs
+R4    all 1.3      9af0375   release PASS    +67.2   0      +7.6 (FF)    none     0         release 1.3, both grades, both levels
 ===== ============ ========= =============== ======= ====== ============ ======== ========= ===============================
 
 .. [#] Before the clock tree, with ideal clocks. The west inputs carry a -30 ps
@@ -96,3 +97,7 @@ S2 is one ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of
 ``50f2803``, run alone: the four release 1.3 configurations passed, with
 the own checks of both grades, and the rebuilt 1.0, 1.1 and 1.2 DEFs kept
 their checksums. Its slack figures are the 1.50 GHz cluster's.
+
+R4 is release 1.3: ``make signoff SIGNOFF_ARGS=--release`` from a clean
+checkout of ``9af0375``, run alone, with the four configurations passing
+the release bars. Its slack figures are the 1.50 GHz cluster's.

@@ -37,7 +37,10 @@ no global-route overflow and no router violation on the first attempt.
 Figures of 1.3 come from run S2, one `make signoff SIGNOFF_ARGS=--record`
 from a clean checkout of commit `50f2803`, run alone, which passed all four
 configurations (`runs/S2_release_1_3_record.rst`), and those of 1.2 from run
-G2. The release run (R4, `make signoff SIGNOFF_ARGS=--release` from a clean checkout of the release commit, run alone) is recorded once it has run.
+G2. The release commit is `9af0375`. Run R4, `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout of it, run alone, passed all
+four configurations with the release bars and nothing open
+(`runs/R4_release_1_3.rst`).
 
 | target | specification | 1.41 GHz, release 1.3 | 1.50 GHz, release 1.3 | 1.50 GHz, release 1.2 (G2) |
 |---|---|---|---|---|
@@ -170,10 +173,9 @@ R1); `make signoff-1.0` signs it off again.
 
 Closed:
 
-- Release 1.3 is signed off at both grades and both levels: run S2, from a
-  clean checkout of `50f2803`, gave SIGNOFF PASS at all four configurations
-  and wrote their records, and the release run with the release bars
-  follows this commit. Each configuration
+- Release 1.3 is signed off at both grades and both levels with the
+  release bars (run R4, commit `9af0375`), recorded in run S2 from a clean
+  checkout of `50f2803`. Each configuration
   (`vtc_tile-spare`, `vtc_cluster-spare`, `vtc_tile-1500-spare`,
   `vtc_cluster-1500-spare`) holds ports, pins, pin order and outline to the
   1.0 layout, and the 1.50 GHz pair has the goal of 0.666 ns. The own
