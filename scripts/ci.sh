@@ -167,10 +167,10 @@ else
     failures+=("release 1.2 chain ended without its counts")
 fi
 
-# hand-off views of both levels and both grades, read back and compared with flat timing,
-# once the grade's layouts are there
-step "hand-off views" make handoff
-step "hand-off checks fail on bad inputs" make handoff-selftest
+# hand-off views of both levels, of release 1.1 and of release 1.3 at 1.50 GHz (the layouts
+# that CI builds), read back and compared with flat timing, their abstracts held against 1.0's
+step "hand-off views" make handoff HANDOFF_RELEASES="eco 1500_spare"
+step "hand-off checks fail on bad inputs" make handoff-selftest HANDOFF_RELEASES="eco 1500_spare"
 
 for name in "${failures[@]}"; do
     echo "failed: $name"
