@@ -109,4 +109,4 @@ chip SDC read-back passed in both modes of both grades.
 
 Not run here: ``make signoff-1.2``, ``make signoff-1.1`` and ``make
 signoff-1.0`` (their DEFs are equal to those signed off), and DRC beyond
-sign-off's own draw of each layout (the tally is in the README).
+sign-off's own draw of each layout (the extra draws are run S4).

@@ -34,6 +34,7 @@ S1    tile 1.3     6d322b6   detailed route  +19.6   0      +5.6 (FF)    none   
 S3    tile trial   6d322b6   metal-only ECO  +19.4   0      +2.2 (FF)    n/a      0         26 spares used, base layers held
 S2    all 1.3      50f2803   SIGNOFF PASS    +67.2   0      +7.6 (FF)    none     0         release 1.3, recorded, 4 configs
 R4    all 1.3      9af0375   release PASS    +67.2   0      +7.6 (FF)    none     0         release 1.3, both grades, both levels
+S4    all 1.3      34251a4   DRC draws       n/a     n/a    n/a          n/a      0         tiles 49 of 49, 1.41 cluster 259/630
 ===== ============ ========= =============== ======= ====== ============ ======== ========= ===============================
 
 .. [#] Before the clock tree, with ideal clocks. The west inputs carry a -30 ps
@@ -101,3 +102,6 @@ their checksums. Its slack figures are the 1.50 GHz cluster's.
 R4 is release 1.3: ``make signoff SIGNOFF_ARGS=--release`` from a clean
 checkout of ``9af0375``, run alone, with the four configurations passing
 the release bars. Its slack figures are the 1.50 GHz cluster's.
+
+S4 is the extra DRC draws of the release 1.3 layouts with ``--seed``,
+tallied by ``scripts/drc_windows.py``.

@@ -60,7 +60,7 @@ four configurations with the release bars and nothing open
 | spare cells | | tile 450 (25 groups), top 342 (19 groups), 5,742 in the macro | the same | none |
 | equivalence to the release 1.1 RTL | | tile 386 of 386, cluster 2,805 (15,687 register by register) | the same counts | tile 386 of 386, cluster 2,805 and 15,687 |
 | scan chains | every chain flushes | tile 4 x 799, cluster 8 x 4,794, 6,291, 169 | the same | tile 792 to 793, cluster 4,752 to 4,758, 6,273, 168 |
-| DRC | no violation | tile 36 of 49 windows, cluster 126 of 630 (sign-off's own draws, S2) | tile 49 of 49 in seven draws, cluster 126 of 630 | tile 49 of 49, cluster 126 of 630 |
+| DRC | no violation | tile 49 of 49 windows in seven draws, cluster 259 of 630 in six (S4) | tile 49 of 49 in seven draws, cluster 126 of 630 (S2) | tile 49 of 49, cluster 126 of 630 |
 | abstract | equal to 1.0's | tile and cluster LEF equal to 1.0's (`make handoff`) | the same | equal to 1.1's |
 
 A trial metal-only change on a copy of the 1.50 GHz spare tile (run S3)
@@ -194,6 +194,8 @@ Closed:
   removed and on one with a spare flop off its chain.
 - After release 1.3, the rebuilt 1.0 DEFs and the 1.1 ECO DEF keep the MD5s
   of run R2 and the 1.2 DEFs those of run G2 (run S2).
+- Every DRC window of both spare tiles was checked, 49 of 49 each, with no
+  violation (run S4).
 - Release 1.2, the 1.50 GHz grade, is signed off at both levels with the
   release bars (run R3, commit `cbd13ff`; `vtc_tile-1500`,
   `vtc_cluster-1500`) with the locked limits, a goal of
@@ -237,7 +239,11 @@ Open:
   set and clear logic and flags came from spare cells alone. A mix with
   NAND2 and NOR2 at x1 and one more NAND2, NAND3 and NOR3 a group would
   likely serve; the groups were not changed, since the mix is the plan's.
-- The DRC deck samples windows. Of release 1.3, the 1.50 GHz tile's 49 windows were all checked (seven draws), but the 1.41 GHz tile's and cluster's further draws had not yet run at this commit: 36 of 49 and 126 of 630 windows are checked. ASAP7 has no LVS deck (metal and vias traced to the cells' pins).
+- The DRC deck samples windows. Of release 1.3, every window of both spare
+  tiles was checked, but extra draws covered only 259 of the 1.41 GHz spare
+  cluster's 630 windows (six draws, each with no violation, run S4); the 371
+  others, mostly over the tiles' interiors, were not checked at the cluster
+  level. The 1.50 GHz spare cluster has sign-off's own draw of 126 windows.
 - The cell count is below the requirements' figure of about 310,000 placed
   cells: 225,197 in the 1.50 GHz macro and 215,563 at 1.41 GHz with the spare cells (run S2). Nothing was padded.
 - Cluster mutant 98 survives (a tile's run flag that loses its reset; run
@@ -273,7 +279,10 @@ overflow, their early and routed sign-off checks, equivalence, the own
 checks, flat timing, the floorplan rules and the spare groups, with the
 self-tests of the new checks. The 1.41 GHz spare layouts and release 1.2 are
 left to their make targets. It ends with a line of passed and failed steps:
-not yet timed for release 1.3 at this commit (51 steps in 39 minutes for release 1.2, in a clean clone of `42a2976`).
+56 steps in 36 minutes on 15 cores, in a clean clone of `34251a4` with an
+empty HOME, with a peak build folder of 8.6 GiB (sampled every 30 seconds).
+The extra DRC draws of run S4 ran beside it at the lowest priority. Release
+1.2's CI took 39 minutes for 51 steps.
 Other targets:
 
 | target | what it does |
