@@ -475,8 +475,8 @@ What was not checked
 - The DRC deck samples windows. On the release layout three runs with
   different seeds covered 199 of the cluster's 630 windows together,
   with no violation (run R1). The rest was not checked.
-  In release 1.3 every window of both spare tiles was checked, and six
-  draws covered 259 of the 1.41 GHz spare cluster's 630 windows, with no
+  In release 1.3 every window of both spare tiles was checked, and eight
+  draws covered 293 of the 1.41 GHz spare cluster's 630 windows, with no
   violation (run S4).
 - ASAP7 has no LVS deck. LVS traced metal and vias to the cells' pins.
 - Flat timing (``timing/flat_summary.txt``) covers the functional and shift

@@ -29,23 +29,24 @@ from the clipped GDS files that each draw keeps:
 
    drc_vtc_cluster_spare_seed2/drc: 126 windows
    ...
-   drc_vtc_cluster_spare_seed7/drc: 126 windows
-   covered 259 of 630 windows
+   drc_vtc_cluster_spare_seed9/drc: 126 windows
+   covered 293 of 630 windows
 
 =================================== ============ ============================
 layout                              draws        windows covered
 =================================== ============ ============================
 1.50 GHz tile                       default, 2-7 49 of 49
 1.41 GHz tile                       2-8          49 of 49
-1.41 GHz cluster                    2-7          259 of 630
+1.41 GHz cluster                    2-9          293 of 630
 1.50 GHz cluster                    default (S2) 126 of 630
 =================================== ============ ============================
 
 The cluster's draws overlap heavily: the end columns and the strip, where
 the top's own cells are, come up in nearly every draw, and the windows over
-the tiles' interiors rarely. Six draws took about 25 minutes each at six
-threads beside the CI trial; the windows that no draw reached were not
-checked by the deck at the cluster level (371 of 630), though every tile's
-own 49 windows were. Sign-off's own draws in runs S2 and R4 passed too, but
-their folders were not kept, so they are not in the count. Draws 8 and 9
-of the cluster were stopped unfinished at landing.
+the tiles' interiors rarely. Six draws (2 to 7) took about 25 minutes each at six
+threads beside the CI trial, and two more (8 and 9) about 18 minutes
+without it. The windows that no draw reached were not checked by the deck
+at the cluster level (337 of 630), though every tile's own 49 windows were.
+Sign-off's own draws in runs S2 and R4 passed too, but their folders were
+not kept, so they are not in the count. Further cluster draws (10 and on)
+were stopped unfinished at landing.

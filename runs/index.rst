@@ -34,7 +34,7 @@ S1    tile 1.3     6d322b6   detailed route  +19.6   0      +5.6 (FF)    none   
 S3    tile trial   6d322b6   metal-only ECO  +19.4   0      +2.2 (FF)    n/a      0         26 spares used, base layers held
 S2    all 1.3      50f2803   SIGNOFF PASS    +67.2   0      +7.6 (FF)    none     0         release 1.3, recorded, 4 configs
 R4    all 1.3      9af0375   release PASS    +67.2   0      +7.6 (FF)    none     0         release 1.3, both grades, both levels
-S4    all 1.3      34251a4   DRC draws       n/a     n/a    n/a          n/a      0         tiles 49 of 49, 1.41 cluster 259/630
+S4    all 1.3      34251a4   DRC draws       n/a     n/a    n/a          n/a      0         tiles 49 of 49, 1.41 cluster 293/630
 ===== ============ ========= =============== ======= ====== ============ ======== ========= ===============================
 
 .. [#] Before the clock tree, with ideal clocks. The west inputs carry a -30 ps

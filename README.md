@@ -60,7 +60,7 @@ four configurations with the release bars and nothing open
 | spare cells | | tile 450 (25 groups), top 342 (19 groups), 5,742 in the macro | the same | none |
 | equivalence to the release 1.1 RTL | | tile 386 of 386, cluster 2,805 (15,687 register by register) | the same counts | tile 386 of 386, cluster 2,805 and 15,687 |
 | scan chains | every chain flushes | tile 4 x 799, cluster 8 x 4,794, 6,291, 169 | the same | tile 792 to 793, cluster 4,752 to 4,758, 6,273, 168 |
-| DRC | no violation | tile 49 of 49 windows in seven draws, cluster 259 of 630 in six (S4) | tile 49 of 49 in seven draws, cluster 126 of 630 (S2) | tile 49 of 49, cluster 126 of 630 |
+| DRC | no violation | tile 49 of 49 windows in seven draws, cluster 293 of 630 in eight (S4) | tile 49 of 49 in seven draws (S4), cluster 126 of 630 (sign-off's own draw, S2) | tile 49 of 49, cluster 126 of 630 |
 | abstract | equal to 1.0's | tile and cluster LEF equal to 1.0's (`make handoff`) | the same | equal to 1.1's |
 
 A trial metal-only change on a copy of the 1.50 GHz spare tile (run S3)
@@ -240,8 +240,8 @@ Open:
   NAND2 and NOR2 at x1 and one more NAND2, NAND3 and NOR3 a group would
   likely serve; the groups were not changed, since the mix is the plan's.
 - The DRC deck samples windows. Of release 1.3, every window of both spare
-  tiles was checked, but extra draws covered only 259 of the 1.41 GHz spare
-  cluster's 630 windows (six draws, each with no violation, run S4); the 371
+  tiles was checked, but extra draws covered only 293 of the 1.41 GHz spare
+  cluster's 630 windows (eight draws, each with no violation, run S4); the 337
   others, mostly over the tiles' interiors, were not checked at the cluster
   level. The 1.50 GHz spare cluster has sign-off's own draw of 126 windows.
 - The cell count is below the requirements' figure of about 310,000 placed
