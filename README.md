@@ -272,7 +272,8 @@ ECO through routing with its frozen, routed and equivalence checks, the
 early sign-off runs, the routed layouts' sign-off checks of 1.0 and 1.1,
 the project's own checks with the port register check, equivalence of both
 routed netlists to the RTL, the sequencer proof, the flat timing of 1.0 and
-1.1 in both modes, each own check also on a bad input. Beside those, at four
+1.1 in both modes and the hand-off views of 1.1 and of 1.3 at 1.50 GHz,
+each own check also on a bad input. Beside those, at four
 threads, it runs the chain of release 1.3 at 1.50 GHz: the function of both
 levels at 666 ps, both spare flows through routing, the tile's global-route
 overflow, their early and routed sign-off checks, equivalence, the own
