@@ -1,31 +1,4 @@
-# Spare-cell groups for metal-only changes (release 1.3)
-#
-# Runs after the tap cells (POST_TAPCELL_TCL), so after the floorplan's
-# dead-logic removal and tie repair, and only in the release 1.3 flows.
-# Each group is 18 LVT cells at their smallest drive, side by side in two
-# rows about its grid point: a scan flop, two inverters, three NAND2, three
-# NOR2, a NAND3, a NOR3, an AOI21, an AOI22, an OAI22, an XOR2, a BUFx2 and
-# a TIELO and a TIEHI of its own. Logic inputs are tied to the group's tie
-# cells (NAND-type inputs high, the others low), outputs stay open. The
-# flop's D is tied low, its clock pin hangs on the clock's root net, so the
-# tree builder balances it with the free-running registers, and SE joins
-# scan_en; the scan stitch after global placement puts it in a chain of its
-# clock. Every spare cell is placed FIXED. The logic and tie cells and the
-# tie nets are marked do-not-touch, so that no later step removes or resizes
-# them. The flop can not be: the scan stitch, the tree builder and hold
-# repair must connect its SI and CLK, and a do-not-touch cell takes no new
-# connection. Its size holds all the same, since every flow bars SDF* from
-# repair, as for all scan flops, and no step removes a register.
-#
-# SPARE_LAYOUT selects the grid:
-#   tile     a centred SPARE_GRID x SPARE_GRID grid at one SPARE_GRID-th of
-#            the core, snapped to the rows and sites
-#   cluster  two clk groups over each strip stage (at a quarter and three
-#            quarters of its column's width), three in each end column (at
-#            a sixth, a half and five sixths of the core's height), and one
-#            ring_clk group at column 1's centre in the strip, where the ring
-#            endpoint's registers are placed
-# Instance names are spare_gNN_<cell>_<k>, groups numbered from 0.
+# Spare-cell groups, placed after the tap cells
 
 set ::spare_suffix _ASAP7_75t_L
 
@@ -166,6 +139,9 @@ proc spare_group {index cx cy clock} {
                     }
                 }
             }
+            # The flop stays touchable, because the scan stitch, the tree
+            # builder and hold repair must still connect its SI and CLK. No
+            # repair resizes it, since every flow bars SDF* cells.
             if {$cell ne "sdfh"} {
                 $inst setDoNotTouch 1
             }
@@ -249,6 +225,7 @@ switch -- $::env(SPARE_LAYOUT) {
                     [expr {[$core yMin] + $part * [$core dy] / 6}] clk]
             }
         }
+        # The ring endpoint's registers sit in the strip at column 1
         lassign [dict get $columns 1] x0 x1
         lappend groups [list [expr {($x0 + $x1) / 2}] $strip_y ring_clk]
     }

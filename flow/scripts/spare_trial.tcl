@@ -1,7 +1,4 @@
-# Trial of a metal-only change on the 1.50 GHz spare tile: SATURATE rebuilt from spare cells
-#
-# Only connections and wires change. No cell is added, removed, moved or
-# resized, and the fill stays.
+# Trial metal-only change on the 1.50 GHz spare tile: SATURATE from spare cells
 
 set_thread_count $::env(NUM_CORES)
 set report [open $::env(REPORT_OUT) w]
