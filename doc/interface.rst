@@ -194,8 +194,9 @@ does nothing. In release 1.1 it holds one sticky flag for each lane.
 ============== ========================================================
 SATURATE bits  meaning
 ============== ========================================================
-k (k < LANES)  lane k took its clamp path on a write-back since the bit
-               was last cleared
+k (k < LANES)  lane k took its clamp path on a write-back, or (release 1.4)
+               its accumulator saturated at 40 bits, since the bit was
+               last cleared
 31:LANES       always 0
 ============== ========================================================
 
@@ -218,6 +219,24 @@ in the cycle in which the clear acts wins, so a clear with ``cfg_sel`` in cycle
 t+4 leaves the bit of that operation set. A write-back that lands after a swap
 or after the tile stops sets the bit like any other. A start, a stop and a
 dropped pass leave the register as it is, and reset clears it.
+
+In release 1.4 the bit is also set when the lane's accumulator saturates,
+that is when a MAC's sum leaves the 40-bit range and the accumulator takes
+-2^39 or 2^39-1. A MUL, HOLD or CLR never sets it this way. An accumulator
+already at 2^39-1 that adds a positive product saturates again and sets the
+bit again. For an operation issued in cycle t, the accumulator saturates in
+cycle t+3 and the bit is set at the end of t+4, one cycle before a clamp of
+the same operation. A read with ``cfg_sel`` in cycle t+4 or later returns
+the bit (in ``cfg_rdata`` at t+6), and a read in cycle t+3 does not. A clear
+with ``cfg_sel`` in cycle t+3 acts in t+4 and leaves the bit set.
+
+The bit records the saturation and not the write-back that later uses the
+accumulator. A clear between the two leaves the bit clear unless the
+write-back itself takes the clamp path, so software that clears SATURATE
+inside an accumulation chain should read it first. For example, a chain
+that saturates at 2^39-1, a clear and then a HOLD with ``wb`` and shift 25
+write 16,384 and SATURATE reads 0. At -2^39 the write-back escapes the clamp
+from a shift of 24 on, not 25.
 
 At the cluster, SATURATE of tile t is read at address ``t*0x1000 + 0x16`` (target t,
 register 0x16), and a write of 0xF to address 0xC016 (every tile) clears it in
@@ -363,8 +382,9 @@ ignores configuration requests and drops west beats. Reset clears the
 descriptors, PLEN, ERROR, SATURATE (release 1.1), the accumulators, the
 credit counters and every state machine. Operations in flight are dropped,
 so a write-back whose RS stage has not been reached when reset comes sets no
-SATURATE bit. The program buffer and the store are not cleared. ``rst_n``
-must stay low for at least 2 cycles.
+SATURATE bit. In release 1.4 an accumulator that saturates during reset or
+in the cycle before it sets none either. The program buffer and the store
+are not cleared. ``rst_n`` must stay low for at least 2 cycles.
 
 Cluster ports
 -------------

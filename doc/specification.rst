@@ -881,3 +881,91 @@ or a register of the design. ``scripts/check_spares.py`` checks the groups
 on each placed and routed layout: every group complete, tied and FIXED on
 its grid point, every spare flop a sink of its clock's free-running tree in
 a chain of that clock, and both distance rules.
+
+Release 1.4: accumulator saturation in SATURATE
+-----------------------------------------------
+
+Release 1.4 gives the SATURATE flags a second cause. Bit k is also set when
+lane k's 40-bit accumulator saturates, so that a program learns that a MAC
+chain lost its sum even where the write-back shift brings the clamped value
+back into int16 (Interface, "SATURATE"). Everything else of the tile and
+the cluster behaves as in release 1.3. The change is made on the routed
+release 1.3 layouts of both grades from their spare cells. No cell is added,
+removed, moved or resized, and only the metal and via layers change.
+Releases 1.0 to 1.3 stay as they are. The 1.4 changes to the RTL, the model
+and the benches are patches in ``eco/metal/``, which ``eco/metal.mk``
+applies to a copy of the release 1.1 sources, and the four 1.4 design files
+(``designs/*_metal.json``) take that copy and its model.
+
+The accumulator saturates when the AC stage writes ACC_MAX or ACC_MIN
+because the sum left the 40-bit range. In the RTL that is the lane's
+existing ``overflow`` in a cycle in which the accumulator takes a sum, with
+``accumulate_valid`` high, ``accumulate_kind`` below 2 (neither HOLD nor
+CLR) and ``rst_n`` high. A MUL adds its product to zero and cannot
+overflow, so in practice only a MAC sets the bit. An accumulator already at
+ACC_MAX that adds a positive product saturates again and sets the bit
+again. The bit records the saturation and not the write-back that later
+uses the accumulator, so a clear in between leaves it clear unless that
+write-back clamps.
+
+Two kinds of register are added, both on the free-running ``clk`` with no
+clock gate and no reset:
+
+===================== ============================ ==========================================
+register              place                        input
+===================== ============================ ==========================================
+``sum_taken_q``       each lane, ``g_lane[k]``     ``rst_n && accumulate_kind != CLR
+                      ``.u_lane``, leaves the      && !overflow``, every cycle
+                      lane inverted as
+                      ``overflow_held``
+``overflow_valid_q``  ``vtc_tile``, beside the     ``accumulate_valid && accumulate_kind < 2
+                      sequencer                    && rst_n``, the AC stage's qualifier
+===================== ============================ ==========================================
+
+``sum_taken_q`` is the select of the accumulator's input that takes the
+sum: out of reset, not CLR, and no overflow. Synthesis folds ``overflow``
+into this select, so the routed 1.3 tiles have no net that carries
+``overflow`` alone, but each lane of both grades has the select itself on
+the net that drives its 40 input multiplexers, and the lane register takes
+that net with no gate in front of it. The qualifier already excludes reset
+and CLR, so in the next cycle ``overflow_held & overflow_valid_q`` is the
+lane's overflow in a cycle in which AC wrote the accumulator. It is a second
+set term of that lane's flag in ``vtc_tile_regs``, beside the 1.1
+``saturate_set``::
+
+   saturate_q <= (saturate_q & ~saturate_clear) | saturate_set | (lane_overflow & {4{overflow_valid}});
+
+Reset still wins over everything, and a set still wins over a clear in the
+same cycle. Lanes at or above ``LANES`` tie the new term to 0, as they tie
+``saturate_set``. The registers have no gate or reset because each of them
+is to be a spare ``SDFHx1``, which hangs on the free-running tree with ``D``
+as its only functional input. The spare flops are already sinks of that
+tree and links of a scan chain, so the clock tree and the chain lengths stay
+as in release 1.3.
+
+For an operation issued in cycle t, AC is cycle t+3 (`Lane pipeline`_).
+Both registers load at the end of t+3 and the flag is set at the end of
+t+4, one cycle before a clamp of the same operation would set it at the end
+of t+5. The read and clear cycles that follow are given in Interface,
+"SATURATE". No cluster RTL file changes.
+
+Spare mix for the next base-layer release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The metal-only trial on the 1.50 GHz spare tile (run S3) found the pitch of
+the groups sufficient, since no lane needed a second group, but the xp33
+gates too weak on paths with little slack. It used all three NAND2 of every
+group it touched, and a decode built from registers would need more NAND3
+and NOR3 than a group holds. The next release that makes new base layers
+should therefore place groups of 21 cells with this mix. It is not laid
+out in release 1.4, whose layouts keep the 1.3 groups.
+
+=============== ============== ==============
+cell            1.3 group      next group
+=============== ============== ==============
+NAND2           3 ``xp33``     4 ``x1``
+NOR2            3 ``xp33``     3 ``x1``
+NAND3           1 ``xp33``     2 ``xp33``
+NOR3            1 ``xp33``     2 ``xp33``
+other cells     as in 1.3      as in 1.3
+=============== ============== ==============
