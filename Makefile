@@ -7,7 +7,8 @@ BUILD := build
 PYTHON ?= python3
 JOBS ?= 4
 
-.PHONY: all test ci lint bench cases model signoff signoff-tile signoff-cluster signoff-1.0 signoff-1.1 signoff-1.2 \
+.PHONY: all test ci lint bench cases model signoff signoff-tile signoff-cluster signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 \
+        signoff-tile-1500-metal signoff-cluster-1500-metal signoff-tile-metal signoff-cluster-metal \
         signoff-tile-1500-spare signoff-cluster-1500-spare signoff-tile-spare signoff-cluster-spare \
         signoff-tile-eco signoff-cluster-eco signoff-tile-1500 signoff-cluster-1500 \
         early check-floorplan clean
@@ -21,9 +22,11 @@ include tools/sim_cluster.mk
 include flow/tile.mk
 include flow/cluster.mk
 include eco/eco.mk
+include eco/metal.mk
 include flow/grade.mk
 include flow/spare.mk
 include flow/spare_trial.mk
+include flow/metal.mk
 include formal/model.mk
 include formal/proof.mk
 include tools/checks.mk
@@ -32,6 +35,7 @@ include tools/flat.mk
 include scripts/flat.mk
 include scripts/floorplan.mk
 include scripts/spares.mk
+include scripts/masks.mk
 include tools/equiv.mk
 include flow/handoff.mk
 
@@ -49,12 +53,28 @@ lint-signoff:
 test ci:
 	bash scripts/ci.sh
 
-# Full sign-off of the newest release, 1.3 (spare groups in both grades):
-# each grade's tile first, then its cluster, then the project's own checks.
-# The 1.0 databases are built first, since the frozen tables compare against
-# them. SIGNOFF_ARGS takes --release or --record.
+# Full sign-off of the newest release, 1.4 (a metal-only change of both 1.3
+# grades): each grade's tile first, then its cluster, then the project's own
+# checks. The 1.0 databases are built first, since the 1.3 layouts and the
+# frozen tables go back to them. SIGNOFF_ARGS takes --release or --record.
 SIGNOFF_ARGS ?=
-signoff: signoff-tile-1500-spare signoff-cluster-1500-spare signoff-tile-spare signoff-cluster-spare
+signoff: signoff-tile-1500-metal signoff-cluster-1500-metal signoff-tile-metal signoff-cluster-metal
+	$(MAKE) metal-checks-1500_metal metal-checks-metal
+
+signoff-tile-1500-metal: metal-tile-1500_metal tile-final
+	signoff run signoff/vtc_tile_1500_metal.toml -j 8 $(SIGNOFF_ARGS)
+
+signoff-cluster-1500-metal: metal-cluster-1500_metal cluster-final
+	signoff run signoff/vtc_cluster_1500_metal.toml -j 8 $(SIGNOFF_ARGS)
+
+signoff-tile-metal: metal-tile-metal tile-final
+	signoff run signoff/vtc_tile_metal.toml -j 8 $(SIGNOFF_ARGS)
+
+signoff-cluster-metal: metal-cluster-metal cluster-final
+	signoff run signoff/vtc_cluster_metal.toml -j 8 $(SIGNOFF_ARGS)
+
+# Release 1.3, spare groups in both grades, as it was signed off
+signoff-1.3: signoff-tile-1500-spare signoff-cluster-1500-spare signoff-tile-spare signoff-cluster-spare
 	$(MAKE) spare-checks-1500_spare spare-checks-spare
 
 signoff-tile-1500-spare: spare-tile-1500_spare tile-final

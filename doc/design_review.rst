@@ -455,3 +455,79 @@ runs T2, T4 and G1, and found five cases.
        leaves the 1.41 GHz spare layouts and 1.2 to their make targets.
      - a CI trial from a clean clone, with its time and peak disk use in
        the README
+
+A seventh review read the plan for release 1.4, accumulator saturation in
+SATURATE as a metal-only change, with the trial of run S3 and the 1.3
+timing, and found five cases.
+
+.. list-table:: Seventh review
+   :header-rows: 1
+   :widths: 6 8 34 34 18
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covering test or run
+   * - R7-1
+     - high
+     - The event was to be ORed into the flag's existing set path, which
+       has +32.2 ps at 666 ps (run S3). An inverter and a NAND2 at
+       ``xp33`` with the detour to a group cost 96 to 162 ps on the read
+       path in run S3, so the flag's D would land near -64 ps, and the plan
+       did not budget this path.
+     - Each lane's flag is rebuilt on a spare flop as in run S3, with the
+       event as one more input of its set logic (an OAI22 in place of the
+       NAND2 that held the flag), the original flag tied off and the read
+       gate's flag pin moved to the new flop.
+     - setup at SS and hold at FF of every flag's D on both changed tiles,
+       from sign-off ``slack`` and the change script's report (runs M1
+       and M2)
+   * - R7-2
+     - high
+     - A qualifying gate between ``overflow`` and the new flop takes two
+       ``xp33`` stages, 50 to 130 ps more than the AC path after
+       ``overflow``, against 24.0 ps of slack at 666 ps and 25.6 ps at
+       709 ps.
+     - No gate stands in front of the lane register. The routed 1.3 tiles
+       carry no net with ``overflow`` alone, since synthesis folds it into
+       the select of the accumulator's input, so the lane register takes
+       that select (out of reset, not CLR, no overflow), which each lane of
+       both grades has on the net that drives its 40 multiplexers. The
+       qualifier is registered once near the sequencer, and the RTL and
+       the model register the same two signals.
+     - setup at SS of every lane register's D and of the AC path into
+       ``accumulator_q`` after the tap on both tiles (change script,
+       sign-off ``slack``), and equivalence that pairs both new registers
+       (``make equiv-tile-1500-metal``, ``equiv-tile-metal``)
+   * - R7-3
+     - medium
+     - New patches in ``eco/`` would be taken by the glob ``eco/*.patch``
+       that builds releases 1.1 to 1.3, so those releases would rebuild
+       with the new registers and lose their recorded DEF checksums.
+       Three 1.1 fault patches edit the ``saturate_set`` line and would no
+       longer apply.
+     - The 1.4 patches sit in ``eco/metal/``, applied to a second copy of
+       the patched sources (``build/metal/src``). The 1.1 faults on the
+       flag's update line are rewritten there, and faults of the new cause
+       are added.
+     - the 1.0 to 1.3 DEF checksums after 1.4 (run M3), sign-off
+       ``faults`` of the four 1.4 configurations
+   * - R7-4
+     - medium
+     - The plan set the bit one cycle after a write-back clamp of the same
+       operation. With AC at t+3 the registers load at the end of t+3 and
+       the bit is set at the end of t+4, one cycle before the clamp.
+     - The bit is set at the end of t+4, a read with ``cfg_sel`` in t+4
+       returns it, and a clear acting in t+4 loses to it.
+     - bench phases ``issue_probe``, ``first_cycle`` and ``set_wins`` of
+       the saturate run, and the fault ``saturate_overflow_late``
+   * - R7-5
+     - low
+     - A clear between a saturation and the write-back of the saturated
+       value leaves the bit clear (``ACC_MAX`` written back with a shift
+       of 25 after a clear gives 16,384 and SATURATE reads 0), and
+       ``ACC_MIN`` escapes the clamp from a shift of 24.
+     - The specification says that the bit records the saturation event,
+       so a program reads SATURATE before it clears it inside a chain.
+     - bench phases ``clear_before_writeback`` and ``limit_shifts``

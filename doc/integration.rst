@@ -100,6 +100,44 @@ chains, 25 of them spare), so all eight tile chains of the cluster are
 equal. The flop of the ``ring_clk`` group is in chain 9, so a change on
 ``ring_clk`` takes a flop of its own clock and needs no lockup latch.
 
+Release 1.4
+-----------
+
+Release 1.4 sets a lane's SATURATE bit also when its 40-bit accumulator
+saturates (Interface, "SATURATE"). Software that clears SATURATE inside an
+accumulation chain should read it first, because the bit records the
+saturation and not the write-back that later uses the value. The change is
+made in metal on the routed 1.3 layouts of both grades (folders ``metal``
+at 1.41 GHz and ``1500_metal`` at 1.50 GHz). No cell is added, removed,
+moved or resized, every base layer of the tile's GDS equals 1.3's, and the
+cluster's own layout is that of 1.3 on every layer. A chip that integrated
+a 1.3 grade takes the new tile GDS (or the cluster GDS, which holds it),
+netlists, SPEF and Liberty views of the same grade and keeps its floorplan,
+constraints and abstract.
+
+In each tile the change takes nine spare flops and 33 spare gates (both
+grades), and ties original pins to the tie nets of three groups. The tile's
+spare cells that 1.4 uses are listed by the change script in
+``spare_used.txt`` beside the layout, and ``spare_registers.txt`` names the
+register that each used flop holds:
+
+============================ ============ ======================================
+function                     flops        gates
+============================ ============ ======================================
+lane register (sum select)   4 (one group 4 INV, and a BUFx2 where the wire to the
+                             each)        flag's group is long (1.41 GHz lane 0)
+AC qualifier                 1            NAND3, two INV
+flag, set and clear logic    4 (one group 2 NAND2, NAND3, AOI21, NOR2, OAI22 a
+                             each)        lane, one shared NOR3, INV as needed
+============================ ============ ======================================
+
+Of the 25 tile groups, 16 keep every cell free, and every group keeps its
+AOI22, XOR2 and most of its NOR2 and NOR3. The masks that change are those
+of the routing layers M2 to M5 and vias V1 to V4 at both grades
+(``build/masks/<grade>.rpt`` from ``make metal-masks-<grade>``), so a 1.3
+wafer held before M2 can take 1.4. The cluster's groups are all free.
+
+
 Hand-off views
 --------------
 

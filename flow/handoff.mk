@@ -6,12 +6,12 @@
 
 # Releases and their settings
 # Each release is built into a folder of its own by a make of its own. A release named on the
-# command line is built alone, and otherwise both grades of release 1.3 (spare and 1500_spare)
+# command line is built alone, and otherwise both grades of release 1.4 (metal and 1500_metal)
 # are built. The abstracts of every release built must equal release 1.0's. HANDOFF_RELEASE=base
 # gives release 1.0's views, eco release 1.1's and 1500 release 1.2's.
 HANDOFF_ROOT := $(BUILD)/handoff
 HANDOFF_RELEASE ?= eco
-HANDOFF_RELEASES ?= $(if $(filter command line,$(origin HANDOFF_RELEASE)),$(HANDOFF_RELEASE),spare 1500_spare)
+HANDOFF_RELEASES ?= $(if $(filter command line,$(origin HANDOFF_RELEASE)),$(HANDOFF_RELEASE),metal 1500_metal)
 
 # Constraints (tile, tile func, cluster) and clk period (ps) of each release
 HANDOFF_SETTINGS_base = vtc_tile vtc_tile_func vtc_cluster 709
@@ -19,6 +19,8 @@ HANDOFF_SETTINGS_eco = vtc_tile vtc_tile_func vtc_cluster 709
 HANDOFF_SETTINGS_1500 = vtc_tile_1500 vtc_tile_1500_func vtc_cluster_1500 666
 HANDOFF_SETTINGS_spare = vtc_tile vtc_tile_func vtc_cluster 709
 HANDOFF_SETTINGS_1500_spare = vtc_tile_1500 vtc_tile_1500_func vtc_cluster_1500 666
+HANDOFF_SETTINGS_metal = vtc_tile vtc_tile_func vtc_cluster 709
+HANDOFF_SETTINGS_1500_metal = vtc_tile_1500 vtc_tile_1500_func vtc_cluster_1500 666
 HANDOFF_SETTINGS = $(or $(HANDOFF_SETTINGS_$(HANDOFF_RELEASE)),$(error no hand-off settings for release $(HANDOFF_RELEASE)))
 HANDOFF_TILE_CONSTRAINTS = $(word 1,$(HANDOFF_SETTINGS))
 HANDOFF_TILE_FUNC_CONSTRAINTS = $(word 2,$(HANDOFF_SETTINGS))

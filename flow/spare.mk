@@ -1,19 +1,9 @@
 # Release 1.3: both grades laid out again with spare-cell groups
-#
-# Each grade's tile takes the synthesized netlist of its release (release
-# 1.1's patched sources at 709 ps, the 1.2 grade's at 666 ps) and goes
-# through the 1.0 floorplan, grid, pin, clock and scan scripts with the
-# grade's constraints; flow/scripts/spare_cells.tcl adds the spare groups
-# after the tap cells. The cluster is synthesized again on the spare tile's
-# views. Only these flows name the spare script, so the 1.0, 1.1 and 1.2
-# databases rebuild as before. The flow's FLOW_VARIANT keeps the results
-# beside the others, in the folder named after the variant.
-#
-# $(call spare_flow,VARIANT,TILE_SDC,TILE_FUNC_SDC,TILE_NETLIST_DIR,CLUSTER_SDC,CLUSTER_SHIFT_SDC,PERIOD_PS)
 
 SPARE_SCRIPT = $(ROOT)/flow/scripts/spare_cells.tcl
 SPARE_TILE_GRID = 5
 
+# $(call spare_flow,VARIANT,TILE_SDC,TILE_FUNC_SDC,TILE_NETLIST_DIR,CLUSTER_SDC,CLUSTER_SHIFT_SDC,PERIOD_PS)
 define spare_flow
 
 SPARE_$(1)_TILE_SDC = $(2)
@@ -244,18 +234,21 @@ $(eval $(call spare_checks,1500_spare,666,constraints/vtc_tile_1500_func.sdc,con
 $(eval $(call spare_checks,spare,709,constraints/vtc_tile_func.sdc,constraints/vtc_cluster.sdc,constraints/vtc_cluster_shift.sdc))
 
 # Tables of the group places for the integration notes, from the routed
-# 1.50 GHz layouts (both grades place their groups alike)
+# 1.50 GHz layouts (both grades place their groups alike). The generator line
+# gives the platform files under $FLOW_HOME, not this machine's install path.
 doc/spare_groups_tile.rst: $(SPARE_1500_spare_TILE_RESULTS)/6_final.def scripts/check_spares.py
-	$(PYTHON) scripts/check_spares.py tile $< $(addprefix --lef ,$(SPARES_TILE_LEFS)) --table $@ > /dev/null
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/check_spares.py tile $< $(addprefix --lef ,$(SPARES_TILE_LEFS)) --table $@ > /dev/null
 
 doc/spare_groups_cluster.rst: $(SPARE_1500_spare_CLUSTER_RESULTS)/6_final.def scripts/check_spares.py
-	$(PYTHON) scripts/check_spares.py cluster $(patsubst $(ROOT)/%,%,$<) $(addprefix --lef ,$(SPARES_TILE_LEFS) \
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/check_spares.py cluster $(patsubst $(ROOT)/%,%,$<) $(addprefix --lef ,$(SPARES_TILE_LEFS) \
 		$(SPARE_1500_spare_TILE_RESULTS)/vtc_tile.lef) --table $@ > /dev/null
 
 .PHONY: spare-tables
 spare-tables: doc/spare_groups_tile.rst doc/spare_groups_cluster.rst
 
-# Layout pictures of both levels of each grade, the spare cells highlighted
+# Layout pictures of both levels of each grade, the spare cells highlighted.
+# At the cluster's width the top's own cells are drawn in a colour of their
+# own, or the picture would show only the tiles and the groups.
 SPARE_IMAGE_LEFS = $(TILE_SYNTH_LEFS)
 doc/images/vtc_tile_%.png: $(TILE_WORK)/results/asap7/vtc_tile/%/6_final.def flow/scripts/highlight_image.tcl
 	mkdir -p doc/images
@@ -264,7 +257,7 @@ doc/images/vtc_tile_%.png: $(TILE_WORK)/results/asap7/vtc_tile/%/6_final.def flo
 doc/images/vtc_cluster_%.png: $(CLUSTER_WORK)/results/asap7/vtc_cluster/%/6_final.def flow/scripts/highlight_image.tcl
 	mkdir -p doc/images
 	LEF_FILES="$(SPARE_IMAGE_LEFS) $(TILE_WORK)/results/asap7/vtc_tile/$*/vtc_tile.lef" DEF_IN=$< IMAGE_OUT=$@ \
-		IMAGE_WIDTH=1600 HIGHLIGHT="spare_g*" $(IMAGE) flow/scripts/highlight_image.tcl
+		IMAGE_WIDTH=1600 HIGHLIGHT="spare_g*" HIGHLIGHT_OWN_CELLS=6 $(IMAGE) flow/scripts/highlight_image.tcl
 
 .PHONY: spare-images
 spare-images: $(foreach level,tile cluster,$(foreach variant,spare 1500_spare,doc/images/vtc_$(level)_$(variant).png))

@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
-"""Spare-cell groups of a placed or routed level: cells, ties, clock, scan chain and placement."""
+"""Spare-cell groups of a placed or routed tile or cluster."""
 
 import argparse
 import math
+import os
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 from pathlib import Path
 
 SUFFIX = "_ASAP7_75t_L"
@@ -53,6 +54,33 @@ PORT = "PIN"
 
 class Unreadable(Exception):
     pass
+
+
+# Spare cells that a change took into use
+
+def read_used(path):
+    """Listed cell names, each with its pins that stay tied on purpose."""
+    used = {}
+    try:
+        handle = open(path)
+    except OSError as error:
+        raise Unreadable(f"cannot open the list of used cells {path}: {error.strerror}")
+    with handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            name = words[0]
+            if name in used:
+                raise Unreadable(f"{path} line {number}: {name} is listed twice")
+            marks = {}
+            for word in words[1:]:
+                pin, _, tie = word.partition("=")
+                if not pin or tie not in ("lo", "hi") or pin in marks:
+                    raise Unreadable(f"{path} line {number}: cannot read '{word}', wants PIN=lo or PIN=hi")
+                marks[pin] = tie
+            used[name] = marks
+    return used
 
 
 # LEF
@@ -547,6 +575,7 @@ def find_groups(layout, count, level, failures):
 def check_group(number, cells, point, context, failures):
     """The group's centre in database units, or None when none of its cells is placed."""
     layout, macros, netlist = context["layout"], context["macros"], context["netlist"]
+    used = context["used"] or {}
     group = group_name(number)
     wanted = expected_cells()
     nominal_x, nominal_y, clock = point
@@ -590,9 +619,12 @@ def check_group(number, cells, point, context, failures):
         if net is None:
             failures.append(f"{group}: no tie-{'low' if tie == 'lo' else 'high'} net")
             continue
-        strangers = [f"{inst}/{pin}" for inst, pin in layout.nets[net] if inst not in cells.values()]
+        strangers = [(inst, pin) for inst, pin in layout.nets[net] if inst not in cells.values()]
+        if cells.get(f"tie{tie}_1") in used:
+            strangers = [(inst, pin) for inst, pin in strangers if netlist.direction(inst, pin) != "INPUT"]
         if strangers:
-            failures.append(f"{group}: tie net {net} also reaches {', '.join(strangers[:4])}")
+            failures.append(f"{group}: tie net {net} also reaches "
+                            f"{', '.join(f'{inst}/{pin}' for inst, pin in strangers[:4])}")
     if ties["lo"] is not None and ties["lo"] == ties["hi"]:
         failures.append(f"{group}: the low and high ties share net {ties['lo']}")
 
@@ -600,6 +632,9 @@ def check_group(number, cells, point, context, failures):
     for key, name in sorted(cells.items()):
         master, cell, tie = wanted[key]
         if cell in ("sdfh", "tielo", "tiehi") or layout.components[name]["master"] != master:
+            continue
+        if name in used:
+            check_used_logic(name, master, used[name], ties, context, failures)
             continue
         for pin, info in macros[master]["pins"].items():
             if info["use"] in ("POWER", "GROUND"):
@@ -614,7 +649,12 @@ def check_group(number, cells, point, context, failures):
     flop = cells.get("sdfh_1")
     if flop is not None and layout.components[flop]["master"] == wanted["sdfh_1"][0]:
         net = netlist.net(flop, "D")
-        if net is None or net != ties["lo"]:
+        if flop in used:
+            if net is None:
+                failures.append(f"{flop}/D: open, but listed as used")
+            elif net in context["tie_nets"]:
+                failures.append(f"{flop}/D: on tie net {net}, but listed as used")
+        elif net is None or net != ties["lo"]:
             failures.append(f"{flop}/D: on {net or 'no net'}, wants the group's low tie net")
         net = netlist.net(flop, "SE")
         enable = context["enable"]
@@ -635,8 +675,60 @@ def check_group(number, cells, point, context, failures):
         else:
             failures.append(f"{flop}: in no scan chain")
             summary += ", flop in no chain"
+    taken = sum(1 for name in cells.values() if name in used)
+    if taken:
+        summary += f", {taken} used"
     print(summary)
     return centre
+
+
+def check_used_logic(name, master, marks, ties, context, failures):
+    """Inputs on live nets or on the ties that the list marks, and the output driving a load."""
+    layout, netlist = context["layout"], context["netlist"]
+    for pin, info in context["macros"][master]["pins"].items():
+        if info["use"] in ("POWER", "GROUND"):
+            continue
+        net = netlist.net(name, pin)
+        if info["direction"] == "INPUT":
+            tie = marks.get(pin)
+            if tie:
+                if net is None or net != ties[tie]:
+                    failures.append(f"{name}/{pin}: marked {tie}, but on {net or 'no net'}, "
+                                    f"not the group's {tie} tie net")
+            elif net is None:
+                failures.append(f"{name}/{pin}: open, but listed as used")
+            elif net in context["tie_nets"]:
+                failures.append(f"{name}/{pin}: on tie net {net}, but listed as used")
+        elif info["direction"] == "OUTPUT":
+            if net is None:
+                failures.append(f"{name}/{pin}: output open, but listed as used")
+                continue
+            drivers = netlist.drivers(net)
+            if len(drivers) > 1:
+                failures.append(f"{name}/{pin}: net {net} has {len(drivers)} drivers")
+            if not [connection for connection in layout.nets[net] if connection not in drivers]:
+                failures.append(f"{name}/{pin}: output net {net} has no load, but listed as used")
+
+
+def check_used_names(layout, macros, used, failures):
+    wanted = expected_cells()
+    for name, marks in sorted(used.items()):
+        match = SPARE_NAME.match(name)
+        key = f"{match.group(2)}_{match.group(3)}" if match else None
+        if key not in wanted:
+            failures.append(f"{name}: listed as used, but not a spare cell")
+            continue
+        if name not in layout.components:
+            failures.append(f"{name}: listed as used, but not in the DEF")
+            continue
+        master, cell, _ = wanted[key]
+        if marks and cell in ("sdfh", "tielo", "tiehi"):
+            failures.append(f"{name}: pins can be marked tied on logic cells only")
+            continue
+        pins = macros[layout.components[name]["master"]]["pins"]
+        for pin in marks:
+            if pin not in pins or pins[pin]["direction"] != "INPUT":
+                failures.append(f"{name}: marked pin {pin} is not an input of {master}")
 
 
 def check_chains(netlist, chains, failures):
@@ -706,7 +798,7 @@ def check_distance(layout, macros, centres, reach, failures):
                         f"{far[0][0]:.3f} um")
 
 
-def check(level, layout, macros, sites, failures):
+def check(level, layout, macros, sites, failures, used=None):
     """Group centres in um with their clocks, for the table."""
     readable(layout, macros)
     core, row_height = core_of(layout, sites)
@@ -724,7 +816,12 @@ def check(level, layout, macros, sites, failures):
         failures.append("no scan input ports")
     chain_of = {name: (chain, position) for chain in chains for position, name in enumerate(chain["elements"], 1)}
     context = {"layout": layout, "macros": macros, "netlist": netlist, "core": core, "row_height": row_height,
-               "enable": enable, "chain_of": chain_of}
+               "enable": enable, "chain_of": chain_of, "used": used, "tie_nets": set()}
+    if used is not None:
+        check_used_names(layout, macros, used, failures)
+        for cells in groups.values():
+            context["tie_nets"].update((netlist.net(cells.get("tielo_1"), "L"), netlist.net(cells.get("tiehi_1"), "H")))
+        context["tie_nets"].discard(None)
 
     centres = {}
     for number, cells in sorted(groups.items()):
@@ -733,7 +830,23 @@ def check(level, layout, macros, sites, failures):
             centres[number] = (centre, points[number][2])
     check_chains(netlist, chains, failures)
     check_distance(layout, macros, centres, TILE_REACH if level == "tile" else CLUSTER_REACH, failures)
+    if used is not None:
+        present = [name for cells in groups.values() for name in cells.values()]
+        taken = Counter(SPARE_NAME.match(name).group(2) for name in present if name in used)
+        kinds = ", ".join(f"{cell} {taken[cell]}" for cell, *_ in MIX if taken[cell])
+        count = sum(taken.values())
+        print(f"spare cells used: {count}" + (f" ({kinds})" if kinds else "") + f", free: {len(present) - count}")
     return {number: ((x / layout.units, y / layout.units), clock) for number, ((x, y), clock) in centres.items()}
+
+
+def generator_command():
+    """This command as run, with the flow's install path written as $FLOW_HOME."""
+    home = os.environ.get("FLOW_HOME", "").rstrip("/")
+    words = ["python3"] + sys.argv
+    if home:
+        words = ["$FLOW_HOME" + word[len(home):] if word == home or word.startswith(home + "/") else word
+                 for word in words]
+    return " ".join(words)
 
 
 def write_table(path, centres, command):
@@ -785,9 +898,15 @@ def mutate(source, target, group, kind):
             if len(kept) != len(connections):
                 nets[name] = kept if kept else None
         nets[si_net] = [c for c in nets[si_net] if c[0] not in dropped]
-    removed_nets = sum(1 for value in nets.values() if value is None)
     pin_pattern = re.compile(r"\( " + re.escape(prefix) + r"[a-z0-9]+_\d+ \S+ \) ?")
+    write_copy(source, target, layout, nets, dropped, pin_pattern)
+    print(f"wrote {target}: {kind} {group_name(group)}")
 
+
+def write_copy(source, target, layout, nets, dropped=frozenset(), pin_pattern=None):
+    """The DEF with new connections for the given nets (None drops a net, a name not in the DEF adds one)."""
+    removed_nets = sum(1 for value in nets.values() if value is None)
+    added = [name for name in nets if name not in layout.nets]
     section = None
     out = []
     statement = []
@@ -795,13 +914,16 @@ def mutate(source, target, group, kind):
         for line in handle:
             words = line.split()
             if not statement and words[:1] == ["END"] and words[1:2] == [section]:
+                if section == "NETS":
+                    out.extend(f"    - {name} {connections_text(layout, nets[name])} + USE SIGNAL ;\n"
+                               for name in added)
                 section = None
             elif not statement and section is None and words[:1] and words[0] in READ_SECTIONS | SKIPPED_SECTIONS:
                 section = words[0]
                 if section == "COMPONENTS":
                     line = f"COMPONENTS {int(words[1]) - len(dropped)} ;\n"
                 elif section == "NETS":
-                    line = f"NETS {int(words[1]) - removed_nets} ;\n"
+                    line = f"NETS {int(words[1]) - removed_nets + len(added)} ;\n"
             elif section == "COMPONENTS" and words[:1] == ["-"] and plain(words[1]) in dropped:
                 continue
             elif section == "SPECIALNETS" and dropped:
@@ -822,7 +944,82 @@ def mutate(source, target, group, kind):
                 line = f"    - {all_words[1]} {connections_text(layout, nets[name])} {' '.join(all_words[rest:])}\n"
             out.append(line)
     Path(target).write_text("".join(out))
-    print(f"wrote {target}: {kind} {group_name(group)}")
+
+
+def mutate_use(source, target, group, lef_files, list_path):
+    """A good copy with two spare cells of a group in use, and its list."""
+    layout = read_def(source)
+    macros, _ = read_lefs(lef_files)
+    readable(layout, macros)
+    netlist = Netlist(layout, macros)
+    prefix = f"spare_{group_name(group)}_"
+    nand2, nand3 = prefix + "nand2_1", prefix + "nand3_1"
+    high = layout.net_of.get(prefix + "tiehi_1", {}).get("H")
+    if not high or any(layout.net_of.get(name, {}).get(pin) != high for name in (nand2, nand3) for pin in "AB"):
+        raise Unreadable(f"{source} has no free {nand2} and {nand3} on a high tie")
+
+    # Live nets nearest the group, each with one driver and data loads outside the spare groups
+    x, y, _, _ = box_of(layout, macros, nand2)
+    live = []
+    for net, connections in layout.nets.items():
+        drivers = netlist.drivers(net)
+        if len(drivers) != 1 or drivers[0][0] == PORT or drivers[0][0].startswith("spare_"):
+            continue
+        driver = drivers[0][0]
+        loads = [c for c in connections if c not in drivers]
+        if re.match(r"^(TIE|ICG)", netlist.master(driver)) or len(loads) < 2 or any(
+                inst == PORT or inst.startswith("spare_") or pin in ("CLK", "SE", "SI") for inst, pin in loads):
+            continue
+        component = layout.components[driver]
+        live.append((abs(component["x"] - x) + abs(component["y"] - y), net, driver, loads))
+    live.sort()
+    if len(live) < 4:
+        raise Unreadable(f"{source} has fewer than four live nets to use")
+    (_, first, *_), (_, second, *_), (_, third, *_) = live[:3]
+    drivers = {entry[2] for entry in live[:3]}
+    _, source_net, _, loads = next(entry for entry in live[3:] if entry[3][0][0] not in drivers)
+    load = loads[0]
+
+    # nand2 of two live nets into nand3 A, nand3 C left high on purpose, nand3 out to the load
+    out2, out3 = prefix + "used_1", prefix + "used_2"
+    if out2 in layout.nets or out3 in layout.nets:
+        raise Unreadable(f"{source} already has the net {out2} or {out3}")
+    taken = {(nand2, "A"), (nand2, "B"), (nand3, "A"), (nand3, "B")}
+    nets = {high: [c for c in layout.nets[high] if c not in taken],
+            first: layout.nets[first] + [(nand2, "A")],
+            second: layout.nets[second] + [(nand2, "B")],
+            third: layout.nets[third] + [(nand3, "B")],
+            source_net: [c for c in layout.nets[source_net] if c != load],
+            out2: [(nand2, "Y"), (nand3, "A")],
+            out3: [(nand3, "Y"), load]}
+    write_copy(source, target, layout, nets)
+    Path(list_path).write_text(f"# Spare cells in use in {target}\n{nand2}\n{nand3} C=hi\n")
+    print(f"wrote {target} and {list_path}: {nand2} on {first} and {second}, {nand3} on {out2}, {third} and "
+          f"the high tie, driving {load[0]}/{load[1]} (was on {source_net})")
+
+
+def mutate_list(list_path, def_file, target, kind):
+    """A broken copy of a good list of used cells."""
+    used = read_used(list_path)
+    lines = Path(list_path).read_text().splitlines()
+    layout = read_def(def_file)
+    spares = sorted(name for name in layout.components if SPARE_NAME.match(name))
+    logic = [name for name in spares if SPARE_NAME.match(name).group(2) not in ("sdfh", "tielo", "tiehi")]
+    if kind == "add-free":
+        name = next(name for name in logic if name not in used)
+        lines.append(name)
+        text = f"free {name} listed"
+    elif kind == "drop-used":
+        name = next((name for name in used if name in logic), None) or next(name for name in used if name in spares)
+        lines = [line for line in lines if line.split("#", 1)[0].split()[:1] != [name]]
+        text = f"{name} left out"
+    else:
+        stranger = next(name for name in sorted(layout.components) if not name.startswith("spare_"))
+        missing = f"spare_{group_name(1 + max(int(SPARE_NAME.match(name).group(1)) for name in spares))}_nand2_1"
+        lines += [stranger, missing]
+        text = f"{stranger} and {missing} listed"
+    Path(target).write_text("\n".join(lines) + "\n")
+    print(f"wrote {target}: {text}")
 
 
 def main():
@@ -833,17 +1030,35 @@ def main():
         sub.add_argument("def_file")
         sub.add_argument("--lef", action="append", default=[], help="technology, cell and block LEF files")
         sub.add_argument("--table", help="write an RST table of the group centres to this file (- for stdout)")
-    sub = levels.add_parser("mutate", help="write a broken copy of a good DEF for the self-test")
+        sub.add_argument("--used", metavar="FILE",
+                         help="spare cells that a change took into use, one name a line, '#' starts a comment; "
+                              "an input of a used logic cell that stays on its group's tie net is named after "
+                              "the cell as PIN=lo or PIN=hi (spare_g07_nand2_1 A2=lo)")
+    sub = levels.add_parser("mutate", help="write a broken or changed copy of a good DEF for the self-tests")
     sub.add_argument("def_file")
     sub.add_argument("out")
     sub.add_argument("--group", type=int, required=True)
-    sub.add_argument("--kind", choices=["remove", "unchain"], required=True)
+    sub.add_argument("--kind", choices=["remove", "unchain", "use"], required=True)
+    sub.add_argument("--lef", action="append", default=[], help="technology and cell LEF files, for --kind use")
+    sub.add_argument("--list", help="list of the used cells to write, for --kind use")
+    sub = levels.add_parser("mutate-list", help="write a broken copy of a good list of used cells for the self-test")
+    sub.add_argument("list_file")
+    sub.add_argument("def_file")
+    sub.add_argument("out")
+    sub.add_argument("--kind", choices=["add-free", "drop-used", "add-unknown"], required=True)
     args = parser.parse_args()
 
-    if args.level == "mutate":
+    if args.level in ("mutate", "mutate-list"):
         try:
-            mutate(args.def_file, args.out, args.group, args.kind)
-        except (Unreadable, OSError, ValueError, IndexError, StopIteration) as error:
+            if args.level == "mutate-list":
+                mutate_list(args.list_file, args.def_file, args.out, args.kind)
+            elif args.kind == "use":
+                if not args.lef or not args.list:
+                    raise Unreadable("--kind use needs --lef and --list")
+                mutate_use(args.def_file, args.out, args.group, args.lef, args.list)
+            else:
+                mutate(args.def_file, args.out, args.group, args.kind)
+        except (Unreadable, OSError, ValueError, IndexError, KeyError, StopIteration) as error:
             print(f"FAIL {error}")
             return 1
         return 0
@@ -854,14 +1069,15 @@ def main():
             raise Unreadable("no LEF files given")
         macros, sites = read_lefs(args.lef)
         layout = read_def(args.def_file)
+        used = read_used(args.used) if args.used is not None else None
         print(f"{args.level} {args.def_file}: {len(layout.components)} components, {len(layout.nets)} nets")
-        centres = check(args.level, layout, macros, sites, failures)
+        centres = check(args.level, layout, macros, sites, failures, used)
     except (Unreadable, OSError, ValueError, IndexError, KeyError) as error:
         print(f"FAIL cannot check {args.def_file}: {error}")
         print("SPARE CHECK FAIL")
         return 1
     if args.table:
-        write_table(args.table, centres, " ".join(["python3"] + sys.argv))
+        write_table(args.table, centres, generator_command())
     for failure in failures:
         print(f"FAIL {failure}")
     print(f"SPARE CHECK {'FAIL' if failures else 'PASS'} ({len(failures)} failing)")

@@ -19,7 +19,7 @@ SPARES_CLUSTER_LEFS ?= $(SPARES_TILE_LEFS) $(SPARES_TILE_LEF)
 SPARES_SELFTEST_DEF ?= $(BUILD)/vtc_tile/placed_$(SPARES_VARIANT).def
 SPARES_CHECK = $(PYTHON) scripts/check_spares.py
 
-.PHONY: check-spares-tile check-spares-cluster check-spares-selftest
+.PHONY: check-spares-tile check-spares-cluster check-spares-selftest check-spares-used-selftest
 
 # $(1) file that must exist, $(2) what it is
 spares_need = test -n "$(1)" && test -f "$(1)" || { echo "FAIL no $(2) ($(1))"; exit 1; }
@@ -82,3 +82,44 @@ check-spares-selftest:
 	$(call spares_expect_fail,$(SPARES_CASES)/no_slvt_lef.log,masters not in the LEF files,\
 		$(SPARES_CHECK) tile $(SPARES_SELFTEST_DEF) $(addprefix --lef ,$(filter-out %_SL_1x_220121a.lef,$(SPARES_TILE_LEFS))))
 	@echo "spare check self-test passed: every broken input fails"
+
+# Spare cells taken into use by a metal-only change. Until the changed layout
+# exists, the good pair is a copy of the placed tile with the first NAND2 and
+# NAND3 of g07 in use (the NAND3's C input left high on purpose); set
+# SPARES_USED_DEF and SPARES_USED_LIST to a changed layout and its list to
+# test on those. The broken lists name a free cell, leave out a used one, and
+# name an instance that is no spare cell and a spare cell that is not there.
+SPARES_USED_CASES = $(SPARES_WORK)/used
+SPARES_USED_COPY = $(SPARES_USED_CASES)/used.def
+SPARES_USED_DEF ?= $(SPARES_USED_COPY)
+SPARES_USED_LIST ?= $(SPARES_USED_CASES)/used.txt
+SPARES_USED_LEVEL ?= tile
+SPARES_USED_LEFS ?= $(SPARES_TILE_LEFS)
+SPARES_USED_CHECK = $(SPARES_CHECK) $(SPARES_USED_LEVEL) $(SPARES_USED_DEF) $(addprefix --lef ,$(SPARES_USED_LEFS))
+SPARES_USED_BREAK = $(SPARES_CHECK) mutate-list $(SPARES_USED_LIST) $(SPARES_USED_DEF)
+
+check-spares-used-selftest:
+	@mkdir -p $(SPARES_USED_CASES)
+ifeq ($(strip $(SPARES_USED_DEF)),$(SPARES_USED_COPY))
+	@$(call spares_need,$(SPARES_SELFTEST_DEF),good tile DEF)
+	$(SPARES_CHECK) mutate $(SPARES_SELFTEST_DEF) $(SPARES_USED_COPY) --group 7 --kind use $(SPARES_GOOD_LEFS) \
+		--list $(SPARES_USED_CASES)/used.txt
+endif
+	@$(call spares_need,$(SPARES_USED_DEF),changed DEF)
+	@$(call spares_need,$(SPARES_USED_LIST),list of used cells)
+	@$(SPARES_USED_CHECK) --used $(SPARES_USED_LIST) > $(SPARES_USED_CASES)/good.log 2>&1 \
+		|| { echo "FAIL $(SPARES_USED_DEF) fails with $(SPARES_USED_LIST), see $(SPARES_USED_CASES)/good.log"; exit 1; }
+	@echo "pass: $(SPARES_USED_DEF) passes with $(SPARES_USED_LIST):"
+	@grep '^spare cells used' $(SPARES_USED_CASES)/good.log | sed 's/^/    /'
+	$(SPARES_USED_BREAK) $(SPARES_USED_CASES)/free_listed.txt --kind add-free
+	$(SPARES_USED_BREAK) $(SPARES_USED_CASES)/used_unlisted.txt --kind drop-used
+	$(SPARES_USED_BREAK) $(SPARES_USED_CASES)/strangers_listed.txt --kind add-unknown
+	$(call spares_expect_fail,$(SPARES_USED_CASES)/free_listed.log,but listed as used,\
+		$(SPARES_USED_CHECK) --used $(SPARES_USED_CASES)/free_listed.txt)
+	$(call spares_expect_fail,$(SPARES_USED_CASES)/used_unlisted.log,wants the group,\
+		$(SPARES_USED_CHECK) --used $(SPARES_USED_CASES)/used_unlisted.txt)
+	$(call spares_expect_fail,$(SPARES_USED_CASES)/strangers_listed.log,but not a spare cell,\
+		$(SPARES_USED_CHECK) --used $(SPARES_USED_CASES)/strangers_listed.txt)
+	@grep -q 'but not in the DEF' $(SPARES_USED_CASES)/strangers_listed.log \
+		|| { echo "FAIL a listed cell that is not in the DEF passed"; exit 1; }
+	@echo "used spare check self-test passed: every broken list fails"

@@ -17,9 +17,48 @@ gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Layers/*" visible false
 
 set block [ord::get_db_block]
+
+# Names from a file as well, one a line
+set patterns $::env(HIGHLIGHT)
+if {[info exists ::env(HIGHLIGHT_FILE)]} {
+    set file [open $::env(HIGHLIGHT_FILE)]
+    foreach line [split [read $file] "\n"] {
+        set line [string trim [lindex [split $line "#"] 0]]
+        if {$line ne ""} {
+            lappend patterns $line
+        }
+    }
+    close $file
+}
+
+# At a cluster's width a standard cell is under a pixel and is not drawn, so
+# the top's own cells can be shown in a colour of their own
+if {[info exists ::env(HIGHLIGHT_OWN_CELLS)]} {
+    set own 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} {
+            continue
+        }
+        set named 0
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                set named 1
+                break
+            }
+        }
+        if {$named} {
+            continue
+        }
+        gui::highlight_inst [$inst getName] $::env(HIGHLIGHT_OWN_CELLS)
+        incr own
+    }
+    puts "drew $own cells of the top"
+}
+
 set added {}
 foreach inst [$block getInsts] {
-    foreach pattern $::env(HIGHLIGHT) {
+    foreach pattern $patterns {
         if {[string match $pattern [$inst getName]]} {
             lappend added $inst
             break
@@ -27,7 +66,7 @@ foreach inst [$block getInsts] {
     }
 }
 if {[llength $added] == 0} {
-    error "no cell matching $::env(HIGHLIGHT) in $::env(DEF_IN)"
+    error "no cell matching $patterns in $::env(DEF_IN)"
 }
 foreach inst $added {
     gui::highlight_inst [$inst getName] 0

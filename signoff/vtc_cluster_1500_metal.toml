@@ -1,0 +1,259 @@
+# Lichingo-VTC cluster release 1.4, 1.50 GHz grade: the 1.3 layout with the tiles of release 1.4
+include = ["signoff/vtc_cluster.limits.toml", "signoff/vtc_cluster_power.toml"]
+name = "vtc_cluster-1500-metal"
+design = "designs/vtc_cluster_1500_metal.json"
+
+[vars]
+spare = "build/vtc_cluster/results/asap7/vtc_cluster/1500_spare"
+metal = "build/vtc_cluster/results/asap7/vtc_cluster/1500_metal"
+tile = "build/vtc_tile/results/asap7/vtc_tile/1500_metal"
+
+[files]
+synth = "$spare/1_2_yosys.v"
+def = "$metal/6_final.def"
+gds = "$metal/6_final.gds"
+
+# Nothing of the cluster's own changes on any layer; only the tile's GDS and
+# views are new
+[frozen]
+start = "$spare/6_final.def"
+keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+
+[[goal]]
+figure = "period_ns"
+max = 0.666
+
+[[goal]]
+figure = "cells_added"
+max = 0.0
+
+[[goal]]
+figure = "cells_removed"
+max = 0.0
+
+[[goal]]
+figure = "cells_moved"
+max = 0.0
+
+[[goal]]
+figure = "cells_resized"
+max = 0.0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0.0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vtc_cluster_1500.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vtc_cluster_1500_shift.sdc"]
+
+[[macro]]
+name = "vtc_tile"
+lef = "$tile/vtc_tile.lef"
+gds = "$tile/6_final.gds"
+lib = { slow = "$tile/vtc_tile_slow.lib", typical = "$tile/vtc_tile_typical.lib", fast = "$tile/vtc_tile_fast.lib" }
+report = "build/signoff/vtc_tile-1500-metal/report.json"
+
+# Ports that the specification's limits leave out
+[[timing.port]]
+name = "ring_cluster_id*"
+modes = ["func", "shift"]
+input_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_in[9]"
+modes = ["func", "shift"]
+input_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_out[9]"
+modes = ["func", "shift"]
+output_ns = [0.0, 2.0]
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.13]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.13]
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_en"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "rst_n"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "ring_rst_n"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "ring_clk"
+driver = "BUFx2_ASAP7_75t_L"
+
+# Crossings between clk and ring_clk
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+reason = "asynchronous reset pins, each into a two-stage synchronizer in its own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_endpoint.request_toggle*", "u_ring_bridge.ack_toggle*"]
+reason = "request and acknowledge toggles of the ring handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_ctrl.core_reset_n*", "u_reset_ctrl.u_ring_sync.stage_q*"]
+reason = "each side of the ring handshake also takes the other side's synchronized reset"
+
+[[crossing]]
+scheme = "static"
+from = ["u_tile_r*_c*.cfg_rdata[17]", "u_tile_r*_c*.cfg_rdata[18]", "u_tile_r*_c*.cfg_rdata[19]", "u_tile_r*_c*.cfg_rdata[20]", "u_tile_r*_c*.cfg_rdata[21]", "u_tile_r*_c*.cfg_rdata[22]", "u_tile_r*_c*.cfg_rdata[23]", "u_tile_r*_c*.cfg_rdata[24]", "u_tile_r*_c*.cfg_rdata[25]", "u_tile_r*_c*.cfg_rdata[26]", "u_tile_r*_c*.cfg_rdata[27]", "u_tile_r*_c*.cfg_rdata[28]", "u_tile_r*_c*.cfg_rdata[29]", "u_tile_r*_c*.cfg_rdata[30]", "u_tile_r*_c*.cfg_rdata[31]"]
+to = ["u_strip_stage_*.return_data*"]
+reason = "bits 17 to 31 of a tile's read data are tied low inside the tile, so its timing view gives them no arc"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_endpoint.request_wr*", "u_ring_endpoint.addr*", "u_ring_endpoint.request_wdata*",
+        "u_ring_bridge.response_error*", "u_ring_bridge.response_data*"]
+reason = "held request and answer words, sampled through a clock gate that the synchronized toggle opens"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in[8]", "scan_in[9]", "scan_out[8]", "scan_out[9]"]
+stage = "layout"
+reason = "the top's flops become scan flops after the floorplan, and its two chains are stitched after global placement"
+
+# Faults that the bench must catch
+[[fault]]
+patch = "build/metal/faults/credit_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/metal/faults/credit_extra.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/metal/faults/credit_lost.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/metal/faults/hold_anywhere.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/metal/faults/half_rate_input.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/metal/faults/out_no_bypass.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/metal/faults/out_valid_no_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/metal/faults/row_latency_21.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/metal/faults/no_lost_error.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/metal/faults/core_clear_ring_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/metal/faults/ring_clear_core_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/metal/faults/no_retry.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/metal/faults/late_response.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/metal/faults/pass_corrupt.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/metal/faults/take_sometimes.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/metal/faults/stray_response.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/metal/faults/broadcast_read_ok.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/metal/faults/stop_no_wait.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/metal/faults/swaps_kept.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/metal/faults/swaps_not_counted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/metal/faults/swap_slow.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/metal/faults/round_truncates.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/metal/faults/drain_gaps.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/metal/faults/running_write_kept.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/metal/faults/last_unchecked.patch"
+fails = "bench"
