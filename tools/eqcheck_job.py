@@ -144,6 +144,90 @@ def scan_inputs_low(text):
     return text
 
 
+def remove_unread_registers(text):
+    """Cells whose outputs nothing reads, removed until none is left. With the
+    scan inputs tied low these are the free spare flops, the flops that a
+    change cut off and the delay cells behind them, which a paired comparison
+    would find without a partner."""
+    removed = []
+    while True:
+        readers = {}
+        outputs = {}
+        cells = {}
+        for hit in INSTANCE.finditer(text):
+            cell, name = hit.group(1), hit.group(2).strip()
+            if cell in ("module", "input", "output", "wire"):
+                continue
+            cells[name] = cell
+            for pin, nets in pin_nets(hit.group(3)).items():
+                if pin in OUTPUT_PINS:
+                    outputs.setdefault(name, []).extend(nets)
+                else:
+                    for net in nets:
+                        readers[net] = readers.get(net, 0) + 1
+        for declaration in re.finditer(r"^\s*output\s+(?:\[(\d+):(\d+)\]\s*)?(\w+)\s*;", text, re.M):
+            high, low, port = declaration.groups()
+            bits = [port] if high is None else [f"{port}[{bit}]" for bit in range(int(low), int(high) + 1)]
+            for net in bits:
+                readers[net] = readers.get(net, 0) + 1
+        for assign in re.finditer(r"^\s*assign\s+\S+\s*=\s*(\\\S+|\S+?)\s*;", text, re.M):
+            net = assign.group(1).strip()
+            readers[net] = readers.get(net, 0) + 1
+
+        dead = set()
+        for hit in INSTANCE.finditer(text):
+            cell, name = hit.group(1), hit.group(2).strip()
+            if name in outputs and not any(readers.get(net) for net in outputs[name]):
+                dead.add(name)
+        if not dead:
+            break
+        removed += [(name, cells[name]) for name in sorted(dead)]
+        text = INSTANCE.sub(lambda hit: "" if hit.group(2).strip() in dead else hit.group(0), text)
+    flops = [name for name, cell in removed if REGISTER.match(cell)]
+    print(f"unread registers removed: {len(flops)}, with {len(removed) - len(flops)} gates that fed only them")
+    for name in flops:
+        print(f"  {name}")
+    return text
+
+
+def break_cell(text, name):
+    """The function of one named two-input spare gate swapped, NAND2 for NOR2 or back."""
+    swaps = {"NAND2xp33_": "NOR2xp33_", "NOR2xp33_": "NAND2xp33_"}
+    cell = re.compile(r"^ (NAND2xp33_|NOR2xp33_)(ASAP7_75t_\w+) (" + re.escape(name) + r")\s", re.M)
+    hit = cell.search(text)
+    if not hit:
+        sys.exit(f"eqcheck_job: no NAND2 or NOR2 named {name}")
+    print(f"changed {name} from {hit.group(1)}{hit.group(2)} to {swaps[hit.group(1)]}{hit.group(2)}")
+    return text[:hit.start(1)] + swaps[hit.group(1)] + text[hit.end(1):]
+
+
+def rename_registers(text, mapping, golden):
+    """Flops of a change renamed to the registers that they stand for, so that
+    a paired comparison, which pairs by name, finds its partners. mapping
+    holds 'INSTANCE RTL_NAME' lines; the full name is the golden's register
+    whose name starts with RTL_NAME and a '$'."""
+    golden_text = Path(golden).read_text()
+    declarations = re.finditer(r"^\s*(\w+)\s+(\\\S+|[\w$]+)\s*\(", golden_text, re.M)
+    golden_names = [hit.group(2) for hit in declarations if REGISTER.match(hit.group(1))]
+    count = 0
+    for line in Path(mapping).read_text().splitlines():
+        line = line.split("#")[0].strip()
+        if not line:
+            continue
+        instance, rtl_name = line.split()
+        found = [name for name in golden_names if name.lstrip("\\").startswith(rtl_name + "$")]
+        if len(found) != 1:
+            sys.exit(f"eqcheck_job: {len(found)} registers of the golden named {rtl_name}")
+        new = found[0]
+        declaration = re.compile(r"^( \w+ )" + re.escape(instance) + r"(\s*\()", re.M)
+        text, changed = declaration.subn(lambda hit: hit.group(1) + new + (" " if new.startswith("\\") else "") + hit.group(2), text)
+        if changed != 1:
+            sys.exit(f"eqcheck_job: no instance {instance} in the netlist")
+        count += 1
+    print(f"registers renamed: {count}")
+    return text
+
+
 def copy_stages(source, out, boxes):
     """Copy gatesyn's stages, each with the black boxes that it instantiates."""
     source = Path(source)
@@ -242,8 +326,13 @@ def main():
     netlist.add_argument("--remove-port", action="append", default=[])
     netlist.add_argument("--scan-inputs-low", action="store_true",
                          help="tie every scan flop's SI low, for a comparison with scan_en held at 0")
+    netlist.add_argument("--remove-unread-registers", action="store_true",
+                         help="remove flops and gates whose outputs nothing reads, after any scan inputs are tied")
     netlist.add_argument("--break-gate", type=int, metavar="N",
                          help="swap the function of the Nth swappable gate")
+    netlist.add_argument("--rename-registers", metavar="FILE", help="lines 'INSTANCE RTL_NAME' of flops to rename")
+    netlist.add_argument("--golden", help="netlist whose register names --rename-registers takes")
+    netlist.add_argument("--break-cell", metavar="NAME", help="swap the function of this NAND2 or NOR2 spare gate")
     netlist.add_argument("--break-within", metavar="REGEX",
                          help="count only gates whose instance name matches")
     netlist.add_argument("--break-feeding", metavar="REGEX",
@@ -290,8 +379,14 @@ def main():
         text = drop_outputs(text, args.top, args.remove_port)
     if args.scan_inputs_low:
         text = scan_inputs_low(text)
+    if args.remove_unread_registers:
+        text = remove_unread_registers(text)
+    if args.rename_registers:
+        text = rename_registers(text, args.rename_registers, args.golden)
     if args.break_gate is not None:
         text = break_gate(text, args.break_gate, args.break_within, args.break_feeding)
+    if args.break_cell:
+        text = break_cell(text, args.break_cell)
     Path(args.out).write_text(text)
 
 

@@ -1,7 +1,9 @@
 # Equivalence of the last layout netlist to the RTL (targets equiv-*), with gatesyn's reference
 # and eqcheck. EQUIV_CLUSTER_DB names the cluster stage to prove, else the latest saved one.
 
-.PHONY: equiv-tile equiv-tile-eco equiv-tile-eco-run equiv-cluster equiv-tile-1500 equiv-tile-1500-run equiv-cluster-1500 equiv-tile-spare-trial equiv-tile-spare-trial-run equiv-tile-1500-spare equiv-tile-spare equiv-tile-spare-run equiv-cluster-1500-spare equiv-cluster-spare equiv-cluster-spare-selftest equiv-selftest equiv-cluster-selftest equiv-cluster-deep-selftest
+.PHONY: equiv-tile equiv-tile-eco equiv-tile-eco-run equiv-cluster equiv-tile-1500 equiv-tile-1500-run equiv-cluster-1500 equiv-tile-spare-trial equiv-tile-spare-trial-run equiv-tile-1500-spare equiv-tile-spare equiv-tile-spare-run equiv-cluster-1500-spare equiv-cluster-spare equiv-cluster-spare-selftest equiv-selftest equiv-cluster-selftest equiv-cluster-deep-selftest \
+	equiv-tile-1500-metal equiv-tile-metal equiv-tile-metal-run equiv-cluster-1500-metal equiv-cluster-metal \
+	equiv-tile-metal-selftest
 
 EQCHECK_THREADS ?= 4
 EQCHECK_BUDGET ?= 1200
@@ -206,6 +208,65 @@ equiv-cluster-spare-selftest: $(ECO_SRC)/.applied
 	$(MAKE) --no-print-directory equiv-cluster-deep-selftest EQCHECK_PAIRED_SCAN_LOW=1 \
 		EQCHECK_CLUSTER_RTL="$(GRADE_CLUSTER_RTL)" CLUSTER_RESULTS=$(SPARE_1500_spare_CLUSTER_RESULTS) \
 		EQCHECK_CLUSTER_STAGES=$(SPARE_1500_spare_CLUSTER_REPORTS)/stages
+
+# Release 1.4: each grade's changed tile against a synthesis of the 1.4 RTL,
+# register by register, and against the 1.4 RTL with the registers free. In
+# the paired run the spare flops that the change took pair with the lane
+# registers, the qualifier and the flags of the synthesis, under the names
+# that the change script lists, since the paired run pairs by name. The scan
+# inputs are tied low, and the flops that nothing reads then (the free spares
+# and the original flags, which drove scan inputs alone) are left out of the
+# copy. The run against the RTL takes the same copy with the hints of the
+# 1.4 synthesis.
+EQCHECK_METAL_BREAK ?=
+EQCHECK_METAL_EXPECT ?= EQUIVALENT
+
+equiv-tile-1500-metal equiv-tile-metal: equiv-tile-%: $(METAL_SRC)/.applied
+	$(MAKE) --no-print-directory equiv-tile-metal-run EQCHECK_METAL_VARIANT=$(subst -,_,$*) \
+		EQCHECK_TILE_RTL="$(METAL_TILE_RTL)"
+
+# The paired run with one gate of the change broken must be rejected: the
+# NAND2 that gives a flag its next state
+EQCHECK_METAL_BROKEN_CELL ?= spare_g16_nand2_2
+equiv-tile-metal-selftest: $(METAL_SRC)/.applied
+	$(MAKE) --no-print-directory equiv-tile-metal-run EQCHECK_METAL_VARIANT=1500_metal \
+		EQCHECK_TILE_RTL="$(METAL_TILE_RTL)" EQCHECK_METAL_DIR=tile_1500_metal_selftest \
+		EQCHECK_METAL_BREAK="--break-cell $(EQCHECK_METAL_BROKEN_CELL)" EQCHECK_METAL_EXPECT=NOT-EQUIVALENT
+
+EQCHECK_METAL_DIR ?= tile_$(EQCHECK_METAL_VARIANT)
+EQCHECK_METAL_RUN = $(EQCHECK_WORK)/$(EQCHECK_METAL_DIR)
+EQCHECK_METAL_RESULTS = $(ROOT)/$(METAL_$(EQCHECK_METAL_VARIANT)_TILE_RESULTS)
+
+equiv-tile-metal-run:
+	$(call eqcheck_need,tile netlist,$(EQCHECK_METAL_RESULTS)/6_final.v)
+	$(call eqcheck_need,1.4 synthesis,$(EQCHECK_METAL_RESULTS)/1_2_yosys.v)
+	$(call eqcheck_need,register list of the change,$(EQCHECK_METAL_RESULTS)/spare_registers.txt)
+	$(call eqcheck_folder,$(EQCHECK_METAL_RUN))
+	$(call eqcheck_reference,vtc_tile,$(EQCHECK_METAL_RUN),-G LANES=$(TILE_LANES),$(EQCHECK_TILE_RTL))
+	rm -rf $(EQCHECK_METAL_RUN)/paired && mkdir -p $(EQCHECK_METAL_RUN)/paired/in
+	cp $(EQCHECK_METAL_RUN)/in/ref.v.boxes $(EQCHECK_METAL_RUN)/paired/in/
+	$(EQCHECK_JOB) netlist $(EQCHECK_METAL_RESULTS)/1_2_yosys.v $(EQCHECK_METAL_RUN)/paired/in/synthesis.v --top vtc_tile \
+		--remove-port scan_out
+	$(EQCHECK_JOB) netlist $(EQCHECK_METAL_RESULTS)/6_final.v $(EQCHECK_METAL_RUN)/paired/in/net.v --top vtc_tile \
+		--remove-port scan_out --scan-inputs-low --remove-unread-registers \
+		--rename-registers $(EQCHECK_METAL_RESULTS)/spare_registers.txt --golden $(EQCHECK_METAL_RUN)/paired/in/synthesis.v \
+		$(EQCHECK_METAL_BREAK)
+	$(EQCHECK_JOB) job $(EQCHECK_METAL_RUN)/paired/job.yaml --paired --top vtc_tile --reference in/synthesis.v \
+		--netlist in/net.v --boxes in/ref.v.boxes $(addprefix --lib=,$(EQCHECK_LIBS)) --clock=clk --constant scan_en=0 \
+		--threads $(EQCHECK_THREADS) --budget $(EQCHECK_BUDGET)
+	$(call eqcheck_run,$(EQCHECK_METAL_RUN)/paired,$(EQCHECK_METAL_EXPECT))
+	$(if $(EQCHECK_METAL_BREAK),,cp $(EQCHECK_METAL_RUN)/paired/in/net.v $(EQCHECK_METAL_RUN)/in/net.v)
+	$(if $(EQCHECK_METAL_BREAK),,$(call eqcheck_stages,$(ROOT)/$(METAL_$(EQCHECK_METAL_VARIANT)_TILE_REPORTS)/synth/stages,$(EQCHECK_METAL_RUN)))
+	$(if $(EQCHECK_METAL_BREAK),,$(call eqcheck_job,vtc_tile,$(EQCHECK_METAL_RUN),clk))
+	$(if $(EQCHECK_METAL_BREAK),,$(call eqcheck_run,$(EQCHECK_METAL_RUN),EQUIVALENT))
+
+# The clusters keep their 1.3 netlists, with the tiles compared at their pins
+METAL_CLUSTER_RTL = $(patsubst $(ROOT)/rtl/%,$(ROOT)/$(METAL_SRC)/rtl/%,$(CLUSTER_RTL))
+
+equiv-cluster-1500-metal equiv-cluster-metal: equiv-cluster-%: $(METAL_SRC)/.applied
+	$(MAKE) --no-print-directory equiv-cluster EQCHECK_CLUSTER_DIR=cluster_$(subst -,_,$*) EQCHECK_PAIRED_SCAN_LOW=1 \
+		EQCHECK_CLUSTER_RTL="$(METAL_CLUSTER_RTL)" CLUSTER_RESULTS=$(METAL_$(subst -,_,$*)_CLUSTER_RESULTS) \
+		EQCHECK_CLUSTER_STAGES=$(SPARE_$(subst -,_,$(subst metal,spare,$*))_CLUSTER_REPORTS)/stages
 
 # Self-tests: each netlist with one gate's function changed must be rejected
 EQCHECK_BROKEN_GATE ?= 100
