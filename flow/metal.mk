@@ -80,10 +80,17 @@ $$(METAL_$(1)_TILE_RESULTS)/vtc_tile.lef: $$(METAL_$(1)_TILE_RESULTS)/vtc_tile_s
 METAL_$(1)_CLUSTER_SOURCE = $$(SPARE_$(2)_CLUSTER_RESULTS)
 METAL_$(1)_CLUSTER_RESULTS = $$(CLUSTER_WORK)/results/asap7/vtc_cluster/$(1)
 
-$$(addprefix $$(METAL_$(1)_CLUSTER_RESULTS)/,6_final.odb 6_final.v 6_final.spef 6_final.sdc 6_final.def 3_place.def 1_2_yosys.v): \
+$$(addprefix $$(METAL_$(1)_CLUSTER_RESULTS)/,6_final.odb 6_final.v 6_final.spef 6_final.sdc 3_place.def 1_2_yosys.v): \
 		$$(METAL_$(1)_CLUSTER_RESULTS)/%: $$(METAL_$(1)_CLUSTER_SOURCE)/6_final.def
 	mkdir -p $$(@D)
 	cp -p $$(METAL_$(1)_CLUSTER_SOURCE)/$$* $$@
+
+# The DEF is written afresh from the 1.3 database, and the frozen table holds
+# it against the DEF that the 1.3 flow wrote.
+$$(METAL_$(1)_CLUSTER_RESULTS)/6_final.def: $$(METAL_$(1)_CLUSTER_SOURCE)/6_final.def flow/scripts/write_def.tcl
+	mkdir -p $$(@D)
+	DESIGN_DB=$$(METAL_$(1)_CLUSTER_SOURCE)/6_final.odb DEF_OUT=$$@ $$(PNR) flow/scripts/write_def.tcl \
+		> $$(CLUSTER_WORK)/metal_write_def_$(1).log 2>&1 || (tail -5 $$(CLUSTER_WORK)/metal_write_def_$(1).log; exit 1)
 
 $$(METAL_$(1)_CLUSTER_RESULTS)/6_final.gds: $$(METAL_$(1)_CLUSTER_RESULTS)/6_final.def $$(METAL_$(1)_TILE_RESULTS)/6_final.gds \
 		$$(METAL_$(1)_TILE_RESULTS)/vtc_tile.lef
@@ -95,7 +102,7 @@ $$(METAL_$(1)_CLUSTER_RESULTS)/6_final.gds: $$(METAL_$(1)_CLUSTER_RESULTS)/6_fin
 metal-tile-$(1): metal-faults $$(METAL_$(1)_TILE_RESULTS)/1_2_yosys.v $$(METAL_$(1)_TILE_RESULTS)/6_final.gds \
 	$$(addprefix $$(METAL_$(1)_TILE_RESULTS)/,vtc_tile_slow.lib vtc_tile_typical.lib vtc_tile_fast.lib vtc_tile.lef)
 metal-cluster-$(1): metal-tile-$(1) $$(METAL_$(1)_CLUSTER_RESULTS)/6_final.gds \
-	$$(addprefix $$(METAL_$(1)_CLUSTER_RESULTS)/,6_final.odb 6_final.v 6_final.spef 6_final.sdc 3_place.def 1_2_yosys.v)
+	$$(addprefix $$(METAL_$(1)_CLUSTER_RESULTS)/,6_final.def 6_final.odb 6_final.v 6_final.spef 6_final.sdc 3_place.def 1_2_yosys.v)
 metal-tile-timing-$(1): $$(METAL_$(1)_TILE_REPORTS)/6_final_timing.rpt
 
 endef
