@@ -173,7 +173,7 @@ metal-check-groups-$(1): $$(METAL_$(1)_TILE_RESULTS)/6_final.def $$(METAL_$(1)_T
 metal-equiv-$(1): equiv-tile-$(subst _,-,$(1)) equiv-cluster-$(subst _,-,$(1))
 
 # Every base layer of the tile's GDS equal to 1.3's; the changed masks listed
-metal-masks-$(1): $$(METAL_$(1)_TILE_RESULTS)/6_final.gds
+metal-masks-$(1): $$(METAL_$(1)_TILE_RESULTS)/6_final.gds $$(SPARE_$(2)_TILE_RESULTS)/6_final.gds
 	$$(MAKE) --no-print-directory compare-masks MASKS_OLD_GDS=$$(SPARE_$(2)_TILE_RESULTS)/6_final.gds \
 		MASKS_NEW_GDS=$$(METAL_$(1)_TILE_RESULTS)/6_final.gds MASKS_REPORT=$$(BUILD)/masks/$(1).rpt
 
