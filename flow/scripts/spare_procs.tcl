@@ -517,3 +517,51 @@ proc report_used {} {
     }
     note "longest reach: [um $longest] um ($longest_cell)"
 }
+
+# The routed tile at SS and FF with its constraints
+proc open_tile {} {
+    define_corners slow fast
+    foreach lib $::env(LIB_FILES_SLOW) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(LIB_FILES_FAST) {
+        read_liberty -corner fast $lib
+    }
+    read_db $::env(DESIGN_DB)
+    set ::clock_tree_built 1
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    read_sdc $::env(SDC_IN)
+    set_propagated_clock [all_clocks]
+    set ::block [ord::get_db_block]
+    set ::dbu [$::block getDbUnitsPerMicron]
+}
+
+# Routing of every changed net, the base layers held; the chains must keep
+# their lengths. Then the extraction that the timing lines read.
+proc route_changes {chains_before} {
+    foreach net [dict values $::changed] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    note "nets rewired: [dict size $::changed]"
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORT_OUT).drc -bottom_routing_layer M2 -top_routing_layer M5 -verbose 1
+    check_placement
+
+    set chains_after [chain_lengths]
+    note "scan chain lengths after: $chains_after"
+    if {$chains_after ne $chains_before} {
+        foreach chain {0 1 2 3} {
+            note "  chain $chain ends at net $::chain_end($chain)"
+        }
+        write_db [file rootname $::env(DESIGN_OUT)].failed.odb
+        error "spare change: scan chains changed"
+    }
+
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    set spef [file rootname $::env(DESIGN_OUT)].spef
+    write_spef $spef
+    read_spef $spef
+}

@@ -4,21 +4,7 @@ set_thread_count $::env(NUM_CORES)
 set report [open $::env(REPORT_OUT) w]
 source [file join [file dirname [file normalize [info script]]] spare_procs.tcl]
 
-define_corners slow fast
-foreach lib $::env(LIB_FILES_SLOW) {
-    read_liberty -corner slow $lib
-}
-foreach lib $::env(LIB_FILES_FAST) {
-    read_liberty -corner fast $lib
-}
-read_db $::env(DESIGN_DB)
-set ::clock_tree_built 1
-source $::env(PLATFORM_DIR)/setRC.tcl
-read_sdc $::env(SDC_IN)
-set_propagated_clock [all_clocks]
-
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+open_tile
 set lanes 4
 find_registers
 find_groups
@@ -246,29 +232,7 @@ foreach name [dict keys $::groups] {
 
 report_used
 
-# Routing of every changed net, the base layers held
-foreach net [dict values $::changed] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-note "nets rewired: [dict size $::changed]"
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORT_OUT).drc -bottom_routing_layer M2 -top_routing_layer M5 -verbose 1
-check_placement
-
-set chains_after [chain_lengths]
-note "scan chain lengths after: $chains_after"
-if {$chains_after ne $chains_before} {
-    error "spare trial: scan chains changed"
-}
-
-# Timing of the new and rewired paths, extracted
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set spef [file rootname $::env(DESIGN_OUT)].spef
-write_spef $spef
-read_spef $spef
+route_changes $chains_before
 
 note "new paths (extracted):"
 set endpoints {}
