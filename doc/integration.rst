@@ -115,28 +115,30 @@ a 1.3 grade takes the new tile GDS (or the cluster GDS, which holds it),
 netlists, SPEF and Liberty views of the same grade and keeps its floorplan,
 constraints and abstract.
 
-In each tile the change takes nine spare flops and 33 spare gates (both
-grades), and ties original pins to the tie nets of three groups. The tile's
-spare cells that 1.4 uses are listed by the change script in
-``spare_used.txt`` beside the layout, and ``spare_registers.txt`` names the
-register that each used flop holds:
+In each tile the change takes nine spare flops, each from its own group,
+and 33 spare gates at 1.50 GHz or 35 at 1.41 GHz, and ties the inputs of
+the original flags and of the cells that served them alone to the tie nets
+of three groups. The change script lists the spare cells that 1.4 uses in
+``spare_used.txt`` beside the tile's layout, and ``spare_registers.txt``
+names the register that each used flop holds:
 
-============================ ============ ======================================
-function                     flops        gates
-============================ ============ ======================================
-lane register (sum select)   4 (one group 4 INV, and a BUFx2 where the wire to the
-                             each)        flag's group is long (1.41 GHz lane 0)
-AC qualifier                 1            NAND3, two INV
-flag, set and clear logic    4 (one group 2 NAND2, NAND3, AOI21, NOR2, OAI22 a
-                             each)        lane, one shared NOR3, INV as needed
-============================ ============ ======================================
+============================ =================== =============================================
+function                     flops               gates
+============================ =================== =============================================
+lane register (sum select)   4, one group each   an INV each, and at 1.41 GHz a BUFx2 for lane
+                                                 0, whose flag lies 72 um away
+AC qualifier                 1                   NAND3 and two INV
+flag with set and clear      4, one group each   two NAND2, NAND3, AOI21, NOR2 and OAI22 a
+                                                 lane; one NOR3 for the clear, buffered at
+                                                 1.41 GHz
+============================ =================== =============================================
 
-Of the 25 tile groups, 16 keep every cell free, and every group keeps its
-AOI22, XOR2 and most of its NOR2 and NOR3. The masks that change are those
-of the routing layers M2 to M5 and vias V1 to V4 at both grades
-(``build/masks/<grade>.rpt`` from ``make metal-masks-<grade>``), so a 1.3
-wafer held before M2 can take 1.4. The cluster's groups are all free.
-
+Nine of the tile's 25 groups lend cells, and 16 keep every cell free. Every
+group keeps its AOI22 and XOR2, two NOR2 and, but for the clear's group, its
+NOR3. The masks that change are those of M2 to M5 and V1 to V4 at both
+grades (``build/masks/<grade>.rpt`` from ``make metal-masks-<grade>``), so
+wafers of a 1.3 grade held after M1 can take 1.4. The cluster's own spare
+groups are all free.
 
 Hand-off views
 --------------

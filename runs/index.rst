@@ -35,6 +35,9 @@ S3    tile trial   6d322b6   metal-only ECO  +19.4   0      +2.2 (FF)    n/a    
 S2    all 1.3      50f2803   SIGNOFF PASS    +67.2   0      +7.6 (FF)    none     0         release 1.3, recorded, 4 configs
 R4    all 1.3      9af0375   release PASS    +67.2   0      +7.6 (FF)    none     0         release 1.3, both grades, both levels
 S4    all 1.3      34251a4   DRC draws       n/a     n/a    n/a          n/a      0         tiles 49 of 49, 1.41 cluster 293/630
+M1    tiles 1.4    1cbd34e   metal-only ECO  +19.3   0      +2.2 (FF)    n/a      0         1.50 GHz: 42 spares used, 101 nets
+M2    all 1.4      1cbd34e   SIGNOFF PASS    +67.2   0      +7.6 (FF)    none     0         release 1.4, recorded, 4 configs
+M4    tiles 1.4    1cbd34e   DRC draws       n/a     n/a    n/a          n/a      0         both tiles 49 of 49
 ===== ============ ========= =============== ======= ====== ============ ======== ========= ===============================
 
 .. [#] Before the clock tree, with ideal clocks. The west inputs carry a -30 ps
@@ -104,4 +107,19 @@ checkout of ``9af0375``, run alone, with the four configurations passing
 the release bars. Its slack figures are the 1.50 GHz cluster's.
 
 S4 is the extra DRC draws of the release 1.3 layouts with ``--seed``,
+tallied by ``scripts/drc_windows.py``.
+
+M1 is the release 1.4 change on both routed 1.3 tiles, in the working
+tree between ``c90c972`` and ``1cbd34e``, with the attempts that failed: no
+net carried the overflow alone, a flag's group taken by the qualifier, a
+scan hop cut, and two slow xp33 nets. Its figures are the 1.50 GHz tile's,
+from the change script's own extraction.
+
+M2 is one ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of
+``1cbd34e``, run alone: the four release 1.4 configurations passed, the own
+checks passed once the mask comparison's missing prerequisite was added
+(``e74f44f``), and the rebuilt 1.0 and 1.3 DEFs kept their checksums. Its
+slack figures are the 1.50 GHz cluster's.
+
+M4 is the extra DRC draws of the release 1.4 layouts with ``--seed``,
 tallied by ``scripts/drc_windows.py``.

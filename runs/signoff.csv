@@ -29,6 +29,21 @@ vtc_cluster-1500,setup_slack_ns,0.064495
 vtc_cluster-1500,synth_cells,13272
 vtc_cluster-1500,timed_endpoints,30618
 vtc_cluster-1500,wire_length_um,251674
+vtc_cluster-1500-metal,bench_lane_busy_pct,94.1
+vtc_cluster-1500-metal,bench_link_busy_pct,100
+vtc_cluster-1500-metal,cell_area_um2,3883.27
+vtc_cluster-1500-metal,core_area_um2,60062.3
+vtc_cluster-1500-metal,die_area_um2,60062.3
+vtc_cluster-1500-metal,excepted_endpoints,328
+vtc_cluster-1500-metal,exceptions,10
+vtc_cluster-1500-metal,hold_slack_ns,0.007616
+vtc_cluster-1500-metal,max_delays_ns,10.666
+vtc_cluster-1500-metal,period_ns,0.666
+vtc_cluster-1500-metal,power_mw,120.895
+vtc_cluster-1500-metal,setup_slack_ns,0.067157
+vtc_cluster-1500-metal,synth_cells,13323
+vtc_cluster-1500-metal,timed_endpoints,30656
+vtc_cluster-1500-metal,wire_length_um,255205
 vtc_cluster-1500-spare,bench_lane_busy_pct,94.1
 vtc_cluster-1500-spare,bench_link_busy_pct,100
 vtc_cluster-1500-spare,cell_area_um2,3883.27
@@ -59,6 +74,21 @@ vtc_cluster-eco,setup_slack_ns,0.049609
 vtc_cluster-eco,synth_cells,13273
 vtc_cluster-eco,timed_endpoints,30618
 vtc_cluster-eco,wire_length_um,248489
+vtc_cluster-metal,bench_lane_busy_pct,94.11
+vtc_cluster-metal,bench_link_busy_pct,100
+vtc_cluster-metal,cell_area_um2,3884.77
+vtc_cluster-metal,core_area_um2,60062.3
+vtc_cluster-metal,die_area_um2,60062.3
+vtc_cluster-metal,excepted_endpoints,328
+vtc_cluster-metal,exceptions,10
+vtc_cluster-metal,hold_slack_ns,0.008823
+vtc_cluster-metal,max_delays_ns,10.709
+vtc_cluster-metal,period_ns,0.709
+vtc_cluster-metal,power_mw,110.861
+vtc_cluster-metal,setup_slack_ns,0.088789
+vtc_cluster-metal,synth_cells,13281
+vtc_cluster-metal,timed_endpoints,30656
+vtc_cluster-metal,wire_length_um,248696
 vtc_cluster-spare,bench_lane_busy_pct,94.11
 vtc_cluster-spare,bench_link_busy_pct,100
 vtc_cluster-spare,cell_area_um2,3884.77
@@ -104,6 +134,21 @@ vtc_tile-1500,setup_slack_ns,0.025239
 vtc_tile-1500,synth_cells,13218
 vtc_tile-1500,timed_endpoints,13146
 vtc_tile-1500,wire_length_um,92629.2
+vtc_tile-1500-metal,bench_cycles,1248
+vtc_tile-1500-metal,bench_lane_busy_pct,94.1
+vtc_tile-1500-metal,bench_link_busy_pct,100
+vtc_tile-1500-metal,cell_area_um2,2665.31
+vtc_tile-1500-metal,core_area_um2,3625.24
+vtc_tile-1500-metal,die_area_um2,3756.46
+vtc_tile-1500-metal,excepted_endpoints,0
+vtc_tile-1500-metal,exceptions,2
+vtc_tile-1500-metal,hold_slack_ns,0.002218
+vtc_tile-1500-metal,period_ns,0.666
+vtc_tile-1500-metal,power_mw,9.23186
+vtc_tile-1500-metal,setup_slack_ns,0.023972
+vtc_tile-1500-metal,synth_cells,13226
+vtc_tile-1500-metal,timed_endpoints,13206
+vtc_tile-1500-metal,wire_length_um,93298.8
 vtc_tile-1500-spare,bench_cycles,1248
 vtc_tile-1500-spare,bench_lane_busy_pct,94.1
 vtc_tile-1500-spare,bench_link_busy_pct,100
@@ -134,6 +179,21 @@ vtc_tile-eco,setup_slack_ns,0.027623
 vtc_tile-eco,synth_cells,13185
 vtc_tile-eco,timed_endpoints,13146
 vtc_tile-eco,wire_length_um,85648.3
+vtc_tile-metal,bench_cycles,1248
+vtc_tile-metal,bench_lane_busy_pct,94.1
+vtc_tile-metal,bench_link_busy_pct,100
+vtc_tile-metal,cell_area_um2,2611.63
+vtc_tile-metal,core_area_um2,3625.24
+vtc_tile-metal,die_area_um2,3756.46
+vtc_tile-metal,excepted_endpoints,0
+vtc_tile-metal,exceptions,2
+vtc_tile-metal,hold_slack_ns,0.00523
+vtc_tile-metal,period_ns,0.709
+vtc_tile-metal,power_mw,8.43782
+vtc_tile-metal,setup_slack_ns,0.025597
+vtc_tile-metal,synth_cells,13208
+vtc_tile-metal,timed_endpoints,13206
+vtc_tile-metal,wire_length_um,88159.8
 vtc_tile-spare,bench_cycles,1248
 vtc_tile-spare,bench_lane_busy_pct,94.1
 vtc_tile-spare,bench_link_busy_pct,100

@@ -83,12 +83,13 @@ check-spares-selftest:
 		$(SPARES_CHECK) tile $(SPARES_SELFTEST_DEF) $(addprefix --lef ,$(filter-out %_SL_1x_220121a.lef,$(SPARES_TILE_LEFS))))
 	@echo "spare check self-test passed: every broken input fails"
 
-# Spare cells taken into use by a metal-only change. Until the changed layout
-# exists, the good pair is a copy of the placed tile with the first NAND2 and
-# NAND3 of g07 in use (the NAND3's C input left high on purpose); set
-# SPARES_USED_DEF and SPARES_USED_LIST to a changed layout and its list to
-# test on those. The broken lists name a free cell, leave out a used one, and
-# name an instance that is no spare cell and a spare cell that is not there.
+# Spare cells taken into use by a metal-only change. By default the good pair
+# is a copy of the placed tile with the first NAND2 and NAND3 of g07 in use
+# (the NAND3's C input left high on purpose); CI sets SPARES_USED_DEF and
+# SPARES_USED_LIST to the 1.50 GHz release 1.4 tile and its list. The broken
+# lists name a free cell, which is still tied, leave out a used one, which is
+# not, and name an instance that is no spare cell and a spare cell that is
+# not there.
 SPARES_USED_CASES = $(SPARES_WORK)/used
 SPARES_USED_COPY = $(SPARES_USED_CASES)/used.def
 SPARES_USED_DEF ?= $(SPARES_USED_COPY)

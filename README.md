@@ -2,8 +2,9 @@
 
 Lichingo-VTC is the vector tile cluster of a many-core vision processor,
 hardened as one ASAP7 macro in two grades, 1.41 GHz (709 ps) and 1.50 GHz
-(666 ps), which share one abstract. Release 1.3 lays out both grades with
-spare-cell groups, so that a later fix can be a metal-only change. It holds twelve copies of
+(666 ps), which share one abstract. Release 1.4 sets a lane's SATURATE bit
+also when its accumulator saturates, as a metal-only change of the 1.3
+layouts, which hold spare-cell groups for such changes. It holds twelve copies of
 one logic-only tile in two rows of six, with the cluster controller in a
 strip between the rows and credit buffers at both ends of each row. A tile
 takes two 64-bit streams on its west edge and drives two on its east edge.
@@ -13,6 +14,73 @@ rounded and saturated write-back) compute on one buffer while the stream
 units fill and drain the other. A 100 MHz register ring configures it.
 
 ![The routed cluster: twelve hardened tiles, the strip and the end columns](doc/images/vtc_cluster_small.png)
+
+## Release 1.4
+
+Release 1.4 sets SATURATE bit k also when lane k's 40-bit accumulator
+saturates, in a cycle in which the AC stage writes it (Specification,
+"Release 1.4: accumulator saturation in SATURATE"). The bit records the
+saturation and not the later write-back, so software that clears SATURATE
+inside an accumulation chain should read it first (Interface, "SATURATE").
+The change is made in metal on the routed 1.3 layouts of both grades, from
+their spare cells: no cell is added, removed, moved or resized, the fill
+stays, every base layer of each tile's GDS equals 1.3's, and the cluster
+keeps its 1.3 layout on every layer with the new tiles inside. The RTL,
+model and bench changes are a patch set of their own in `eco/metal/`,
+applied by `eco/metal.mk` to a copy of the release 1.1 sources, so releases
+1.0 to 1.3 rebuild as they were.
+
+The routed tiles carry no net with the lane's overflow alone: synthesis
+folds it into the select of the accumulator's input (out of reset, not CLR,
+no overflow), which drives the lane's 40 input multiplexers. Each lane
+register therefore takes that select with no gate in front, and a qualifier
+register near the sequencer takes accumulate valid, a kind below 2 and
+`rst_n`; their AND a cycle later sets the flag (run M1).
+`flow/scripts/metal_saturate.tcl` finds these nets and the flags' logic by
+what they compute, takes nine spare flops and 33 to 35 gates from the
+nearest groups, rebuilds the four flags on spare flops as the 1.3 trial did,
+ties off the original flags, and routes the changed nets with every other
+wire held (`flow/metal.mk`).
+
+![The release 1.4 tile at 1.50 GHz, the spare cells that the change used highlighted](doc/images/vtc_tile_1500_metal.png)
+
+Figures of 1.4 come from run M2, one `make signoff SIGNOFF_ARGS=--record`
+from a clean checkout of commit `1cbd34e`, run alone, which passed all four
+configurations; its own checks stopped at a missing prerequisite of the
+mask comparison, fixed in `e74f44f` and run again in the same checkout
+(`runs/M2_release_1_4_record.rst`). Those of 1.3 come from run S2. The
+release run, `make signoff SIGNOFF_ARGS=--release` from a clean checkout of
+the release commit, run alone, is run M3 (`runs/M3_release_1_4.rst`).
+
+| target | specification | 1.41 GHz, release 1.4 | 1.50 GHz, release 1.4 | 1.41 / 1.50 GHz, release 1.3 (S2) |
+|---|---|---|---|---|
+| tile timing | 709 or 666 ps at SS with OCV 5% and 21 ps setup uncertainty, hold at FF | +25.6 ps setup at SS, +5.2 ps hold at FF | +24.0 ps, +2.2 ps | +25.6 / +4.7 ps; +24.0 / +2.4 ps |
+| cluster timing | | +88.8 ps, +8.8 ps, tiles by their views | +67.2 ps, +7.6 ps | +88.8 / +8.8; +67.2 / +7.6 ps |
+| flat timing, both netlists and SPEF | | +22.0 ps setup at SS, +5.0 ps hold at FF; shift mode met | +20.0 ps, +2.2 ps; shift mode met | +22.0 / +5.5; +20.0 / +5.6 ps |
+| new paths of the change (change script, extracted) | | flags' D +23.6 ps at SS, lane registers' D +43.3, qualifier's D +26.2, hold at FF +37.6 or more | flags' D +19.3, lane registers' D +43.6, qualifier's D +44.2, hold +13.6 or more | |
+| AC path into `accumulator_q` after the tap | | +22.0 ps (before: +22.0) | +20.0 ps (before: +20.0) | |
+| store read into the operand registers | every tile | +61.2 ps, +36.4 ps in all twelve tiles | +69.8 ps, +24.9 ps | +61.6 / +36.4; +69.9 / +25.0 ps |
+| worst tile-to-tile hop | | +285.8 ps at SS, +90.6 ps hold at FF | +245.6 ps, +74.0 ps | +285.8 / +90.5; +245.7 / +73.7 ps |
+| worst control-edge path | | +142.1 ps, top to `u_tile_r0_c5` | +135.5 ps, top to `u_tile_r0_c0` | +152.2; +135.4 ps |
+| cells added, removed, moved, resized | 0 (metal-only) | 0, 0, 0, 0 at both levels | the same | |
+| nets rerouted in the tile | at most 200 (our bound) | 125 | 118 | |
+| spare cells used in the tile | | 9 flops, 35 gates, 3 tie cells (403 of 450 left) | 9 flops, 33 gates, 3 tie cells (405 left) | none |
+| changed masks | metal and via layers only | M2 to M5, V1 to V4; every base layer equal to 1.3's | the same | |
+| SLVT share | 28% of cells, no SLVT flop | tile 2.09%, cluster with its tiles 2.19% | tile 9.82%, cluster 9.24% | the same |
+| skew | 60 ps tile, 120 ps cluster | 16.8 ps, 17.6 ps (sign-off) | 23.6 ps, 24.4 ps | 16.9 / 17.6; 23.2 / 24.4 ps |
+| IR drop | 1% tile, 2% cluster | 0.25%, 1.64% | 0.35%, 1.80% | the same |
+| TT power on the bench workload | | tile 8.44 mW, cluster 110.9 mW | tile 9.23 mW, cluster 120.9 mW | 8.44 / 110.8; 9.23 / 120.9 mW |
+| placed cells, with the spare cells | about 310,000 | as in 1.3: tile 16,115, top 22,183, 215,563 in the macro | as in 1.3: tile 16,942, top 21,893, 225,197 | |
+| equivalence | tile to a synthesis of the 1.4 RTL, both new registers paired | tile 6,738 points register by register and 386 against the 1.4 RTL; cluster 15,687 and 2,805 | the same counts | to the 1.1 RTL |
+| scan chains | as in 1.3 | tile 4 x 799, cluster 8 x 4,794, 6,291, 169, equal to the 1.3 flush | the same | |
+| coverage, mutants, faults | 90%; 85% of 30, 70% of 20; each caught | tile 100/100, 30/30, 20/20, 13 of 13; cluster 99.5/99.1, 29/30 (mutant 23 counted), 19/20, 25 of 25 | tile 100/100, 30/30, 20/20, 13 of 13; cluster 99.5/98.6, 30/30, 19/20, 25 of 25 | |
+| DRC | no violation | tile 49 of 49 windows in four draws; cluster 126 of 630 (sign-off's draw, M2) | tile 49 of 49 in five draws; cluster 126 of 630 | tiles 49 of 49; clusters 293 and 126 of 630 |
+| abstract | equal to 1.0's | tile and cluster LEF equal to 1.0's (`make handoff`) | the same | the same |
+
+A run that the plan allowed for, a 1.50 GHz tile that misses after three
+attempts, did not happen: both grades carry 1.4.
+
+![The release 1.4 tile at 1.41 GHz, the spare cells that the change used highlighted](doc/images/vtc_tile_metal.png)
 
 ## Release 1.3
 
@@ -173,6 +241,29 @@ R1); `make signoff-1.0` signs it off again.
 
 Closed:
 
+- Release 1.4 passed sign-off at both grades and both levels, recorded in
+  run M2 from a clean checkout of `1cbd34e`; the release run with the
+  release bars is run M3. Each configuration (`vtc_tile-metal`,
+  `vtc_cluster-metal`, `vtc_tile-1500-metal`, `vtc_cluster-1500-metal`)
+  holds base layers, ports, pins, pin order and outline to the level's 1.3
+  layout, and the clusters every wire and via layer too, with no cell
+  added, removed, moved or resized. The own checks pass on all four
+  layouts, the chains flush at their 1.3 lengths, both changed tiles are
+  proved equal to a synthesis of the 1.4 RTL register by register and to
+  the 1.4 RTL, and every base layer of each tile's GDS equals 1.3's.
+- The change meets timing at both grades, so no fallback to 1.41 GHz alone
+  was needed. It took three fixes, each recorded in run M1: the flags pick
+  their groups before the qualifier (a first 1.50 GHz layout missed by
+  3.8 ps), delay cells that lead to a scan input stay on the original flag
+  (a first 1.41 GHz layout cut chain 3), and nets with over 60 um of wire
+  from an xp33 driver go through their group's BUFx2 (slew at 1.41 GHz).
+  The AC path keeps its slack at the tap, since the lane register takes
+  the sum select's strong net.
+- Every DRC window of both changed tiles was checked, 49 of 49 each, with
+  no violation (run M4).
+- After release 1.4, the rebuilt 1.0 and 1.1 DEFs keep the MD5s of run R2,
+  the 1.2 DEFs those of run G2 (run M1, a checkout of `ff6b5fb`) and the 1.3
+  DEFs those of run S2 (run M2).
 - Release 1.3 is signed off at both grades and both levels with the
   release bars (run R4, commit `9af0375`), recorded in run S2 from a clean
   checkout of `50f2803`. Each configuration
@@ -233,27 +324,26 @@ Closed:
 
 Open:
 
-- The trial metal-only change (run S3) could not build the SATURATE read
-  term from spare cells at 666 ps (read data missed setup by 32 to 76 ps
-  with the xp33 gates), so it moved the original read gates' flag pins. Its
-  set and clear logic and flags came from spare cells alone. A mix with
-  NAND2 and NOR2 at x1 and one more NAND2, NAND3 and NOR3 a group would
-  likely serve; the groups were not changed, since the mix is the plan's.
-- The DRC deck samples windows. Of release 1.3, every window of both spare
-  tiles was checked, but extra draws covered only 293 of the 1.41 GHz spare
-  cluster's 630 windows (eight draws, each with no violation, run S4); the 337
-  others, mostly over the tiles' interiors, were not checked at the cluster
-  level. The 1.50 GHz spare cluster has sign-off's own draw of 126 windows.
+- The spare groups' xp33 gates are too weak for a read term at 666 ps (run
+  S3), so release 1.4, like the trial, moves the original read gates' flag
+  pins to the new flags. The mix for the next base-layer release (NAND2 and
+  NOR2 at x1, one more NAND2, NAND3 and NOR3 a group) is in the
+  specification and is not laid out.
+- The DRC deck samples windows. Every window of each tile was checked at
+  every release from 1.2 on (runs G1, S4, M4), but the clusters only in
+  part: 1.0 to 1.2 by sign-off's own draw of 126 of 630 windows, the
+  1.41 GHz 1.3 cluster 293 of 630 in eight draws (S4), the 1.50 GHz 1.3
+  cluster 126, and the 1.4 clusters 126 each (sign-off's draw, run M2). The windows that no
+  draw reached, mostly over the tiles' interiors, were not checked at the
+  cluster level. Release 1.1's tile had 47 of its 49 windows (run E1).
 - The cell count is below the requirements' figure of about 310,000 placed
-  cells: 225,197 in the 1.50 GHz macro and 215,563 at 1.41 GHz with the spare cells (run S2). Nothing was padded.
+  cells: 225,197 in the 1.50 GHz macro and 215,563 at 1.41 GHz with the
+  spare cells (run S2; release 1.4 adds none). Nothing was padded.
 - Cluster mutant 98 survives (a tile's run flag that loses its reset; run
   C4).
 - The placed tile does not keep the specification's four lane slices (run
   T6).
-- The DRC deck samples windows: the cluster's draw covered 126 of its 630
-  windows in the grade (run G1), 47 of the ECO tile's 49 were covered in
-  release 1.1 (run E1). ASAP7 has no LVS deck (metal and vias traced to the
-  cells' pins).
+- ASAP7 has no LVS deck (metal and vias traced to the cells' pins).
 - The chip SDC read-back runs at SS with the netlist only, and the
   crossing pins it names belong to one layout, so each grade's chip SDC
   fits only that grade's netlist.
@@ -272,26 +362,29 @@ ECO through routing with its frozen, routed and equivalence checks, the
 early sign-off runs, the routed layouts' sign-off checks of 1.0 and 1.1,
 the project's own checks with the port register check, equivalence of both
 routed netlists to the RTL, the sequencer proof, the flat timing of 1.0 and
-1.1 in both modes and the hand-off views of 1.1 and of 1.3 at 1.50 GHz,
-each own check also on a bad input. Beside those, at four
-threads, it runs the chain of release 1.3 at 1.50 GHz: the function of both
-levels at 666 ps, both spare flows through routing, the tile's global-route
-overflow, their early and routed sign-off checks, equivalence, the own
-checks, flat timing, the floorplan rules and the spare groups, with the
-self-tests of the new checks. The 1.41 GHz spare layouts and release 1.2 are
-left to their make targets. It ends with a line of passed and failed steps:
-56 steps in 36 minutes on 15 cores, in a clean clone of `34251a4` with an
-empty HOME, with a peak build folder of 8.6 GiB (sampled every 30 seconds).
-The extra DRC draws of run S4 ran beside it at the lowest priority. Release
-1.2's CI took 39 minutes for 51 steps.
+1.1 in both modes and the hand-off views of 1.1 and of 1.4 at 1.50 GHz,
+each own check also on a bad input. Beside those, at four threads, it runs
+the chain of release 1.4 at 1.50 GHz: the 1.4 sources and faults, the tile's
+function with mutants at 666 ps and the cluster's, the 1.3 spare flows
+through routing with the tile's global-route overflow and their early
+checks, the metal-only change on the tile and the cluster's GDS, their
+frozen and routed sign-off checks, equivalence of both (the tile register by
+register), the own checks, the chain lengths against 1.3, the floorplan
+rules, the used and free spare cells and the changed masks, with the
+self-tests of the new checks. The 1.41 GHz grade and releases 1.2 and 1.3
+as signed off are left to their make targets. It ends with a line of
+passed and failed steps. The trial of the 1.4 chain from a clean clone is
+recorded with the release; that of release 1.3 took 36 minutes for 56
+steps.
 Other targets:
 
 | target | what it does |
 |---|---|
 | `make model` | the two Murphi models (installs the model checker if missing) |
 | `make tile-final`, `make cluster-final` | the layouts, to GDS |
-| `make signoff` | release 1.3, both grades with spare groups: rebuilds both 1.0 levels and the four spare layouts, the full sign-off of the four configurations and the own checks of both grades (`SIGNOFF_ARGS="--release"` for the release bars, 83 minutes for `--record` in run S2) |
-| `make signoff-1.2`, `make signoff-1.1`, `make signoff-1.0` | the sign-off of releases 1.2, 1.1 and 1.0 |
+| `make signoff` | release 1.4, the metal-only change of both grades: rebuilds both 1.0 levels, the four 1.3 layouts and the change, the full sign-off of the four 1.4 configurations and the own checks of both grades (`SIGNOFF_ARGS="--release"` for the release bars, 70 minutes for `--record` in run M2) |
+| `make signoff-1.3`, `make signoff-1.2`, `make signoff-1.1`, `make signoff-1.0` | the sign-off of releases 1.3, 1.2, 1.1 and 1.0 |
+| `make metal-tile-VARIANT`, `make metal-cluster-VARIANT`, `make metal-checks-VARIANT` | a release 1.4 tile (`metal` at 1.41 GHz, `1500_metal` at 1.50 GHz) with its views, the cluster's GDS, and the own checks, chain lengths against 1.3, used and free spare cells, equivalence and changed masks |
 | `make spare-tile-VARIANT`, `make spare-cluster-VARIANT`, `make spare-checks-VARIANT` | a release 1.3 layout (`spare` at 1.41 GHz, `1500_spare` at 1.50 GHz) with its views, and its own checks, floorplan rules, spare-group check and equivalence |
 | `make spare-tile-overflow` | the 1.50 GHz spare tile's global route again from its database, failing on any overflow |
 | `make spare-trial spare-trial-timing spare-trial-equiv spare-trial-frozen` | the trial metal-only change on a copy of the 1.50 GHz spare tile (run S3) |
@@ -300,7 +393,7 @@ Other targets:
 | `make eco-tile`, `make eco-cluster`, `make eco-checks` | the patched sources, the ECO on the routed tile with its views, the 1.1 cluster's GDS; the own checks of 1.1 |
 | `make checks`, `make check-ports-cluster` | scan flush, reset from X, SLVT share and skew; the cluster's stream inputs into port registers |
 | `make flat-timing` | flat timing of both levels at SS and FF, functional and shift modes |
-| `make handoff` | the hand-off views of release 1.3 at both grades in `build/handoff/spare/` and `build/handoff/1500_spare/`, read back, with a manifest each, and their abstracts compared with release 1.0's (`HANDOFF_RELEASE=eco`, `1500` or `base` for the views of 1.1, 1.2 or 1.0 alone) |
+| `make handoff` | the hand-off views of release 1.4 at both grades in `build/handoff/metal/` and `build/handoff/1500_metal/`, read back, with a manifest each, and their abstracts compared with release 1.0's (`HANDOFF_RELEASE=spare`, `1500_spare`, `eco`, `1500` or `base` for the views of 1.3, 1.2, 1.1 or 1.0 alone) |
 | `make tile-image`, `make cluster-image`, `make tile-units-image` | the layout pictures in `doc/images/` |
 | `make cluster-utilization` | cell utilization of the end columns and the strip |
 
@@ -316,13 +409,13 @@ described in `tools/README.rst`.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `tests/cases/` | testbenches and the cases that the reference model writes |
-| `eco/` | release 1.1: patches to the RTL, model and benches, faults of the change, make rules |
-| `designs/` | the tile's design file, and the 1.1 and 1.2 design files of both levels |
+| `eco/` | release 1.1: patches to the RTL, model and benches, faults of the change, make rules; `eco/metal/` and `metal.mk` the same for release 1.4 |
+| `designs/` | the tile's design file, and the 1.1, 1.2 and 1.4 design files of both levels |
 | `tests/faults/`, `tests/netlists/` | faults planted by sign-off's `faults` check; a small netlist for the port check's self-test |
 | `model/` | Python reference model and case generators |
 | `formal/` | Murphi models of the link protocol and the tile pipeline, and the sequencer's property with its proof job |
 | `constraints/` | SDC by level and mode |
-| `flow/` | flow settings, floorplan, pin plan, grid, scan and clock scripts; `grade.mk` for the 1.50 GHz grade, `spare.mk` and `spare_cells.tcl` for release 1.3, `spare_trial.mk` for its trial change |
+| `flow/` | flow settings, floorplan, pin plan, grid, scan and clock scripts; `grade.mk` for the 1.50 GHz grade, `spare.mk` and `spare_cells.tcl` for release 1.3, `spare_trial.mk` for its trial change, `metal.mk` and `metal_saturate.tcl` for release 1.4 |
 | `signoff/` | sign-off configurations, the locked limits, open items |
 | `scripts/` | CI and the project's own checks |
 | `doc/` | specification, interface, review table, integration notes, models |
