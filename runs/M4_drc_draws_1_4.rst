@@ -15,7 +15,7 @@ the windows from the clipped GDS files that each draw keeps:
 
 .. code-block:: text
 
-   vtc_tile-1500-metal/drc: 36 windows          (sign-off's own draw, run M2)
+   m2_vtc_tile-1500-metal_drc: 36 windows       (sign-off's own draw in run M2, copied here)
    drc_vtc_tile_1500_metal_seed2/drc: 36 windows
    ...
    drc_vtc_tile_1500_metal_seed5/drc: 36 windows

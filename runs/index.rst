@@ -37,6 +37,7 @@ R4    all 1.3      9af0375   release PASS    +67.2   0      +7.6 (FF)    none   
 S4    all 1.3      34251a4   DRC draws       n/a     n/a    n/a          n/a      0         tiles 49 of 49, 1.41 cluster 293/630
 M1    tiles 1.4    1cbd34e   metal-only ECO  +19.3   0      +2.2 (FF)    n/a      0         1.50 GHz: 42 spares used, 101 nets
 M2    all 1.4      1cbd34e   SIGNOFF PASS    +67.2   0      +7.6 (FF)    none     0         release 1.4, recorded, 4 configs
+M3    all 1.4      c0369a7   release PASS    +67.2   0      +7.6 (FF)    none     0         release 1.4, both grades, both levels
 M4    tiles 1.4    1cbd34e   DRC draws       n/a     n/a    n/a          n/a      0         both tiles 49 of 49
 ===== ============ ========= =============== ======= ====== ============ ======== ========= ===============================
 
@@ -120,6 +121,10 @@ M2 is one ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of
 checks passed once the mask comparison's missing prerequisite was added
 (``e74f44f``), and the rebuilt 1.0 and 1.3 DEFs kept their checksums. Its
 slack figures are the 1.50 GHz cluster's.
+
+M3 is release 1.4: ``make signoff SIGNOFF_ARGS=--release`` from a clean
+checkout of ``c0369a7``, run alone, with the four configurations passing
+the release bars. Its slack figures are the 1.50 GHz cluster's.
 
 M4 is the extra DRC draws of the release 1.4 layouts with ``--seed``,
 tallied by ``scripts/drc_windows.py``.

@@ -49,8 +49,10 @@ from a clean checkout of commit `1cbd34e`, run alone, which passed all four
 configurations; its own checks stopped at a missing prerequisite of the
 mask comparison, fixed in `e74f44f` and run again in the same checkout
 (`runs/M2_release_1_4_record.rst`). Those of 1.3 come from run S2. The
-release run, `make signoff SIGNOFF_ARGS=--release` from a clean checkout of
-the release commit, run alone, is run M3 (`runs/M3_release_1_4.rst`).
+release commit is `c0369a7`. Run M3, `make signoff SIGNOFF_ARGS=--release`
+from a clean checkout of it, run alone, passed all four configurations with
+the release bars and nothing open, and its own checks passed
+(`runs/M3_release_1_4.rst`).
 
 | target | specification | 1.41 GHz, release 1.4 | 1.50 GHz, release 1.4 | 1.41 / 1.50 GHz, release 1.3 (S2) |
 |---|---|---|---|---|
@@ -241,9 +243,9 @@ R1); `make signoff-1.0` signs it off again.
 
 Closed:
 
-- Release 1.4 passed sign-off at both grades and both levels, recorded in
-  run M2 from a clean checkout of `1cbd34e`; the release run with the
-  release bars is run M3. Each configuration (`vtc_tile-metal`,
+- Release 1.4 is signed off at both grades and both levels with the
+  release bars (run M3, commit `c0369a7`), recorded in run M2 from a clean
+  checkout of `1cbd34e`. Each configuration (`vtc_tile-metal`,
   `vtc_cluster-metal`, `vtc_tile-1500-metal`, `vtc_cluster-1500-metal`)
   holds base layers, ports, pins, pin order and outline to the level's 1.3
   layout, and the clusters every wire and via layer too, with no cell
