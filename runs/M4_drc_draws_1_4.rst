@@ -28,16 +28,32 @@ the windows from the clipped GDS files that each draw keeps:
    covered 49 of 49 windows
    DRC WINDOWS PASS
 
-==================== ================ ================
-layout               draws            windows covered
-==================== ================ ================
+==================== ================= ================
+layout               draws             windows covered
+==================== ================= ================
 1.50 GHz tile        default (M2), 2-5 49 of 49
-1.41 GHz tile        2-5              49 of 49
-1.41 GHz cluster     default (M2)     126 of 630
-1.50 GHz cluster     default (M2)     126 of 630
-==================== ================ ================
+1.41 GHz tile        2-5               49 of 49
+1.41 GHz cluster     default (M2), 2,  203 of 630
+                     10
+1.50 GHz cluster     default (M2), 2   170 of 630
+==================== ================= ================
 
-Draws with seed 6 were stopped unfinished before run M2, left out of the
-count and removed. The clusters had sign-off's own draw alone when the
-release was made; the windows that it did not reach were not checked by
-the deck at the cluster level, though each tile's own 49 were.
+The cluster draws ran after run M3, at the lowest priority and at four or
+five threads, beside the CI trial and then alone, each about 25 minutes,
+on the working tree's cluster layouts, whose DEFs equal M2's and M3's
+(``8cefe4c7`` and ``0468ca64``). Every finished draw passed with 0
+violations. Sign-off's own draws of the clusters in run M2 were copied to
+``build/signoff/m2_vtc_cluster-*_drc`` and counted. The tally on the
+45 by 14 grid::
+
+   1.41 GHz: covered 203 of 630 windows; not covered 427: 5 in the end
+             columns (grid columns 0 to 2 and 42 to 44), 422 over the tile
+             rows and the strip (columns 3 to 41)
+   1.50 GHz: covered 170 of 630 windows; not covered 460: 10 in the end
+             columns, 450 over the tile rows and the strip
+
+The windows that no draw reached, nearly all over the tiles' interiors, were
+not checked by the deck at the cluster level, though each tile's own 49
+were. Draws with seed 6 of the tiles were stopped unfinished before run M2,
+and cluster draws 3, 10 (1.50 GHz) and 11 were stopped unfinished at
+landing; all were left out of the count and removed.

@@ -38,7 +38,7 @@ S4    all 1.3      34251a4   DRC draws       n/a     n/a    n/a          n/a    
 M1    tiles 1.4    1cbd34e   metal-only ECO  +19.3   0      +2.2 (FF)    n/a      0         1.50 GHz: 42 spares used, 101 nets
 M2    all 1.4      1cbd34e   SIGNOFF PASS    +67.2   0      +7.6 (FF)    none     0         release 1.4, recorded, 4 configs
 M3    all 1.4      c0369a7   release PASS    +67.2   0      +7.6 (FF)    none     0         release 1.4, both grades, both levels
-M4    tiles 1.4    1cbd34e   DRC draws       n/a     n/a    n/a          n/a      0         both tiles 49 of 49
+M4    all 1.4      1cbd34e   DRC draws       n/a     n/a    n/a          n/a      0         tiles 49/49, clusters 203, 170/630
 ===== ============ ========= =============== ======= ====== ============ ======== ========= ===============================
 
 .. [#] Before the clock tree, with ideal clocks. The west inputs carry a -30 ps

@@ -76,7 +76,7 @@ the release bars and nothing open, and its own checks passed
 | equivalence | tile to a synthesis of the 1.4 RTL, both new registers paired | tile 6,738 points register by register and 386 against the 1.4 RTL; cluster 15,687 and 2,805 | the same counts | to the 1.1 RTL |
 | scan chains | as in 1.3 | tile 4 x 799, cluster 8 x 4,794, 6,291, 169, equal to the 1.3 flush | the same | |
 | coverage, mutants, faults | 90%; 85% of 30, 70% of 20; each caught | tile 100/100, 30/30, 20/20, 13 of 13; cluster 99.5/99.1, 29/30 (mutant 23 counted), 19/20, 25 of 25 | tile 100/100, 30/30, 20/20, 13 of 13; cluster 99.5/98.6, 30/30, 19/20, 25 of 25 | |
-| DRC | no violation | tile 49 of 49 windows in four draws; cluster 126 of 630 (sign-off's draw, M2) | tile 49 of 49 in five draws; cluster 126 of 630 | tiles 49 of 49; clusters 293 and 126 of 630 |
+| DRC | no violation | tile 49 of 49 windows in four draws; cluster 203 of 630 in three (M4) | tile 49 of 49 in five draws; cluster 170 of 630 in two | tiles 49 of 49; clusters 293 and 126 of 630 |
 | abstract | equal to 1.0's | tile and cluster LEF equal to 1.0's (`make handoff`) | the same | the same |
 
 A run that the plan allowed for, a 1.50 GHz tile that misses after three
@@ -335,7 +335,8 @@ Open:
   every release from 1.2 on (runs G1, S4, M4), but the clusters only in
   part: 1.0 to 1.2 by sign-off's own draw of 126 of 630 windows, the
   1.41 GHz 1.3 cluster 293 of 630 in eight draws (S4), the 1.50 GHz 1.3
-  cluster 126, and the 1.4 clusters 126 each (sign-off's draw, run M2). The windows that no
+  cluster 126, and the 1.4 clusters 203 (1.41 GHz, three draws) and 170
+  (1.50 GHz, two draws) of 630 (run M4). The windows that no
   draw reached, mostly over the tiles' interiors, were not checked at the
   cluster level. Release 1.1's tile had 47 of its 49 windows (run E1).
 - The cell count is below the requirements' figure of about 310,000 placed
@@ -375,9 +376,11 @@ register), the own checks, the chain lengths against 1.3, the floorplan
 rules, the used and free spare cells and the changed masks, with the
 self-tests of the new checks. The 1.41 GHz grade and releases 1.2 and 1.3
 as signed off are left to their make targets. It ends with a line of
-passed and failed steps. The trial of the 1.4 chain from a clean clone is
-recorded with the release; that of release 1.3 took 36 minutes for 56
-steps.
+passed and failed steps: 63 steps passed and none failed in 34 minutes on
+15 cores, in a clean clone of the release commit `c0369a7` with an empty
+HOME, with a peak build folder of 9.5 GiB (sampled every 30 seconds). The
+extra cluster DRC draws of run M4 ran beside it at the lowest priority.
+Release 1.3's CI took 36 minutes for 56 steps.
 Other targets:
 
 | target | what it does |
