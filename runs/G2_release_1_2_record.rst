@@ -65,8 +65,8 @@ The bench period is as printed in the workload runs: the tile bench's
 power rose with the clock as planned, from 109.8 mW to 119.3 mW (the plan
 had about 117), and the cluster's IR drop from 1.63% to 1.77% of its 2%.
 
-Cluster mutant 23 was set aside here. It cannot be observed (Status in the
-README, ``make proof-sequencer``).
+Cluster mutant 23 was set aside here. It cannot be observed (Release notes,
+"Closed items", ``make proof-sequencer``).
 
 Own checks
 ----------
