@@ -6,6 +6,7 @@ ROOT := $(abspath .)
 BUILD := build
 PYTHON ?= python3
 JOBS ?= 4
+include scripts/content.mk
 
 .PHONY: all test ci lint bench cases model signoff signoff-tile signoff-cluster signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 \
         signoff-tile-1500-metal signoff-cluster-1500-metal signoff-tile-metal signoff-cluster-metal \

@@ -12,7 +12,7 @@ ECO_INPUTS := $(wildcard rtl/*.sv model/*.py tb/*.sv tests/cases/*)
 
 eco-src: $(ECO_SRC)/.applied
 
-$(ECO_SRC)/.applied: $(ECO_PATCHES) $(ECO_INPUTS) eco/eco.mk
+$(ECO_SRC)/.applied: $(call content,$(ECO_PATCHES) $(ECO_INPUTS) eco/eco.mk)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)/tests
 	cp -r rtl model tb $(ECO_SRC)/
@@ -32,7 +32,7 @@ ECO_FAULTS := $(BUILD)/eco/faults
 
 eco-faults: $(ECO_FAULTS)/.written
 
-$(ECO_FAULTS)/.written: $(wildcard tests/faults/*.patch eco/faults/*.patch) eco/eco.mk
+$(ECO_FAULTS)/.written: $(call content,$(wildcard tests/faults/*.patch eco/faults/*.patch) eco/eco.mk)
 	rm -rf $(ECO_FAULTS)
 	mkdir -p $(ECO_FAULTS)
 	for fault in tests/faults/*.patch; do \
@@ -47,7 +47,8 @@ ECO_TILE_REPORTS = $(TILE_WORK)/reports/asap7/vtc_tile/eco
 ECO_TILE_LOGS = $(TILE_WORK)/logs/asap7/vtc_tile/eco
 ECO_TILE_RTL = $(addprefix $(ECO_SRC)/,$(TILE_RTL))
 
-$(ECO_TILE_RESULTS)/1_2_yosys.v: $(ECO_SRC)/.applied $(TILE_SDC) tools/synth.tcl
+$(ECO_TILE_RESULTS)/1_2_yosys.v: $(call content,$(TILE_RTL) $(ECO_PATCHES) $(TILE_SDC) tools/synth.tcl) \
+		| $(ECO_SRC)/.applied
 	mkdir -p $(ECO_TILE_RESULTS) $(ECO_TILE_REPORTS) $(ECO_TILE_LOGS)
 	DESIGN_NAME=vtc_tile VERILOG_FILES="$(ECO_TILE_RTL)" VERILOG_PARAMS="LANES=$(TILE_LANES)" \
 	SDC_FILE=$(TILE_SDC) LIB_FILES="$(TILE_SYNTH_LIBS)" LEF_FILES="$(TILE_SYNTH_LEFS)" \
@@ -59,7 +60,7 @@ $(ECO_TILE_RESULTS)/1_2_yosys.v: $(ECO_SRC)/.applied $(TILE_SDC) tools/synth.tcl
 # timing views of each corner in a session of its own
 ECO_TILE_ORFS = $(TILE_ORFS) FLOW_VARIANT=eco
 
-$(ECO_TILE_RESULTS)/6_1_fill.odb: $(TILE_RESULTS)/6_final.odb $(TILE_SDC) flow/scripts/eco_saturate.tcl
+$(ECO_TILE_RESULTS)/6_1_fill.odb: $(TILE_RESULTS)/6_final.odb $(call content,$(TILE_SDC) flow/scripts/eco_saturate.tcl)
 	mkdir -p $(ECO_TILE_RESULTS) $(ECO_TILE_REPORTS) $(ECO_TILE_LOGS)
 	LIB_FILES_SLOW="$(call tile_libs,SS)" LIB_FILES_FAST="$(call tile_libs,FF)" DESIGN_DB=$< \
 	SPEF_IN=$(TILE_RESULTS)/6_final.spef \
@@ -76,7 +77,8 @@ $(ECO_TILE_RESULTS)/6_final.def: $(ECO_TILE_RESULTS)/6_final.odb
 $(ECO_TILE_RESULTS)/6_final.gds: $(ECO_TILE_RESULTS)/6_final.odb
 	$(ECO_TILE_ORFS) do-gds
 
-$(ECO_TILE_RESULTS)/vtc_tile_%.lib: $(ECO_TILE_RESULTS)/6_final.odb $(TILE_VIEWS)/vtc_tile_views.sdc flow/scripts/tile_views.tcl
+$(ECO_TILE_RESULTS)/vtc_tile_%.lib: $(ECO_TILE_RESULTS)/6_final.odb $(TILE_VIEWS)/vtc_tile_views.sdc \
+		$(call content,flow/scripts/tile_views.tcl)
 	LIB_FILES="$(call tile_libs,$(TILE_CORNER_$*))" DESIGN_DB=$< SPEF_IN=$(ECO_TILE_RESULTS)/6_final.spef \
 	SDC_IN=$(TILE_VIEWS)/vtc_tile_views.sdc \
 	PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CORNER=$* LIB_OUT=$@ $(if $(filter slow,$*),LEF_OUT=$(ECO_TILE_RESULTS)/vtc_tile.lef) \
@@ -101,7 +103,7 @@ $(addprefix $(ECO_CLUSTER_RESULTS)/6_final.,odb v spef sdc): $(ECO_CLUSTER_RESUL
 
 # The 1.1 DEF is written afresh from the 1.0 database, and the frozen table
 # compares it with the DEF that the 1.0 flow wrote.
-$(ECO_CLUSTER_RESULTS)/6_final.def: $(CLUSTER_RESULTS)/6_final.def flow/scripts/write_def.tcl
+$(ECO_CLUSTER_RESULTS)/6_final.def: $(CLUSTER_RESULTS)/6_final.def $(call content,flow/scripts/write_def.tcl)
 	mkdir -p $(@D)
 	DESIGN_DB=$(CLUSTER_RESULTS)/6_final.odb DEF_OUT=$@ $(PNR) flow/scripts/write_def.tcl \
 		> $(CLUSTER_WORK)/eco_write_def.log 2>&1 || (tail -5 $(CLUSTER_WORK)/eco_write_def.log; exit 1)
@@ -136,7 +138,7 @@ eco-checks: eco-cluster
 	$(MAKE) --no-print-directory equiv-tile-eco equiv-cluster
 
 # Layout picture of the release 1.1 tile, the ECO's cells highlighted
-doc/images/vtc_tile_eco.png: $(ECO_TILE_RESULTS)/6_final.def flow/scripts/highlight_image.tcl
+doc/images/vtc_tile_eco.png: $(ECO_TILE_RESULTS)/6_final.def $(call content,flow/scripts/highlight_image.tcl)
 	mkdir -p doc/images
 	LEF_FILES="$(TILE_SYNTH_LEFS)" DEF_IN=$< IMAGE_OUT=$@ IMAGE_WIDTH=1000 HIGHLIGHT="eco_* u_regs.saturate_q*" \
 		$(IMAGE) flow/scripts/highlight_image.tcl

@@ -11,7 +11,7 @@ METAL_PATCHES := $(sort $(wildcard eco/metal/*.patch))
 
 metal-src: $(METAL_SRC)/.applied
 
-$(METAL_SRC)/.applied: $(ECO_SRC)/.applied $(METAL_PATCHES) eco/metal.mk
+$(METAL_SRC)/.applied: $(ECO_SRC)/.applied $(call content,$(METAL_PATCHES) eco/metal.mk)
 	rm -rf $(METAL_SRC)
 	mkdir -p $(METAL_SRC)/tests
 	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb $(METAL_SRC)/
@@ -38,8 +38,8 @@ METAL_STRIP := $(words a $(subst /, ,$(METAL_SRC)))
 
 metal-faults: $(METAL_FAULTS)/.written
 
-$(METAL_FAULTS)/.written: $(METAL_SRC)/.applied $(wildcard tests/faults/*.patch eco/faults/*.patch eco/metal/faults/*.patch) \
-		eco/metal.mk
+$(METAL_FAULTS)/.written: $(METAL_SRC)/.applied \
+		$(call content,$(wildcard tests/faults/*.patch eco/faults/*.patch eco/metal/faults/*.patch) eco/metal.mk)
 	rm -rf $(METAL_FAULTS)
 	mkdir -p $(METAL_FAULTS)
 	for fault in tests/faults/*.patch; do \

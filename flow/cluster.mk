@@ -44,7 +44,8 @@ cluster-image: $(ROOT)/doc/images/vtc_cluster_placed.png $(ROOT)/doc/images/vtc_
 CLUSTER_ORFS += DONT_USE_CELLS="$(CLUSTER_DONT_USE)"
 
 # Synthesis, with the tiles as hardened blocks timed by their slow view
-$(CLUSTER_RESULTS)/1_2_yosys.v: $(CLUSTER_RTL) $(CLUSTER_SDC) $(TILE_LIB_SLOW) $(ROOT)/tools/cluster_synth.tcl
+$(CLUSTER_RESULTS)/1_2_yosys.v: $(call content,$(CLUSTER_RTL) $(CLUSTER_SDC)) $(TILE_LIB_SLOW) \
+		$(call content,$(ROOT)/tools/cluster_synth.tcl)
 	mkdir -p $(CLUSTER_RESULTS) $(CLUSTER_REPORTS)
 	DESIGN_NAME=vtc_cluster VERILOG_FILES="$(CLUSTER_RTL)" SDC_FILE=$(CLUSTER_SDC) \
 	LIB_FILES="$(CLUSTER_LIBS)" BLOCK_LIB_FILES=$(TILE_LIB_SLOW) SYNTH_BLACKBOXES=vtc_tile \
@@ -62,8 +63,8 @@ $(CLUSTER_RESULTS)/1_2_yosys.v: $(CLUSTER_RTL) $(CLUSTER_SDC) $(TILE_LIB_SLOW) $
 # The port registers and the ninth entry of each input FIFO added about a tenth to the west column's
 # cells, and the columns take them at 44% so that the outline stays that of RTL freeze.
 CLUSTER_FLOORPLAN_ARGS ?= --column-util 0.44 --strip-util 0.35
-$(CLUSTER_FLOORPLAN_DIR)/floorplan.tcl: $(ROOT)/flow/cluster_floorplan.py $(ROOT)/flow/cluster.mk $(CLUSTER_CONFIG) \
-		$(CLUSTER_RESULTS)/1_2_yosys.v $(TILE_LEF)
+$(CLUSTER_FLOORPLAN_DIR)/floorplan.tcl: $(call content,$(ROOT)/flow/cluster_floorplan.py $(ROOT)/flow/cluster.mk \
+		$(CLUSTER_CONFIG)) $(CLUSTER_RESULTS)/1_2_yosys.v $(TILE_LEF)
 	$(PYTHON) $(ROOT)/flow/cluster_floorplan.py --tile-lef $(TILE_LEF) \
 		$(foreach lef,$(CLUSTER_CELL_LEFS),--cell-lef $(lef)) --netlist $(CLUSTER_RESULTS)/1_2_yosys.v \
 		--out $(CLUSTER_FLOORPLAN_DIR) --sources $(CLUSTER_POWER_SOURCES) $(CLUSTER_FLOORPLAN_ARGS) \
@@ -77,44 +78,46 @@ CLUSTER_PLACE_SCRIPTS = $(addprefix $(ROOT)/flow/scripts/, cluster_global_place.
 
 # The flow reads both corners' views of the tile from here on.
 $(CLUSTER_RESULTS)/2_floorplan.odb: $(CLUSTER_RESULTS)/1_2_yosys.v $(CLUSTER_FLOORPLAN_DIR)/floorplan.tcl \
-		$(CLUSTER_CONFIG) $(CLUSTER_FLOORPLAN_SCRIPTS) $(TILE_LIB_FAST)
+		$(call content,$(CLUSTER_CONFIG) $(CLUSTER_FLOORPLAN_SCRIPTS)) $(TILE_LIB_FAST)
 	$(CLUSTER_ORFS) do-1_synth do-floorplan
 
 # Placement, the top's scan chains, and timing at the slow corner
-$(CLUSTER_RESULTS)/3_place.def: $(CLUSTER_RESULTS)/2_floorplan.odb $(CLUSTER_PLACE_SCRIPTS)
+$(CLUSTER_RESULTS)/3_place.def: $(CLUSTER_RESULTS)/2_floorplan.odb $(call content,$(CLUSTER_PLACE_SCRIPTS))
 	$(CLUSTER_ORFS) do-place
 	cat $(CLUSTER_REPORTS)/3_place_cells.txt $(CLUSTER_REPORTS)/3_place_wns.txt $(CLUSTER_REPORTS)/3_place_tns.txt
 
 # Clock tree, routing and the final layout, each stage from the saved one before it
 CLUSTER_CTS_SCRIPTS = $(addprefix $(ROOT)/flow/scripts/, cluster_clock_wires.tcl cluster_cts_repair.tcl)
 
-$(CLUSTER_RESULTS)/4_cts.odb: $(CLUSTER_RESULTS)/3_place.def $(CLUSTER_CTS_SCRIPTS) $(CLUSTER_SDC)
+$(CLUSTER_RESULTS)/4_cts.odb: $(CLUSTER_RESULTS)/3_place.def $(call content,$(CLUSTER_CTS_SCRIPTS) $(CLUSTER_SDC))
 	$(CLUSTER_ORFS) do-cts
 
-$(CLUSTER_RESULTS)/5_1_grt.odb: $(CLUSTER_RESULTS)/4_cts.odb $(ROOT)/flow/scripts/cluster_route_layers.tcl
+$(CLUSTER_RESULTS)/5_1_grt.odb: $(CLUSTER_RESULTS)/4_cts.odb $(call content,$(ROOT)/flow/scripts/cluster_route_layers.tcl)
 	$(CLUSTER_ORFS) do-5_1_grt
 
 $(CLUSTER_RESULTS)/5_route.odb: $(CLUSTER_RESULTS)/5_1_grt.odb
 	$(CLUSTER_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(CLUSTER_RESULTS)/6_final.def: $(CLUSTER_RESULTS)/5_route.odb $(ROOT)/flow/scripts/cluster_mesh_rc.tcl
+$(CLUSTER_RESULTS)/6_final.def: $(CLUSTER_RESULTS)/5_route.odb $(call content,$(ROOT)/flow/scripts/cluster_mesh_rc.tcl)
 	$(CLUSTER_ORFS) do-finish
 
 # The tile's own GDS is merged in under its macro.
 $(CLUSTER_RESULTS)/6_final.gds: $(CLUSTER_RESULTS)/6_final.def $(TILE_VIEWS)/6_final.gds
 	$(CLUSTER_ORFS) do-gds
 
-$(ROOT)/doc/images/vtc_cluster_placed.png: $(CLUSTER_RESULTS)/3_place.def $(ROOT)/flow/scripts/cluster_image.tcl
+$(ROOT)/doc/images/vtc_cluster_placed.png: $(CLUSTER_RESULTS)/3_place.def \
+		$(call content,$(ROOT)/flow/scripts/cluster_image.tcl)
 	mkdir -p $(dir $@)
 	CLUSTER_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CLUSTER_CELL_LEFS) $(TILE_LEF)" \
 	CLUSTER_DEF=$< CLUSTER_IMAGE=$@ $(IMAGE) $(ROOT)/flow/scripts/cluster_image.tcl
 
-$(ROOT)/doc/images/vtc_cluster.png: $(CLUSTER_RESULTS)/6_final.def $(ROOT)/flow/scripts/cluster_image.tcl
+$(ROOT)/doc/images/vtc_cluster.png: $(CLUSTER_RESULTS)/6_final.def $(call content,$(ROOT)/flow/scripts/cluster_image.tcl)
 	mkdir -p $(dir $@)
 	CLUSTER_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CLUSTER_CELL_LEFS) $(TILE_LEF)" \
 	CLUSTER_DEF=$< CLUSTER_IMAGE=$@ CLUSTER_ROUTED=1 $(IMAGE) $(ROOT)/flow/scripts/cluster_image.tcl
 
-$(ROOT)/doc/images/vtc_cluster_small.png: $(CLUSTER_RESULTS)/6_final.def $(ROOT)/flow/scripts/cluster_image.tcl
+$(ROOT)/doc/images/vtc_cluster_small.png: $(CLUSTER_RESULTS)/6_final.def \
+		$(call content,$(ROOT)/flow/scripts/cluster_image.tcl)
 	mkdir -p $(dir $@)
 	CLUSTER_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CLUSTER_CELL_LEFS) $(TILE_LEF)" \
 	CLUSTER_DEF=$< CLUSTER_IMAGE=$@ CLUSTER_ROUTED=1 CLUSTER_IMAGE_WIDTH=800 $(IMAGE) $(ROOT)/flow/scripts/cluster_image.tcl

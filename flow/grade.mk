@@ -16,7 +16,8 @@ GRADE_TILE_ORFS = $(TILE_ORFS) FLOW_VARIANT=$(GRADE) SDC_FILE=$(ROOT)/$(GRADE_TI
 	TILE_SDC_FILE=$(ROOT)/$(GRADE_TILE_SDC)
 
 # Synthesis of the release 1.1 tile at the grade's period
-$(GRADE_TILE_RESULTS)/1_2_yosys.v: $(ECO_SRC)/.applied $(GRADE_TILE_SDC) tools/synth.tcl
+$(GRADE_TILE_RESULTS)/1_2_yosys.v: $(call content,$(TILE_RTL) $(ECO_PATCHES) $(GRADE_TILE_SDC) tools/synth.tcl) \
+		| $(ECO_SRC)/.applied
 	mkdir -p $(GRADE_TILE_RESULTS) $(GRADE_TILE_REPORTS) $(GRADE_TILE_LOGS)
 	DESIGN_NAME=vtc_tile VERILOG_FILES="$(ECO_TILE_RTL)" VERILOG_PARAMS="LANES=$(TILE_LANES)" \
 	SDC_FILE=$(GRADE_TILE_SDC) LIB_FILES="$(TILE_SYNTH_LIBS)" LEF_FILES="$(TILE_SYNTH_LEFS)" \
@@ -29,18 +30,19 @@ $(GRADE_TILE_RESULTS)/1_2_yosys.v: $(ECO_SRC)/.applied $(GRADE_TILE_SDC) tools/s
 $(GRADE_TILE_RESULTS)/1_synth.odb: $(GRADE_TILE_RESULTS)/1_2_yosys.v
 	$(GRADE_TILE_ORFS) do-1_synth
 
-$(GRADE_TILE_RESULTS)/2_floorplan.odb: $(GRADE_TILE_RESULTS)/1_synth.odb flow/vtc_tile/config.mk flow/pinplan.py \
-		flow/scripts/tile_pins.tcl flow/scripts/scan_swap.tcl flow/scripts/tile_pdn.tcl
+$(GRADE_TILE_RESULTS)/2_floorplan.odb: $(GRADE_TILE_RESULTS)/1_synth.odb \
+		$(call content,flow/vtc_tile/config.mk flow/pinplan.py flow/scripts/tile_pins.tcl flow/scripts/scan_swap.tcl \
+		flow/scripts/tile_pdn.tcl)
 	$(GRADE_TILE_ORFS) do-floorplan
 
-$(GRADE_TILE_RESULTS)/3_place.odb: $(GRADE_TILE_RESULTS)/2_floorplan.odb flow/scripts/scan_stitch.tcl
+$(GRADE_TILE_RESULTS)/3_place.odb: $(GRADE_TILE_RESULTS)/2_floorplan.odb $(call content,flow/scripts/scan_stitch.tcl)
 	$(GRADE_TILE_ORFS) do-place
 
-$(GRADE_TILE_RESULTS)/4_cts.odb: $(GRADE_TILE_RESULTS)/3_place.odb flow/scripts/tile_clock_wires.tcl \
-		flow/scripts/tile_cts_repair.tcl $(GRADE_TILE_SDC)
+$(GRADE_TILE_RESULTS)/4_cts.odb: $(GRADE_TILE_RESULTS)/3_place.odb $(call content,flow/scripts/tile_clock_wires.tcl \
+		flow/scripts/tile_cts_repair.tcl $(GRADE_TILE_SDC))
 	$(GRADE_TILE_ORFS) do-cts
 
-$(GRADE_TILE_RESULTS)/5_1_grt.odb: $(GRADE_TILE_RESULTS)/4_cts.odb flow/scripts/tile_route_layers.tcl
+$(GRADE_TILE_RESULTS)/5_1_grt.odb: $(GRADE_TILE_RESULTS)/4_cts.odb $(call content,flow/scripts/tile_route_layers.tcl)
 	$(GRADE_TILE_ORFS) do-5_1_grt
 
 $(GRADE_TILE_RESULTS)/5_route.odb: $(GRADE_TILE_RESULTS)/5_1_grt.odb
@@ -55,18 +57,19 @@ $(GRADE_TILE_RESULTS)/6_final.gds: $(GRADE_TILE_RESULTS)/6_final.odb
 	$(GRADE_TILE_ORFS) do-gds
 
 # Timing of a saved stage at SS and FF, against the grade's constraints
-$(GRADE_TILE_REPORTS)/%_timing.rpt: $(GRADE_TILE_RESULTS)/%.odb $(GRADE_TILE_SDC) flow/scripts/tile_timing.tcl
+$(GRADE_TILE_REPORTS)/%_timing.rpt: $(GRADE_TILE_RESULTS)/%.odb \
+		$(call content,$(GRADE_TILE_SDC) flow/scripts/tile_timing.tcl)
 	LIB_FILES_SLOW="$(call tile_libs,SS)" LIB_FILES_FAST="$(call tile_libs,FF)" DESIGN_DB=$< \
 	SDC_IN=$(GRADE_TILE_SDC) PLATFORM_DIR=$(PLATFORM_DIR) REPORT_OUT=$@ \
 	$(PNR) flow/scripts/tile_timing.tcl > $(GRADE_TILE_LOGS)/$*_timing.log 2>&1 || (tail -5 $(GRADE_TILE_LOGS)/$*_timing.log; exit 1)
 
 # Abstract and timing views for the cluster, in functional mode, one session
 # for each corner
-$(GRADE_TILE_RESULTS)/vtc_tile_views.sdc: $(GRADE_TILE_SDC) constraints/vtc_tile_1500_func.sdc
+$(GRADE_TILE_RESULTS)/vtc_tile_views.sdc: $(call content,$(GRADE_TILE_SDC) constraints/vtc_tile_1500_func.sdc)
 	{ sed '/^set_driving_cell/d' $(GRADE_TILE_SDC); sed -n '/^set_case_analysis/p' constraints/vtc_tile_1500_func.sdc; } > $@
 
 $(GRADE_TILE_RESULTS)/vtc_tile_%.lib: $(GRADE_TILE_RESULTS)/6_final.odb $(GRADE_TILE_RESULTS)/vtc_tile_views.sdc \
-		flow/scripts/tile_views.tcl
+		$(call content,flow/scripts/tile_views.tcl)
 	LIB_FILES="$(call tile_libs,$(TILE_CORNER_$*))" DESIGN_DB=$< SPEF_IN=$(GRADE_TILE_RESULTS)/6_final.spef \
 	SDC_IN=$(GRADE_TILE_RESULTS)/vtc_tile_views.sdc \
 	PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CORNER=$* LIB_OUT=$@ $(if $(filter slow,$*),LEF_OUT=$(GRADE_TILE_RESULTS)/vtc_tile.lef) \
@@ -102,8 +105,9 @@ GRADE_CLUSTER_ORFS = $(ORFS) DESIGN_CONFIG=$(CLUSTER_CONFIG) WORK_HOME=$(CLUSTER
 	TILE_LIB_FAST=$(GRADE_TILE_VIEWS)/vtc_tile_fast.lib SDC_FILE=$(GRADE_CLUSTER_SDC) \
 	CLUSTER_SDC_FILE=$(GRADE_CLUSTER_SDC) DONT_USE_CELLS="$(GRADE_CLUSTER_DONT_USE)"
 
-$(GRADE_CLUSTER_RESULTS)/1_2_yosys.v: $(ECO_SRC)/.applied $(GRADE_CLUSTER_SDC) $(GRADE_TILE_RESULTS)/vtc_tile_slow.lib \
-		$(ROOT)/tools/cluster_synth.tcl $(ROOT)/flow/grade.mk
+$(GRADE_CLUSTER_RESULTS)/1_2_yosys.v: $(call content,$(CLUSTER_RTL) $(ECO_PATCHES) $(GRADE_CLUSTER_SDC)) \
+		$(GRADE_TILE_RESULTS)/vtc_tile_slow.lib $(call content,$(ROOT)/tools/cluster_synth.tcl $(ROOT)/flow/grade.mk) \
+		| $(ECO_SRC)/.applied
 	mkdir -p $(GRADE_CLUSTER_RESULTS) $(GRADE_CLUSTER_REPORTS)
 	DESIGN_NAME=vtc_cluster VERILOG_FILES="$(GRADE_CLUSTER_RTL)" SDC_FILE=$(GRADE_CLUSTER_SDC) \
 	LIB_FILES="$(CLUSTER_LIBS)" BLOCK_LIB_FILES=$(GRADE_TILE_VIEWS)/vtc_tile_slow.lib SYNTH_BLACKBOXES=vtc_tile \
@@ -114,32 +118,35 @@ $(GRADE_CLUSTER_RESULTS)/1_2_yosys.v: $(ECO_SRC)/.applied $(GRADE_CLUSTER_SDC) $
 		|| (tail -20 $(GRADE_CLUSTER_REPORTS)/synth.log; exit 1)
 	cp $(GRADE_CLUSTER_SDC) $(GRADE_CLUSTER_RESULTS)/1_2_yosys.sdc
 
-$(GRADE_CLUSTER_FLOORPLAN_DIR)/floorplan.tcl: $(ROOT)/flow/cluster_floorplan.py $(ROOT)/flow/cluster.mk $(CLUSTER_CONFIG) \
-		$(GRADE_CLUSTER_RESULTS)/1_2_yosys.v $(GRADE_TILE_RESULTS)/vtc_tile.lef
+$(GRADE_CLUSTER_FLOORPLAN_DIR)/floorplan.tcl: $(call content,$(ROOT)/flow/cluster_floorplan.py $(ROOT)/flow/cluster.mk \
+		$(CLUSTER_CONFIG)) $(GRADE_CLUSTER_RESULTS)/1_2_yosys.v $(GRADE_TILE_RESULTS)/vtc_tile.lef
 	$(PYTHON) $(ROOT)/flow/cluster_floorplan.py --tile-lef $(GRADE_TILE_VIEWS)/vtc_tile.lef \
 		$(foreach lef,$(CLUSTER_CELL_LEFS),--cell-lef $(lef)) --netlist $(GRADE_CLUSTER_RESULTS)/1_2_yosys.v \
 		--out $(GRADE_CLUSTER_FLOORPLAN_DIR) --sources $(CLUSTER_POWER_SOURCES) $(CLUSTER_FLOORPLAN_ARGS) \
 		| tee $(GRADE_CLUSTER_REPORTS)/floorplan.txt
 
 $(GRADE_CLUSTER_RESULTS)/2_floorplan.odb: $(GRADE_CLUSTER_RESULTS)/1_2_yosys.v $(GRADE_CLUSTER_FLOORPLAN_DIR)/floorplan.tcl \
-		$(CLUSTER_CONFIG) $(CLUSTER_FLOORPLAN_SCRIPTS) $(GRADE_TILE_RESULTS)/vtc_tile_fast.lib
+		$(call content,$(CLUSTER_CONFIG) $(CLUSTER_FLOORPLAN_SCRIPTS)) $(GRADE_TILE_RESULTS)/vtc_tile_fast.lib
 	$(GRADE_CLUSTER_ORFS) do-1_synth do-floorplan
 
-$(GRADE_CLUSTER_RESULTS)/3_place.def: $(GRADE_CLUSTER_RESULTS)/2_floorplan.odb $(CLUSTER_PLACE_SCRIPTS)
+$(GRADE_CLUSTER_RESULTS)/3_place.def: $(GRADE_CLUSTER_RESULTS)/2_floorplan.odb $(call content,$(CLUSTER_PLACE_SCRIPTS))
 	$(GRADE_CLUSTER_ORFS) do-place
 	cat $(GRADE_CLUSTER_REPORTS)/3_place_cells.txt $(GRADE_CLUSTER_REPORTS)/3_place_wns.txt \
 		$(GRADE_CLUSTER_REPORTS)/3_place_tns.txt
 
-$(GRADE_CLUSTER_RESULTS)/4_cts.odb: $(GRADE_CLUSTER_RESULTS)/3_place.def $(CLUSTER_CTS_SCRIPTS) $(GRADE_CLUSTER_SDC)
+$(GRADE_CLUSTER_RESULTS)/4_cts.odb: $(GRADE_CLUSTER_RESULTS)/3_place.def \
+		$(call content,$(CLUSTER_CTS_SCRIPTS) $(GRADE_CLUSTER_SDC))
 	$(GRADE_CLUSTER_ORFS) do-cts
 
-$(GRADE_CLUSTER_RESULTS)/5_1_grt.odb: $(GRADE_CLUSTER_RESULTS)/4_cts.odb $(ROOT)/flow/scripts/cluster_route_layers.tcl
+$(GRADE_CLUSTER_RESULTS)/5_1_grt.odb: $(GRADE_CLUSTER_RESULTS)/4_cts.odb \
+		$(call content,$(ROOT)/flow/scripts/cluster_route_layers.tcl)
 	$(GRADE_CLUSTER_ORFS) do-5_1_grt
 
 $(GRADE_CLUSTER_RESULTS)/5_route.odb: $(GRADE_CLUSTER_RESULTS)/5_1_grt.odb
 	$(GRADE_CLUSTER_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(GRADE_CLUSTER_RESULTS)/6_final.def: $(GRADE_CLUSTER_RESULTS)/5_route.odb $(ROOT)/flow/scripts/cluster_mesh_rc.tcl
+$(GRADE_CLUSTER_RESULTS)/6_final.def: $(GRADE_CLUSTER_RESULTS)/5_route.odb \
+		$(call content,$(ROOT)/flow/scripts/cluster_mesh_rc.tcl)
 	$(GRADE_CLUSTER_ORFS) do-finish
 
 $(GRADE_CLUSTER_RESULTS)/6_final.gds: $(GRADE_CLUSTER_RESULTS)/6_final.def $(GRADE_TILE_RESULTS)/6_final.gds
@@ -193,11 +200,12 @@ grade-check-floorplan: $(TILE_WORK)/placed_$(GRADE).def $(GRADE_CLUSTER_RESULTS)
 grade-equiv: equiv-tile-$(GRADE) equiv-cluster-$(GRADE)
 
 # Layout pictures of the grade
-doc/images/vtc_tile_1500.png: $(GRADE_TILE_RESULTS)/6_final.def flow/scripts/layout_image.tcl
+doc/images/vtc_tile_1500.png: $(GRADE_TILE_RESULTS)/6_final.def $(call content,flow/scripts/layout_image.tcl)
 	mkdir -p doc/images
 	LEF_FILES="$(TILE_SYNTH_LEFS)" DEF_IN=$< IMAGE_OUT=$@ $(IMAGE) flow/scripts/layout_image.tcl
 
-$(ROOT)/doc/images/vtc_cluster_1500.png: $(GRADE_CLUSTER_RESULTS)/6_final.def $(ROOT)/flow/scripts/cluster_image.tcl
+$(ROOT)/doc/images/vtc_cluster_1500.png: $(GRADE_CLUSTER_RESULTS)/6_final.def \
+		$(call content,$(ROOT)/flow/scripts/cluster_image.tcl)
 	mkdir -p $(dir $@)
 	CLUSTER_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CLUSTER_CELL_LEFS) $(GRADE_TILE_VIEWS)/vtc_tile.lef" \
 	CLUSTER_DEF=$< CLUSTER_IMAGE=$@ CLUSTER_ROUTED=1 CLUSTER_IMAGE_WIDTH=800 $(IMAGE) $(ROOT)/flow/scripts/cluster_image.tcl

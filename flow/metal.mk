@@ -15,7 +15,8 @@ METAL_$(1)_TILE_LOGS = $$(TILE_WORK)/logs/asap7/vtc_tile/$(1)
 METAL_$(1)_TILE_ORFS = $$(TILE_ORFS) FLOW_VARIANT=$(1) SDC_FILE=$$(ROOT)/$(3) TILE_SDC_FILE=$$(ROOT)/$(3)
 
 # Synthesis of the 1.4 RTL with the grade's settings, for equivalence
-$$(METAL_$(1)_TILE_RESULTS)/1_2_yosys.v: $$(METAL_SRC)/.applied $(3) tools/synth.tcl
+$$(METAL_$(1)_TILE_RESULTS)/1_2_yosys.v: \
+		$$(call content,$$(TILE_RTL) $$(ECO_PATCHES) $$(METAL_PATCHES) $(3) tools/synth.tcl) | $$(METAL_SRC)/.applied
 	mkdir -p $$(METAL_$(1)_TILE_RESULTS) $$(METAL_$(1)_TILE_REPORTS) $$(METAL_$(1)_TILE_LOGS)
 	DESIGN_NAME=vtc_tile VERILOG_FILES="$$(METAL_TILE_RTL)" VERILOG_PARAMS="LANES=$$(TILE_LANES)" \
 	SDC_FILE=$(3) LIB_FILES="$$(TILE_SYNTH_LIBS)" LEF_FILES="$$(TILE_SYNTH_LEFS)" \
@@ -32,8 +33,8 @@ $$(METAL_$(1)_TILE_RESULTS)/spare.odb: $$(METAL_$(1)_SOURCE)/6_final.odb
 	cp $$(METAL_$(1)_SOURCE)/6_1_fill.sdc $$(METAL_$(1)_TILE_RESULTS)/spare.sdc
 
 # The change, then the flow's final report and GDS
-$$(METAL_$(1)_TILE_RESULTS)/6_1_fill.odb: $$(METAL_$(1)_TILE_RESULTS)/spare.odb $(3) \
-		flow/scripts/metal_saturate.tcl flow/scripts/spare_procs.tcl flow/scripts/spare_flags.tcl
+$$(METAL_$(1)_TILE_RESULTS)/6_1_fill.odb: $$(METAL_$(1)_TILE_RESULTS)/spare.odb $$(call content,$(3) \
+		flow/scripts/metal_saturate.tcl flow/scripts/spare_procs.tcl flow/scripts/spare_flags.tcl)
 	LIB_FILES_SLOW="$$(call tile_libs,SS)" LIB_FILES_FAST="$$(call tile_libs,FF)" DESIGN_DB=$$< \
 	SPEF_IN=$$(METAL_$(1)_TILE_RESULTS)/spare.spef SDC_IN=$(3) PLATFORM_DIR=$$(PLATFORM_DIR) \
 	NUM_CORES=$$(METAL_THREADS) REPORT_OUT=$$(METAL_$(1)_TILE_REPORTS)/metal_saturate.rpt \
@@ -54,19 +55,20 @@ $$(addprefix $$(METAL_$(1)_TILE_RESULTS)/6_final.,def v spef): $$(METAL_$(1)_TIL
 $$(METAL_$(1)_TILE_RESULTS)/6_final.gds: $$(METAL_$(1)_TILE_RESULTS)/6_final.odb
 	$$(METAL_$(1)_TILE_ORFS) do-gds
 
-$$(METAL_$(1)_TILE_REPORTS)/6_final_timing.rpt: $$(METAL_$(1)_TILE_RESULTS)/6_final.odb $(3) flow/scripts/tile_timing.tcl
+$$(METAL_$(1)_TILE_REPORTS)/6_final_timing.rpt: $$(METAL_$(1)_TILE_RESULTS)/6_final.odb \
+		$$(call content,$(3) flow/scripts/tile_timing.tcl)
 	LIB_FILES_SLOW="$$(call tile_libs,SS)" LIB_FILES_FAST="$$(call tile_libs,FF)" DESIGN_DB=$$< \
 	SDC_IN=$(3) PLATFORM_DIR=$$(PLATFORM_DIR) REPORT_OUT=$$@ \
 	$$(PNR) flow/scripts/tile_timing.tcl > $$(METAL_$(1)_TILE_LOGS)/6_final_timing.log 2>&1 \
 		|| (tail -5 $$(METAL_$(1)_TILE_LOGS)/6_final_timing.log; exit 1)
 
 # Views for the cluster, one session for each corner
-$$(METAL_$(1)_TILE_RESULTS)/vtc_tile_views.sdc: $(3) $(4)
+$$(METAL_$(1)_TILE_RESULTS)/vtc_tile_views.sdc: $$(call content,$(3) $(4))
 	mkdir -p $$(@D)
 	{ sed '/^set_driving_cell/d' $(3); sed -n '/^set_case_analysis/p' $(4); } > $$@
 
 $$(METAL_$(1)_TILE_RESULTS)/vtc_tile_%.lib: $$(METAL_$(1)_TILE_RESULTS)/6_final.odb \
-		$$(METAL_$(1)_TILE_RESULTS)/vtc_tile_views.sdc flow/scripts/tile_views.tcl
+		$$(METAL_$(1)_TILE_RESULTS)/vtc_tile_views.sdc $$(call content,flow/scripts/tile_views.tcl)
 	LIB_FILES="$$(call tile_libs,$$(TILE_CORNER_$$*))" DESIGN_DB=$$< SPEF_IN=$$(METAL_$(1)_TILE_RESULTS)/6_final.spef \
 	SDC_IN=$$(METAL_$(1)_TILE_RESULTS)/vtc_tile_views.sdc \
 	PLATFORM_DIR=$$(PLATFORM_DIR) VIEW_CORNER=$$* LIB_OUT=$$@ \
@@ -87,7 +89,8 @@ $$(addprefix $$(METAL_$(1)_CLUSTER_RESULTS)/,6_final.odb 6_final.v 6_final.spef 
 
 # The DEF is written afresh from the 1.3 database, and the frozen table holds
 # it against the DEF that the 1.3 flow wrote.
-$$(METAL_$(1)_CLUSTER_RESULTS)/6_final.def: $$(METAL_$(1)_CLUSTER_SOURCE)/6_final.def flow/scripts/write_def.tcl
+$$(METAL_$(1)_CLUSTER_RESULTS)/6_final.def: $$(METAL_$(1)_CLUSTER_SOURCE)/6_final.def \
+		$$(call content,flow/scripts/write_def.tcl)
 	mkdir -p $$(@D)
 	DESIGN_DB=$$(METAL_$(1)_CLUSTER_SOURCE)/6_final.odb DEF_OUT=$$@ $$(PNR) flow/scripts/write_def.tcl \
 		> $$(CLUSTER_WORK)/metal_write_def_$(1).log 2>&1 || (tail -5 $$(CLUSTER_WORK)/metal_write_def_$(1).log; exit 1)
@@ -186,7 +189,7 @@ $(eval $(call metal_checks,metal,spare,709,constraints/vtc_tile_func.sdc,constra
 # highlighted
 doc/images/vtc_tile_1500_metal.png doc/images/vtc_tile_metal.png: doc/images/vtc_tile_%.png: \
 		$(TILE_WORK)/results/asap7/vtc_tile/%/6_final.def $(TILE_WORK)/results/asap7/vtc_tile/%/spare_used.txt \
-		flow/scripts/highlight_image.tcl
+		$(call content,flow/scripts/highlight_image.tcl)
 	mkdir -p doc/images
 	LEF_FILES="$(SPARE_IMAGE_LEFS)" DEF_IN=$< IMAGE_OUT=$@ IMAGE_WIDTH=1000 HIGHLIGHT="" \
 		HIGHLIGHT_FILE=$(TILE_WORK)/results/asap7/vtc_tile/$*/spare_used.txt $(IMAGE) flow/scripts/highlight_image.tcl

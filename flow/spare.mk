@@ -22,20 +22,22 @@ $$(SPARE_$(1)_TILE_RESULTS)/1_synth.odb: $$(SPARE_$(1)_TILE_RESULTS)/1_2_yosys.v
 	$$(SPARE_$(1)_TILE_ORFS) do-1_synth
 
 # The spare groups go in after the tap cells
-$$(SPARE_$(1)_TILE_RESULTS)/2_floorplan.odb: $$(SPARE_$(1)_TILE_RESULTS)/1_synth.odb flow/vtc_tile/config.mk \
-		flow/pinplan.py flow/scripts/tile_pins.tcl flow/scripts/scan_swap.tcl flow/scripts/tile_pdn.tcl \
-		$$(SPARE_SCRIPT)
+$$(SPARE_$(1)_TILE_RESULTS)/2_floorplan.odb: $$(SPARE_$(1)_TILE_RESULTS)/1_synth.odb \
+		$$(call content,flow/vtc_tile/config.mk flow/pinplan.py flow/scripts/tile_pins.tcl flow/scripts/scan_swap.tcl \
+		flow/scripts/tile_pdn.tcl $$(SPARE_SCRIPT))
 	env POST_TAPCELL_TCL=$$(SPARE_SCRIPT) SPARE_LAYOUT=tile SPARE_GRID=$$(SPARE_TILE_GRID) \
 		$$(SPARE_$(1)_TILE_ORFS) do-floorplan
 
-$$(SPARE_$(1)_TILE_RESULTS)/3_place.odb: $$(SPARE_$(1)_TILE_RESULTS)/2_floorplan.odb flow/scripts/scan_stitch.tcl
+$$(SPARE_$(1)_TILE_RESULTS)/3_place.odb: $$(SPARE_$(1)_TILE_RESULTS)/2_floorplan.odb \
+		$$(call content,flow/scripts/scan_stitch.tcl)
 	$$(SPARE_$(1)_TILE_ORFS) do-place
 
-$$(SPARE_$(1)_TILE_RESULTS)/4_cts.odb: $$(SPARE_$(1)_TILE_RESULTS)/3_place.odb flow/scripts/tile_clock_wires.tcl \
-		flow/scripts/tile_cts_repair.tcl $(2)
+$$(SPARE_$(1)_TILE_RESULTS)/4_cts.odb: $$(SPARE_$(1)_TILE_RESULTS)/3_place.odb \
+		$$(call content,flow/scripts/tile_clock_wires.tcl flow/scripts/tile_cts_repair.tcl $(2))
 	$$(SPARE_$(1)_TILE_ORFS) do-cts
 
-$$(SPARE_$(1)_TILE_RESULTS)/5_1_grt.odb: $$(SPARE_$(1)_TILE_RESULTS)/4_cts.odb flow/scripts/tile_route_layers.tcl
+$$(SPARE_$(1)_TILE_RESULTS)/5_1_grt.odb: $$(SPARE_$(1)_TILE_RESULTS)/4_cts.odb \
+		$$(call content,flow/scripts/tile_route_layers.tcl)
 	$$(SPARE_$(1)_TILE_ORFS) do-5_1_grt
 
 $$(SPARE_$(1)_TILE_RESULTS)/5_route.odb: $$(SPARE_$(1)_TILE_RESULTS)/5_1_grt.odb
@@ -50,7 +52,8 @@ $$(SPARE_$(1)_TILE_RESULTS)/6_final.gds: $$(SPARE_$(1)_TILE_RESULTS)/6_final.odb
 	$$(SPARE_$(1)_TILE_ORFS) do-gds
 
 # Timing of a saved stage at SS and FF
-$$(SPARE_$(1)_TILE_REPORTS)/%_timing.rpt: $$(SPARE_$(1)_TILE_RESULTS)/%.odb $(2) flow/scripts/tile_timing.tcl
+$$(SPARE_$(1)_TILE_REPORTS)/%_timing.rpt: $$(SPARE_$(1)_TILE_RESULTS)/%.odb \
+		$$(call content,$(2) flow/scripts/tile_timing.tcl)
 	LIB_FILES_SLOW="$$(call tile_libs,SS)" LIB_FILES_FAST="$$(call tile_libs,FF)" DESIGN_DB=$$< \
 	SDC_IN=$(2) PLATFORM_DIR=$$(PLATFORM_DIR) REPORT_OUT=$$@ \
 	$$(PNR) flow/scripts/tile_timing.tcl > $$(SPARE_$(1)_TILE_LOGS)/$$*_timing.log 2>&1 \
@@ -58,11 +61,11 @@ $$(SPARE_$(1)_TILE_REPORTS)/%_timing.rpt: $$(SPARE_$(1)_TILE_RESULTS)/%.odb $(2)
 
 # Abstract and timing views for the cluster, in functional mode, one session
 # for each corner
-$$(SPARE_$(1)_TILE_RESULTS)/vtc_tile_views.sdc: $(2) $(3)
+$$(SPARE_$(1)_TILE_RESULTS)/vtc_tile_views.sdc: $$(call content,$(2) $(3))
 	{ sed '/^set_driving_cell/d' $(2); sed -n '/^set_case_analysis/p' $(3); } > $$@
 
 $$(SPARE_$(1)_TILE_RESULTS)/vtc_tile_%.lib: $$(SPARE_$(1)_TILE_RESULTS)/6_final.odb \
-		$$(SPARE_$(1)_TILE_RESULTS)/vtc_tile_views.sdc flow/scripts/tile_views.tcl
+		$$(SPARE_$(1)_TILE_RESULTS)/vtc_tile_views.sdc $$(call content,flow/scripts/tile_views.tcl)
 	LIB_FILES="$$(call tile_libs,$$(TILE_CORNER_$$*))" DESIGN_DB=$$< SPEF_IN=$$(SPARE_$(1)_TILE_RESULTS)/6_final.spef \
 	SDC_IN=$$(SPARE_$(1)_TILE_RESULTS)/vtc_tile_views.sdc \
 	PLATFORM_DIR=$$(PLATFORM_DIR) VIEW_CORNER=$$* LIB_OUT=$$@ \
@@ -100,8 +103,8 @@ SPARE_$(1)_CLUSTER_ORFS = $$(ORFS) DESIGN_CONFIG=$$(CLUSTER_CONFIG) WORK_HOME=$$
 	TILE_LIB_FAST=$$(SPARE_$(1)_TILE_VIEWS)/vtc_tile_fast.lib SDC_FILE=$$(SPARE_$(1)_CLUSTER_SDC) \
 	CLUSTER_SDC_FILE=$$(SPARE_$(1)_CLUSTER_SDC) DONT_USE_CELLS="$$(GRADE_CLUSTER_DONT_USE)"
 
-$$(SPARE_$(1)_CLUSTER_RESULTS)/1_2_yosys.v: $$(ECO_SRC)/.applied $$(SPARE_$(1)_CLUSTER_SDC) \
-		$$(SPARE_$(1)_TILE_RESULTS)/vtc_tile_slow.lib $$(ROOT)/tools/cluster_synth.tcl
+$$(SPARE_$(1)_CLUSTER_RESULTS)/1_2_yosys.v: $$(call content,$$(CLUSTER_RTL) $$(ECO_PATCHES) $$(SPARE_$(1)_CLUSTER_SDC)) \
+		$$(SPARE_$(1)_TILE_RESULTS)/vtc_tile_slow.lib $$(call content,$$(ROOT)/tools/cluster_synth.tcl) | $$(ECO_SRC)/.applied
 	mkdir -p $$(SPARE_$(1)_CLUSTER_RESULTS) $$(SPARE_$(1)_CLUSTER_REPORTS)
 	DESIGN_NAME=vtc_cluster VERILOG_FILES="$$(GRADE_CLUSTER_RTL)" SDC_FILE=$$(SPARE_$(1)_CLUSTER_SDC) \
 	LIB_FILES="$$(CLUSTER_LIBS)" BLOCK_LIB_FILES=$$(SPARE_$(1)_TILE_VIEWS)/vtc_tile_slow.lib SYNTH_BLACKBOXES=vtc_tile \
@@ -112,7 +115,8 @@ $$(SPARE_$(1)_CLUSTER_RESULTS)/1_2_yosys.v: $$(ECO_SRC)/.applied $$(SPARE_$(1)_C
 		|| (tail -20 $$(SPARE_$(1)_CLUSTER_REPORTS)/synth.log; exit 1)
 	cp $$(SPARE_$(1)_CLUSTER_SDC) $$(SPARE_$(1)_CLUSTER_RESULTS)/1_2_yosys.sdc
 
-$$(SPARE_$(1)_CLUSTER_FLOORPLAN_DIR)/floorplan.tcl: $$(ROOT)/flow/cluster_floorplan.py $$(ROOT)/flow/cluster.mk $$(CLUSTER_CONFIG) \
+$$(SPARE_$(1)_CLUSTER_FLOORPLAN_DIR)/floorplan.tcl: \
+		$$(call content,$$(ROOT)/flow/cluster_floorplan.py $$(ROOT)/flow/cluster.mk $$(CLUSTER_CONFIG)) \
 		$$(SPARE_$(1)_CLUSTER_RESULTS)/1_2_yosys.v $$(SPARE_$(1)_TILE_RESULTS)/vtc_tile.lef
 	$$(PYTHON) $$(ROOT)/flow/cluster_floorplan.py --tile-lef $$(SPARE_$(1)_TILE_VIEWS)/vtc_tile.lef \
 		$$(foreach lef,$$(CLUSTER_CELL_LEFS),--cell-lef $$(lef)) --netlist $$(SPARE_$(1)_CLUSTER_RESULTS)/1_2_yosys.v \
@@ -121,25 +125,29 @@ $$(SPARE_$(1)_CLUSTER_FLOORPLAN_DIR)/floorplan.tcl: $$(ROOT)/flow/cluster_floorp
 
 # The spare groups go in after the tap cells
 $$(SPARE_$(1)_CLUSTER_RESULTS)/2_floorplan.odb: $$(SPARE_$(1)_CLUSTER_RESULTS)/1_2_yosys.v \
-		$$(SPARE_$(1)_CLUSTER_FLOORPLAN_DIR)/floorplan.tcl $$(CLUSTER_CONFIG) $$(CLUSTER_FLOORPLAN_SCRIPTS) \
-		$$(SPARE_$(1)_TILE_RESULTS)/vtc_tile_fast.lib $$(SPARE_SCRIPT)
+		$$(SPARE_$(1)_CLUSTER_FLOORPLAN_DIR)/floorplan.tcl $$(call content,$$(CLUSTER_CONFIG) $$(CLUSTER_FLOORPLAN_SCRIPTS)) \
+		$$(SPARE_$(1)_TILE_RESULTS)/vtc_tile_fast.lib $$(call content,$$(SPARE_SCRIPT))
 	env POST_TAPCELL_TCL=$$(SPARE_SCRIPT) SPARE_LAYOUT=cluster $$(SPARE_$(1)_CLUSTER_ORFS) do-1_synth do-floorplan
 
-$$(SPARE_$(1)_CLUSTER_RESULTS)/3_place.def: $$(SPARE_$(1)_CLUSTER_RESULTS)/2_floorplan.odb $$(CLUSTER_PLACE_SCRIPTS)
+$$(SPARE_$(1)_CLUSTER_RESULTS)/3_place.def: $$(SPARE_$(1)_CLUSTER_RESULTS)/2_floorplan.odb \
+		$$(call content,$$(CLUSTER_PLACE_SCRIPTS))
 	$$(SPARE_$(1)_CLUSTER_ORFS) do-place
 	cat $$(SPARE_$(1)_CLUSTER_REPORTS)/3_place_cells.txt $$(SPARE_$(1)_CLUSTER_REPORTS)/3_place_wns.txt \
 		$$(SPARE_$(1)_CLUSTER_REPORTS)/3_place_tns.txt
 
-$$(SPARE_$(1)_CLUSTER_RESULTS)/4_cts.odb: $$(SPARE_$(1)_CLUSTER_RESULTS)/3_place.def $$(CLUSTER_CTS_SCRIPTS) $$(SPARE_$(1)_CLUSTER_SDC)
+$$(SPARE_$(1)_CLUSTER_RESULTS)/4_cts.odb: $$(SPARE_$(1)_CLUSTER_RESULTS)/3_place.def \
+		$$(call content,$$(CLUSTER_CTS_SCRIPTS) $$(SPARE_$(1)_CLUSTER_SDC))
 	$$(SPARE_$(1)_CLUSTER_ORFS) do-cts
 
-$$(SPARE_$(1)_CLUSTER_RESULTS)/5_1_grt.odb: $$(SPARE_$(1)_CLUSTER_RESULTS)/4_cts.odb $$(ROOT)/flow/scripts/cluster_route_layers.tcl
+$$(SPARE_$(1)_CLUSTER_RESULTS)/5_1_grt.odb: $$(SPARE_$(1)_CLUSTER_RESULTS)/4_cts.odb \
+		$$(call content,$$(ROOT)/flow/scripts/cluster_route_layers.tcl)
 	$$(SPARE_$(1)_CLUSTER_ORFS) do-5_1_grt
 
 $$(SPARE_$(1)_CLUSTER_RESULTS)/5_route.odb: $$(SPARE_$(1)_CLUSTER_RESULTS)/5_1_grt.odb
 	$$(SPARE_$(1)_CLUSTER_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$$(SPARE_$(1)_CLUSTER_RESULTS)/6_final.def: $$(SPARE_$(1)_CLUSTER_RESULTS)/5_route.odb $$(ROOT)/flow/scripts/cluster_mesh_rc.tcl
+$$(SPARE_$(1)_CLUSTER_RESULTS)/6_final.def: $$(SPARE_$(1)_CLUSTER_RESULTS)/5_route.odb \
+		$$(call content,$$(ROOT)/flow/scripts/cluster_mesh_rc.tcl)
 	$$(SPARE_$(1)_CLUSTER_ORFS) do-finish
 
 $$(SPARE_$(1)_CLUSTER_RESULTS)/6_final.gds: $$(SPARE_$(1)_CLUSTER_RESULTS)/6_final.def $$(SPARE_$(1)_TILE_RESULTS)/6_final.gds
@@ -236,10 +244,10 @@ $(eval $(call spare_checks,spare,709,constraints/vtc_tile_func.sdc,constraints/v
 # Tables of the group places for the integration notes, from the routed
 # 1.50 GHz layouts (both grades place their groups alike). The generator line
 # gives the platform files under $FLOW_HOME, not this machine's install path.
-doc/spare_groups_tile.rst: $(SPARE_1500_spare_TILE_RESULTS)/6_final.def scripts/check_spares.py
+doc/spare_groups_tile.rst: $(SPARE_1500_spare_TILE_RESULTS)/6_final.def $(call content,scripts/check_spares.py)
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/check_spares.py tile $< $(addprefix --lef ,$(SPARES_TILE_LEFS)) --table $@ > /dev/null
 
-doc/spare_groups_cluster.rst: $(SPARE_1500_spare_CLUSTER_RESULTS)/6_final.def scripts/check_spares.py
+doc/spare_groups_cluster.rst: $(SPARE_1500_spare_CLUSTER_RESULTS)/6_final.def $(call content,scripts/check_spares.py)
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/check_spares.py cluster $(patsubst $(ROOT)/%,%,$<) $(addprefix --lef ,$(SPARES_TILE_LEFS) \
 		$(SPARE_1500_spare_TILE_RESULTS)/vtc_tile.lef) --table $@ > /dev/null
 
@@ -250,11 +258,12 @@ spare-tables: doc/spare_groups_tile.rst doc/spare_groups_cluster.rst
 # At the cluster's width the top's own cells are drawn in a colour of their
 # own, or the picture would show only the tiles and the groups.
 SPARE_IMAGE_LEFS = $(TILE_SYNTH_LEFS)
-doc/images/vtc_tile_%.png: $(TILE_WORK)/results/asap7/vtc_tile/%/6_final.def flow/scripts/highlight_image.tcl
+doc/images/vtc_tile_%.png: $(TILE_WORK)/results/asap7/vtc_tile/%/6_final.def $(call content,flow/scripts/highlight_image.tcl)
 	mkdir -p doc/images
 	LEF_FILES="$(SPARE_IMAGE_LEFS)" DEF_IN=$< IMAGE_OUT=$@ IMAGE_WIDTH=1000 HIGHLIGHT="spare_g*" $(IMAGE) flow/scripts/highlight_image.tcl
 
-doc/images/vtc_cluster_%.png: $(CLUSTER_WORK)/results/asap7/vtc_cluster/%/6_final.def flow/scripts/highlight_image.tcl
+doc/images/vtc_cluster_%.png: $(CLUSTER_WORK)/results/asap7/vtc_cluster/%/6_final.def \
+		$(call content,flow/scripts/highlight_image.tcl)
 	mkdir -p doc/images
 	LEF_FILES="$(SPARE_IMAGE_LEFS) $(TILE_WORK)/results/asap7/vtc_tile/$*/vtc_tile.lef" DEF_IN=$< IMAGE_OUT=$@ \
 		IMAGE_WIDTH=1600 HIGHLIGHT="spare_g*" HIGHLIGHT_OWN_CELLS=6 $(IMAGE) flow/scripts/highlight_image.tcl

@@ -22,8 +22,8 @@ $(SPARE_TRIAL_RESULTS)/spare.odb: $(SPARE_TRIAL_SOURCE)/6_final.odb $(SPARE_TRIA
 # (register) or behind the read gate (slot) fails setup at SS, so the read
 # gate's flag pin moves to the new flag (gate).
 SPARE_TRIAL_READ ?= gate
-$(SPARE_TRIAL_RESULTS)/6_1_fill.odb: $(SPARE_TRIAL_RESULTS)/spare.odb $(SPARE_TRIAL_SDC) flow/scripts/spare_trial.tcl \
-		flow/scripts/spare_procs.tcl flow/scripts/spare_flags.tcl
+$(SPARE_TRIAL_RESULTS)/6_1_fill.odb: $(SPARE_TRIAL_RESULTS)/spare.odb $(call content,$(SPARE_TRIAL_SDC) \
+		flow/scripts/spare_trial.tcl flow/scripts/spare_procs.tcl flow/scripts/spare_flags.tcl)
 	LIB_FILES_SLOW="$(call tile_libs,SS)" LIB_FILES_FAST="$(call tile_libs,FF)" DESIGN_DB=$< \
 	SPEF_IN=$(SPARE_TRIAL_RESULTS)/spare.spef SPARE_TRIAL_READ=$(SPARE_TRIAL_READ) \
 	SDC_IN=$(SPARE_TRIAL_SDC) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
@@ -42,7 +42,8 @@ $(SPARE_TRIAL_RESULTS)/6_final.gds: $(SPARE_TRIAL_RESULTS)/6_final.odb
 	$(SPARE_TRIAL_ORFS) do-gds
 
 # Timing at SS and FF, as for the spare tile itself
-$(SPARE_TRIAL_REPORTS)/6_final_timing.rpt: $(SPARE_TRIAL_RESULTS)/6_final.odb $(SPARE_TRIAL_SDC) flow/scripts/tile_timing.tcl
+$(SPARE_TRIAL_REPORTS)/6_final_timing.rpt: $(SPARE_TRIAL_RESULTS)/6_final.odb \
+		$(call content,$(SPARE_TRIAL_SDC) flow/scripts/tile_timing.tcl)
 	LIB_FILES_SLOW="$(call tile_libs,SS)" LIB_FILES_FAST="$(call tile_libs,FF)" DESIGN_DB=$< \
 	SDC_IN=$(SPARE_TRIAL_SDC) PLATFORM_DIR=$(PLATFORM_DIR) REPORT_OUT=$@ \
 	$(PNR) flow/scripts/tile_timing.tcl > $(SPARE_TRIAL_LOGS)/6_final_timing.log 2>&1 \

@@ -32,7 +32,7 @@ TILE_SYNTH_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 TILE_SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* DFFHQNx3* \
 	DFFL* DFFASR* DHL* DLL* DFFHQN*_ASAP7_75t_SL
 
-$(TILE_RESULTS)/1_2_yosys.v: $(TILE_RTL) $(TILE_SDC) tools/synth.tcl
+$(TILE_RESULTS)/1_2_yosys.v: $(call content,$(TILE_RTL) $(TILE_SDC) tools/synth.tcl)
 	mkdir -p $(TILE_RESULTS) $(TILE_REPORTS) $(TILE_LOGS)
 	DESIGN_NAME=vtc_tile VERILOG_FILES="$(TILE_RTL)" VERILOG_PARAMS="LANES=$(TILE_LANES)" \
 	SDC_FILE=$(TILE_SDC) LIB_FILES="$(TILE_SYNTH_LIBS)" LEF_FILES="$(TILE_SYNTH_LEFS)" \
@@ -45,28 +45,28 @@ $(TILE_RESULTS)/1_2_yosys.v: $(TILE_RTL) $(TILE_SDC) tools/synth.tcl
 $(TILE_RESULTS)/1_synth.odb: $(TILE_RESULTS)/1_2_yosys.v
 	$(TILE_ORFS) do-1_synth
 
-$(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_synth.odb flow/vtc_tile/config.mk flow/pinplan.py \
-		flow/scripts/tile_pins.tcl flow/scripts/scan_swap.tcl flow/scripts/tile_pdn.tcl
+$(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_synth.odb $(call content,flow/vtc_tile/config.mk flow/pinplan.py \
+		flow/scripts/tile_pins.tcl flow/scripts/scan_swap.tcl flow/scripts/tile_pdn.tcl)
 	$(TILE_ORFS) do-floorplan
 
-$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/2_floorplan.odb flow/scripts/scan_stitch.tcl
+$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/2_floorplan.odb $(call content,flow/scripts/scan_stitch.tcl)
 	$(TILE_ORFS) do-place
 
 $(TILE_WORK)/placed.def: $(TILE_RESULTS)/3_place.odb
 	DESIGN_DB=$< DEF_OUT=$@ $(PNR) flow/scripts/write_def.tcl
 
 # Picture for the documents
-doc/images/vtc_tile_placed.png: $(TILE_WORK)/placed.def flow/scripts/layout_image.tcl
+doc/images/vtc_tile_placed.png: $(TILE_WORK)/placed.def $(call content,flow/scripts/layout_image.tcl)
 	mkdir -p doc/images
 	LEF_FILES="$(TILE_SYNTH_LEFS)" DEF_IN=$< IMAGE_OUT=$@ $(IMAGE) flow/scripts/layout_image.tcl
 
 # Clock tree, routing and the final layout, each stage from the saved one
 # before it
-$(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb flow/scripts/tile_clock_wires.tcl \
-		flow/scripts/tile_cts_repair.tcl $(TILE_SDC)
+$(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(call content,flow/scripts/tile_clock_wires.tcl \
+		flow/scripts/tile_cts_repair.tcl $(TILE_SDC))
 	$(TILE_ORFS) do-cts
 
-$(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb flow/scripts/tile_route_layers.tcl
+$(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb $(call content,flow/scripts/tile_route_layers.tcl)
 	$(TILE_ORFS) do-5_1_grt
 
 $(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_1_grt.odb
@@ -82,7 +82,7 @@ $(TILE_WORK)/final.def: $(TILE_RESULTS)/6_final.odb
 	cp $(TILE_RESULTS)/6_final.def $@
 
 # Timing of a saved stage at SS and FF
-$(TILE_REPORTS)/%_timing.rpt: $(TILE_RESULTS)/%.odb $(TILE_SDC) flow/scripts/tile_timing.tcl
+$(TILE_REPORTS)/%_timing.rpt: $(TILE_RESULTS)/%.odb $(call content,$(TILE_SDC) flow/scripts/tile_timing.tcl)
 	LIB_FILES_SLOW="$(call tile_libs,SS)" LIB_FILES_FAST="$(call tile_libs,FF)" DESIGN_DB=$< \
 	SDC_IN=$(TILE_SDC) PLATFORM_DIR=$(PLATFORM_DIR) REPORT_OUT=$@ \
 	$(PNR) flow/scripts/tile_timing.tcl > $(TILE_LOGS)/$*_timing.log 2>&1 || (tail -5 $(TILE_LOGS)/$*_timing.log; exit 1)
@@ -94,10 +94,11 @@ TILE_CORNER_slow = SS
 TILE_CORNER_typical = TT
 TILE_CORNER_fast = FF
 
-$(TILE_VIEWS)/vtc_tile_views.sdc: $(TILE_SDC) constraints/vtc_tile_func.sdc
+$(TILE_VIEWS)/vtc_tile_views.sdc: $(call content,$(TILE_SDC) constraints/vtc_tile_func.sdc)
 	{ sed '/^set_driving_cell/d' $(TILE_SDC); sed -n '/^set_case_analysis/p' constraints/vtc_tile_func.sdc; } > $@
 
-$(TILE_VIEWS)/vtc_tile_%.lib: $(TILE_RESULTS)/6_final.odb $(TILE_VIEWS)/vtc_tile_views.sdc flow/scripts/tile_views.tcl
+$(TILE_VIEWS)/vtc_tile_%.lib: $(TILE_RESULTS)/6_final.odb $(TILE_VIEWS)/vtc_tile_views.sdc \
+		$(call content,flow/scripts/tile_views.tcl)
 	LIB_FILES="$(call tile_libs,$(TILE_CORNER_$*))" DESIGN_DB=$< SPEF_IN=$(TILE_RESULTS)/6_final.spef \
 	SDC_IN=$(TILE_VIEWS)/vtc_tile_views.sdc \
 	PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CORNER=$* LIB_OUT=$@ $(if $(filter slow,$*),LEF_OUT=$(TILE_VIEWS)/vtc_tile.lef) \
@@ -106,7 +107,7 @@ $(TILE_VIEWS)/vtc_tile_%.lib: $(TILE_RESULTS)/6_final.odb $(TILE_VIEWS)/vtc_tile
 $(TILE_VIEWS)/vtc_tile.lef: $(TILE_VIEWS)/vtc_tile_slow.lib
 
 # Layout picture of the routed tile
-doc/images/vtc_tile.png: $(TILE_WORK)/final.def flow/scripts/layout_image.tcl
+doc/images/vtc_tile.png: $(TILE_WORK)/final.def $(call content,flow/scripts/layout_image.tcl)
 	mkdir -p doc/images
 	LEF_FILES="$(TILE_SYNTH_LEFS)" DEF_IN=$< IMAGE_OUT=$@ $(IMAGE) flow/scripts/layout_image.tcl
 

@@ -55,7 +55,7 @@ check-netlist-cluster:
 		> $(CHECKS_CLUSTER_NETLIST).log 2>&1 || { tail -5 $(CHECKS_CLUSTER_NETLIST).log; exit 1; }
 
 # Simulation copies of the kit's cell models
-$(CHECKS_MODELS)/.written: scripts/check_scan.py
+$(CHECKS_MODELS)/.written: $(call content,scripts/check_scan.py)
 	$(PYTHON) scripts/check_scan.py models --kit $(CHECKS_PLATFORM)/verilog/stdcell --out $(@D)
 	touch $@
 

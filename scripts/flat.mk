@@ -60,7 +60,7 @@ $(FLAT_WORK)/top_6_final.spef: $(FLAT_CLUSTER_STAGES)/6_final.spef
 	$(flat_copy)
 
 # Top netlist and estimates from an unrouted stage
-$(FLAT_WORK)/top_%.v $(FLAT_WORK)/top_%.spef: $(FLAT_WORK)/top_%.odb scripts/flat_top.tcl
+$(FLAT_WORK)/top_%.v $(FLAT_WORK)/top_%.spef: $(FLAT_WORK)/top_%.odb $(call content,scripts/flat_top.tcl)
 	FLAT_LIBS="$(call flat_libs,SS)" FLAT_TOP_DB=$< FLAT_RC=$(FLAT_PLATFORM)/setRC.tcl \
 	FLAT_CLOCK_RC=flow/scripts/cluster_clock_wires.tcl \
 	FLAT_TOP_NETLIST=$(FLAT_WORK)/top_$*.v FLAT_TOP_SPEF=$(FLAT_WORK)/top_$*.spef \
