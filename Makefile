@@ -37,6 +37,7 @@ include scripts/flat.mk
 include scripts/floorplan.mk
 include scripts/spares.mk
 include scripts/masks.mk
+include scripts/power.mk
 include tools/equiv.mk
 include flow/handoff.mk
 
