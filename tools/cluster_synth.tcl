@@ -49,7 +49,13 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
-synthesize -effort high -stages $reports/stages
+# With a record of the ports on a workload, switching is priced too
+if {[info exists ::env(SYNTH_ACTIVITY)] && $::env(SYNTH_ACTIVITY) ne ""} {
+    read_activity -scope $::env(SYNTH_ACTIVITY_SCOPE) $::env(SYNTH_ACTIVITY)
+    synthesize -effort high -power $::env(SYNTH_POWER) -stages $reports/stages
+} else {
+    synthesize -effort high -stages $reports/stages
+}
 
 # Reports
 report_results > $reports/synth_results.txt
