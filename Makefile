@@ -9,6 +9,7 @@ JOBS ?= 4
 include scripts/content.mk
 
 .PHONY: all test ci lint bench cases model signoff signoff-tile signoff-cluster signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 \
+        signoff-1.4 signoff-tile-1500-lp signoff-cluster-1500-lp signoff-tile-lp signoff-cluster-lp \
         signoff-tile-1500-metal signoff-cluster-1500-metal signoff-tile-metal signoff-cluster-metal \
         signoff-tile-1500-spare signoff-cluster-1500-spare signoff-tile-spare signoff-cluster-spare \
         signoff-tile-eco signoff-cluster-eco signoff-tile-1500 signoff-cluster-1500 \
@@ -24,10 +25,13 @@ include flow/tile.mk
 include flow/cluster.mk
 include eco/eco.mk
 include eco/metal.mk
+include eco/lp.mk
 include flow/grade.mk
 include flow/spare.mk
 include flow/spare_trial.mk
 include flow/metal.mk
+include flow/lp.mk
+include tools/lp_power.mk
 include formal/model.mk
 include formal/proof.mk
 include tools/checks.mk
@@ -38,6 +42,7 @@ include scripts/floorplan.mk
 include scripts/spares.mk
 include scripts/masks.mk
 include scripts/power.mk
+include scripts/workload.mk
 include tools/equiv.mk
 include flow/handoff.mk
 
@@ -55,12 +60,31 @@ lint-signoff:
 test ci:
 	bash scripts/ci.sh
 
-# Full sign-off of the newest release, 1.4 (a metal-only change of both 1.3
-# grades): each grade's tile first, then its cluster, then the project's own
-# checks. The 1.0 databases are built first, since the 1.3 layouts and the
-# frozen tables go back to them. SIGNOFF_ARGS takes --release or --record.
+# Full sign-off of the newest release, 1.5 (both grades laid out again for
+# power): each grade's tile first, then its cluster, then the project's own
+# checks, the workload check and the proofs of the power changes. The 1.0
+# databases are built first, since the frozen tables go back to them, and the
+# 1.4 layouts, which the own checks compare with. SIGNOFF_ARGS takes --release
+# or --record.
 SIGNOFF_ARGS ?=
-signoff: signoff-tile-1500-metal signoff-cluster-1500-metal signoff-tile-metal signoff-cluster-metal
+signoff: signoff-tile-1500-lp signoff-cluster-1500-lp signoff-tile-lp signoff-cluster-lp
+	$(MAKE) metal-cluster-1500_metal metal-cluster-metal
+	$(MAKE) lp-checks-1500_lp lp-checks-lp check-workload proof-lp
+
+signoff-tile-1500-lp: lp-tile-1500_lp tile-final
+	signoff run signoff/vtc_tile_1500_lp.toml -j 8 $(SIGNOFF_ARGS)
+
+signoff-cluster-1500-lp: lp-cluster-1500_lp cluster-final
+	signoff run signoff/vtc_cluster_1500_lp.toml -j 8 $(SIGNOFF_ARGS)
+
+signoff-tile-lp: lp-tile-lp tile-final
+	signoff run signoff/vtc_tile_lp.toml -j 8 $(SIGNOFF_ARGS)
+
+signoff-cluster-lp: lp-cluster-lp cluster-final
+	signoff run signoff/vtc_cluster_lp.toml -j 8 $(SIGNOFF_ARGS)
+
+# Release 1.4, the metal-only change of both 1.3 grades, as it was signed off
+signoff-1.4: signoff-tile-1500-metal signoff-cluster-1500-metal signoff-tile-metal signoff-cluster-metal
 	$(MAKE) metal-checks-1500_metal metal-checks-metal
 
 signoff-tile-1500-metal: metal-tile-1500_metal tile-final

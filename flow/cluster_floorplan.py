@@ -107,6 +107,8 @@ def main():
     parser.add_argument("--row-halo", type=float, default=1.08, help="rows kept from the tiles' control edges, um")
     parser.add_argument("--column-util", type=float, default=0.6)
     parser.add_argument("--strip-util", type=float, default=0.5)
+    parser.add_argument("--column-widths", type=float, nargs=2, metavar=("WEST", "EAST"),
+                        help="end columns of these widths in um, in place of those that --column-util gives")
     parser.add_argument("--strip-min", type=float, default=10.8, help="least strip height, um")
     parser.add_argument("--bump-pitch", type=float, default=35.0, help="bump grid, alternating supplies, um")
     parser.add_argument("--bump-size", type=float, default=16.0)
@@ -139,6 +141,14 @@ def main():
 
     west = column_width("u_in_buffer_")
     east = column_width("u_out_buffer_")
+    if args.column_widths:
+        fixed = [nm(width) for width in args.column_widths]
+        if any(width % MACRO_X_GRID for width in fixed):
+            sys.exit(f"column widths {args.column_widths} are off the {um(MACRO_X_GRID)} um grid")
+        if fixed[0] < west or fixed[1] < east:
+            print(f"warning: fixed columns {args.column_widths} um are narrower than --column-util asks "
+                  f"({um(west)} and {um(east)} um)", file=sys.stderr)
+        west, east = fixed
     die_width = west + (COLUMNS - 1) * tile_pitch + width + east
 
     # Strip between the rows, then the north row mirrored onto the M4 track grid

@@ -6,12 +6,12 @@
 
 # Releases and their settings
 # Each release is built into a folder of its own by a make of its own. A release named on the
-# command line is built alone, and otherwise both grades of release 1.4 (metal and 1500_metal)
+# command line is built alone, and otherwise both grades of release 1.5 (lp and 1500_lp)
 # are built. The abstracts of every release built must equal release 1.0's. HANDOFF_RELEASE=base
 # gives release 1.0's views, eco release 1.1's and 1500 release 1.2's.
 HANDOFF_ROOT := $(BUILD)/handoff
 HANDOFF_RELEASE ?= eco
-HANDOFF_RELEASES ?= $(if $(filter command line,$(origin HANDOFF_RELEASE)),$(HANDOFF_RELEASE),metal 1500_metal)
+HANDOFF_RELEASES ?= $(if $(filter command line,$(origin HANDOFF_RELEASE)),$(HANDOFF_RELEASE),lp 1500_lp)
 
 # Constraints (tile, tile func, cluster) and clk period (ps) of each release
 HANDOFF_SETTINGS_base = vtc_tile vtc_tile_func vtc_cluster 709
@@ -21,6 +21,8 @@ HANDOFF_SETTINGS_spare = vtc_tile vtc_tile_func vtc_cluster 709
 HANDOFF_SETTINGS_1500_spare = vtc_tile_1500 vtc_tile_1500_func vtc_cluster_1500 666
 HANDOFF_SETTINGS_metal = vtc_tile vtc_tile_func vtc_cluster 709
 HANDOFF_SETTINGS_1500_metal = vtc_tile_1500 vtc_tile_1500_func vtc_cluster_1500 666
+HANDOFF_SETTINGS_lp = vtc_tile vtc_tile_func vtc_cluster 709
+HANDOFF_SETTINGS_1500_lp = vtc_tile_1500 vtc_tile_1500_func vtc_cluster_1500 666
 HANDOFF_SETTINGS = $(or $(HANDOFF_SETTINGS_$(HANDOFF_RELEASE)),$(error no hand-off settings for release $(HANDOFF_RELEASE)))
 HANDOFF_TILE_CONSTRAINTS = $(word 1,$(HANDOFF_SETTINGS))
 HANDOFF_TILE_FUNC_CONSTRAINTS = $(word 2,$(HANDOFF_SETTINGS))
@@ -316,6 +318,32 @@ handoff:
 	{ $(foreach macro,$(HANDOFF_MACROS),$(PYTHON) flow/scripts/compare_lef.py $(call handoff_abstracts,$(macro)) &&) true; } \
 		> $(HANDOFF_ROOT)/abstracts.txt || { cat $(HANDOFF_ROOT)/abstracts.txt; exit 1; }
 	@cat $(HANDOFF_ROOT)/abstracts.txt
+	@for release in $(HANDOFF_RELEASES); do \
+		$(MAKE) --no-print-directory handoff-compare-previous HANDOFF_RELEASE=$$release || exit 1; \
+	done
+
+# A release that takes the place of an earlier one of the same grade keeps its clock arrival
+# and stream port arcs within 10 ps of that release's, so that a chip keeps its fabric balance.
+HANDOFF_PREVIOUS_lp = metal
+HANDOFF_PREVIOUS_1500_lp = 1500_metal
+HANDOFF_PREVIOUS_LIMIT ?= 10
+HANDOFF_PREVIOUS = $(HANDOFF_PREVIOUS_$(HANDOFF_RELEASE))
+HANDOFF_PREVIOUS_DIR = $(HANDOFF_ROOT)/$(HANDOFF_PREVIOUS)
+
+.PHONY: handoff-compare-previous
+ifeq ($(HANDOFF_PREVIOUS),)
+handoff-compare-previous:
+	@echo "release $(HANDOFF_RELEASE) takes the place of no earlier release"
+else
+handoff-compare-previous:
+	$(MAKE) --no-print-directory handoff-release HANDOFF_RELEASE=$(HANDOFF_PREVIOUS)
+	$(PYTHON) flow/scripts/compare_releases.py \
+		--insertion $(HANDOFF_PREVIOUS_DIR)/vtc_cluster/timing/insertion.txt $(HANDOFF_CLUSTER)/timing/insertion.txt \
+		$(foreach corner,ss ff,--corner $(corner) $(HANDOFF_PREVIOUS_DIR)/work/ports_view_$(corner).csv \
+			$(HANDOFF_WORK)/ports_view_$(corner).csv) \
+		--limit $(HANDOFF_PREVIOUS_LIMIT) > $(HANDOFF)/previous_release.txt || { cat $(HANDOFF)/previous_release.txt; exit 1; }
+	cat $(HANDOFF)/previous_release.txt
+endif
 
 # Broken inputs that each check must refuse
 # $(1) log, $(2) text that the failure prints, $(3) the run

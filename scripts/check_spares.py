@@ -27,6 +27,24 @@ MIX = [
     ("tielo", 1, "TIELOx1", None),
     ("tiehi", 1, "TIEHIx1", None),
 ]
+
+# The mix of the base layers after release 1.4
+NEXT_MIX = [
+    ("sdfh", 1, "SDFHx1", "lo"),
+    ("inv", 2, "INVxp33", "lo"),
+    ("nand2", 4, "NAND2x1", "hi"),
+    ("nor2", 3, "NOR2x1", "lo"),
+    ("nand3", 2, "NAND3xp33", "hi"),
+    ("nor3", 2, "NOR3xp33", "lo"),
+    ("aoi21", 1, "AOI21xp33", "lo"),
+    ("aoi22", 1, "AOI22xp33", "lo"),
+    ("oai22", 1, "OAI22xp33", "hi"),
+    ("xor2", 1, "XOR2xp5", "lo"),
+    ("buf", 1, "BUFx2", "lo"),
+    ("tielo", 1, "TIELOx1", None),
+    ("tiehi", 1, "TIEHIx1", None),
+]
+MIXES = {"1.3": MIX, "next": NEXT_MIX}
 GROUP_CELLS = sum(count for _, count, _, _ in MIX)
 SPARE_NAME = re.compile(r"^spare_g(\d+)_([a-z0-9]+)_(\d+)$")
 
@@ -1030,6 +1048,7 @@ def main():
         sub.add_argument("def_file")
         sub.add_argument("--lef", action="append", default=[], help="technology, cell and block LEF files")
         sub.add_argument("--table", help="write an RST table of the group centres to this file (- for stdout)")
+        sub.add_argument("--mix", choices=sorted(MIXES), default="1.3", help="the groups' mix of cells")
         sub.add_argument("--used", metavar="FILE",
                          help="spare cells that a change took into use, one name a line, '#' starts a comment; "
                               "an input of a used logic cell that stays on its group's tie net is named after "
@@ -1063,6 +1082,9 @@ def main():
             return 1
         return 0
 
+    global MIX, GROUP_CELLS
+    MIX = MIXES[args.mix]
+    GROUP_CELLS = sum(count for _, count, _, _ in MIX)
     failures = []
     try:
         if not args.lef:

@@ -61,53 +61,50 @@ step "tile 1.1 function" verdict build/ci/tile_eco_function.log \
 step "cluster 1.1 function" verdict build/ci/cluster_eco_function.log \
     signoff run signoff/vtc_cluster_eco.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_cluster_eco_function
 
-# Release 1.4 at 1.50 GHz, the metal-only change on the 1.3 layouts of that
-# grade: its own chain of steps, run beside the 1.0 and 1.1 layouts at four
-# threads, since it needs only the patched sources. The 1.41 GHz grade and
-# releases 1.2 and 1.3 as signed off are left to their make targets. Its
-# verdicts are counted once it has ended.
+# Release 1.5 at 1.50 GHz, both levels laid out again for power: its own
+# chain of steps, run beside the 1.0 and 1.1 layouts at four threads, since it
+# needs only the patched sources. The 1.4 layouts of the grade are built too,
+# as the 1.5 checks compare with them. The 1.41 GHz grade and releases 1.2 to
+# 1.4 as signed off are left to their make targets. Its verdicts are counted
+# once it has ended.
 grade_steps() {
-    local spare_db=build/vtc_cluster/results/asap7/vtc_cluster/1500_spare
-    local metal_tile=build/vtc_tile/results/asap7/vtc_tile/1500_metal
-    step "1.4 sources and faults" make metal-src metal-faults
-    step "tile 1.4 (1.50 GHz) function" verdict build/ci/tile_1500_metal_function.log \
-        signoff run signoff/vtc_tile_1500_metal.toml --only lock,design,bench,mutants -j 4 \
-        --out build/signoff/ci_tile_1500_metal_function
-    step "tile 1.3 (1.50 GHz) flow" make spare-tile-1500_spare build/vtc_tile/placed_1500_spare.def NUM_CORES=4
-    step "tile 1.3 (1.50 GHz) early" verdict build/ci/tile_1500_spare_early.log \
-        signoff run signoff/vtc_tile_1500_spare.toml --early build/vtc_tile/placed_1500_spare.def \
-        --out build/signoff/ci_tile_1500_spare_early
-    step "tile 1.3 (1.50 GHz) global route overflow" make spare-tile-overflow
-    step "overflow check fails on a bad input" make spare-tile-overflow-selftest
-    step "tile 1.4 (1.50 GHz) change" make metal-tile-1500_metal NUM_CORES=4 METAL_THREADS=4
-    step "tile 1.4 (1.50 GHz) routed layout" verdict build/ci/tile_1500_metal_routed.log \
-        signoff run signoff/vtc_tile_1500_metal.toml --only frozen,$routed_checks -j 4 \
-        --out build/signoff/ci_tile_1500_metal_routed
-    step "tile 1.4 (1.50 GHz) equivalence" make equiv-tile-1500-metal
-    step "1.4 equivalence fails on a broken spare gate" make equiv-tile-metal-selftest
-    step "cluster 1.4 (1.50 GHz) function" verdict build/ci/cluster_1500_metal_function.log \
-        signoff run signoff/vtc_cluster_1500_metal.toml --only lock,design,bench -j 4 \
-        --out build/signoff/ci_cluster_1500_metal_function
-    step "cluster 1.3 (1.50 GHz) flow and 1.4 GDS" make metal-cluster-1500_metal NUM_CORES=4 CLUSTER_CORES=4 \
+    local lp_tile=build/vtc_tile/results/asap7/vtc_tile/1500_lp
+    local lp_cluster=build/vtc_cluster/results/asap7/vtc_cluster/1500_lp
+    step "1.5 sources and faults" make lp-src lp-faults
+    step "workload as in 1.4" make check-workload
+    step "workload check fails on a changed stimulus" make check-workload-selftest
+    step "1.5 RTL against 1.4, register by register" make proof-lp
+    step "1.5 proof fails on a dropped enable term" make proof-lp-selftest
+    step "tile 1.5 (1.50 GHz) function" verdict build/ci/tile_1500_lp_function.log \
+        signoff run signoff/vtc_tile_1500_lp.toml --only lock,design,bench,mutants -j 4 \
+        --out build/signoff/ci_tile_1500_lp_function
+    step "tile 1.5 (1.50 GHz) flow" make lp-tile-1500_lp build/vtc_tile/placed_1500_lp.def LP_THREADS=4
+    step "tile 1.5 (1.50 GHz) early" verdict build/ci/tile_1500_lp_early.log \
+        signoff run signoff/vtc_tile_1500_lp.toml --early build/vtc_tile/placed_1500_lp.def \
+        --out build/signoff/ci_tile_1500_lp_early
+    step "tile 1.5 (1.50 GHz) routed layout, power and equivalence" verdict build/ci/tile_1500_lp_routed.log \
+        signoff run signoff/vtc_tile_1500_lp.toml --only frozen,$routed_checks,power,equiv,rtl,goals -j 4
+    step "cluster 1.5 (1.50 GHz) function" verdict build/ci/cluster_1500_lp_function.log \
+        signoff run signoff/vtc_cluster_1500_lp.toml --only lock,design,bench -j 4 \
+        --out build/signoff/ci_cluster_1500_lp_function
+    step "cluster 1.5 (1.50 GHz) flow" make lp-cluster-1500_lp LP_THREADS=4
+    step "cluster 1.5 (1.50 GHz) early" verdict build/ci/cluster_1500_lp_early.log \
+        signoff run signoff/vtc_cluster_1500_lp.toml --early $lp_cluster/3_place.def \
+        --out build/signoff/ci_cluster_1500_lp_early
+    step "cluster 1.5 (1.50 GHz) routed layout and power" verdict build/ci/cluster_1500_lp_routed.log \
+        signoff run signoff/vtc_cluster_1500_lp.toml --only frozen,$routed_checks,power,goals -j 4 \
+        --out build/signoff/ci_cluster_1500_lp_routed
+    step "1.4 (1.50 GHz) layouts, for comparison" make metal-cluster-1500_metal NUM_CORES=4 CLUSTER_CORES=4 \
         METAL_THREADS=4
-    step "cluster 1.3 (1.50 GHz) early" verdict build/ci/cluster_1500_spare_early.log \
-        signoff run signoff/vtc_cluster_1500_spare.toml --early $spare_db/3_place.def \
-        --out build/signoff/ci_cluster_1500_spare_early
-    step "cluster 1.4 (1.50 GHz) routed layout" verdict build/ci/cluster_1500_metal_routed.log \
-        signoff run signoff/vtc_cluster_1500_metal.toml --only frozen,$routed_checks -j 4 \
-        --out build/signoff/ci_cluster_1500_metal_routed
-    step "cluster 1.4 (1.50 GHz) equivalence" make equiv-cluster-1500-metal
-    step "spare cluster equivalence fails on a deep fault" make equiv-cluster-spare-selftest \
-        EQUIV_CLUSTER_DB=$spare_db/6_final.odb
-    step "1.4 (1.50 GHz) scan, reset, SLVT, skew, port registers and flat timing" make metal-own-checks-1500_metal
-    step "1.4 (1.50 GHz) chain lengths as in 1.3" make metal-scan-lengths-1500_metal
-    step "1.3 (1.50 GHz) floorplan targets" make spare-check-floorplan-1500_spare
-    step "1.4 (1.50 GHz) spare groups, used and free" make metal-check-groups-1500_metal
+    step "1.5 (1.50 GHz) scan, reset, SLVT, skew, port registers and flat timing" make lp-own-checks-1500_lp
+    step "1.5 (1.50 GHz) floorplan targets" make lp-check-floorplan-1500_lp
+    step "1.5 (1.50 GHz) spare groups of the new mix" make lp-check-groups-1500_lp
     step "spare group check fails on bad inputs" make check-spares-selftest
-    step "used spare check fails on bad inputs" make check-spares-used-selftest \
-        SPARES_USED_DEF=$metal_tile/6_final.def SPARES_USED_LIST=$metal_tile/spare_used.txt
-    step "1.4 (1.50 GHz) changed masks, base layers equal" make metal-masks-1500_metal
-    step "mask comparison fails on bad inputs" make compare-masks-selftest
+    step "1.5 (1.50 GHz) SLVT cells no more than 1.4's" make lp-check-slvt-count-1500_lp
+    step "SLVT count check fails on a bad input" make lp-check-slvt-count-selftest
+    step "1.5 (1.50 GHz) port-register clock arrival as in 1.4" make lp-check-port-arrival-1500_lp
+    step "port arrival check fails on a bad input" make lp-check-port-arrival-selftest
+    step "power table fails on bad inputs" make power-table-selftest
     echo "$passed $failed" > build/ci/grade_counts
     printf '%s\n' "${failures[@]}" > build/ci/grade_failures
 }
@@ -175,13 +172,14 @@ if [ -f build/ci/grade_counts ]; then
     done < build/ci/grade_failures
 else
     failed=$((failed + 1))
-    failures+=("release 1.4 chain ended without its counts")
+    failures+=("release 1.5 chain ended without its counts")
 fi
 
-# hand-off views of both levels, of release 1.1 and of release 1.4 at 1.50 GHz (the layouts
-# that CI builds), read back and compared with flat timing, their abstracts held against 1.0's
-step "hand-off views" make handoff HANDOFF_RELEASES="eco 1500_metal"
-step "hand-off checks fail on bad inputs" make handoff-selftest HANDOFF_RELEASES="eco 1500_metal"
+# hand-off views of both levels, of release 1.1 and of release 1.5 at 1.50 GHz (the layouts
+# that CI builds), read back and compared with flat timing, their abstracts held against 1.0's,
+# and 1.5's clock arrival and port arcs against 1.4's
+step "hand-off views" make handoff HANDOFF_RELEASES="eco 1500_lp"
+step "hand-off checks fail on bad inputs" make handoff-selftest HANDOFF_RELEASES="eco 1500_lp"
 
 for name in "${failures[@]}"; do
     echo "failed: $name"

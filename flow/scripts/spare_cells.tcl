@@ -19,6 +19,28 @@ set ::spare_mix {
     {tiehi 1 TIEHIx1   -}
 }
 
+# The mix of the base layers after release 1.4: x1 NAND2 and NOR2, and more
+# three-input gates for decodes built from registers
+if {[info exists ::env(SPARE_MIX)] && $::env(SPARE_MIX) eq "next"} {
+    set ::spare_mix {
+        {sdfh  1 SDFHx1    lo}
+        {inv   2 INVxp33   lo}
+        {nand2 4 NAND2x1   hi}
+        {nor2  3 NOR2x1    lo}
+        {nand3 2 NAND3xp33 hi}
+        {nor3  2 NOR3xp33  lo}
+        {aoi21 1 AOI21xp33 lo}
+        {aoi22 1 AOI22xp33 lo}
+        {oai22 1 OAI22xp33 hi}
+        {xor2  1 XOR2xp5   lo}
+        {buf   1 BUFx2     lo}
+        {tielo 1 TIELOx1   -}
+        {tiehi 1 TIEHIx1   -}
+    }
+} elseif {[info exists ::env(SPARE_MIX)] && $::env(SPARE_MIX) ne "1.3"} {
+    error "spare cells: SPARE_MIX is '$::env(SPARE_MIX)', not 1.3 or next"
+}
+
 proc spare_error {message} {
     error "spare cells: $message"
 }

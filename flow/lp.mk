@@ -1,0 +1,236 @@
+# Release 1.5: both grades laid out again from the 1.5 sources, for power
+#
+# The tile and the cluster are synthesized from the copy in build/lp/src and
+# laid out with the 1.0 floorplan, grid, pin, clock and scan scripts, the
+# spare groups of the next base-layer mix, and the power settings below.
+
+LP_TILE_RTL = $(addprefix $(LP_SRC)/,$(TILE_RTL))
+LP_SOURCE_INPUTS = $(CLUSTER_RTL) $(ECO_PATCHES) $(METAL_PATCHES) $(LP_PATCHES)
+LP_CLUSTER_RTL = $(patsubst $(ROOT)/rtl/%,$(ROOT)/$(LP_SRC)/rtl/%,$(CLUSTER_RTL))
+LP_THREADS ?= 8
+
+# Power settings of the tile
+#
+# Synthesis prices switching on the workload: 1% of power is worth 3% of
+# area at 1.50 GHz and 5% at 1.41 GHz, where 3% left the tile 0.3% over its
+# goal (run P2). The 1.4 tree spent half its power in 72 BUFx12f: the tree is built
+# from smaller buffers, with a slew of 60 ps at the registers in place of the
+# libraries' 33 ps, which took 30% of its buffers away. Power recovery
+# downsizes cells on paths with slack after the global-route repairs, and
+# only swaps towards the higher threshold.
+LP_SYNTH_POWER_1500_lp = 3
+LP_SYNTH_POWER_lp = 5
+LP_TILE_CTS_ARGS = -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} -max_slew 60
+LP_TILE_RECOVER_POWER = 50
+LP_TILE_POWER = POWER_RECOVERY_PERCENT=$(LP_TILE_RECOVER_POWER) \
+	POST_GLOBAL_ROUTE_TCL=$(ROOT)/flow/scripts/recover_power.tcl $(LP_POWER_HOOKS)
+
+# Placement, the tree and the repairs price the power of the bench workload,
+# played from a record of the ports (tools/lp_power.mk). The setting lasts
+# one session, so each step that places or sizes sets it again.
+LP_POWER_DIR = $(BUILD)/lp/power
+LP_POWER_HOOKS = $(foreach step,GLOBAL_PLACE RESIZE DETAIL_PLACE REPAIR_TIMING_POST_PLACE FILLCELL, \
+	PRE_$(step)_TCL=$(ROOT)/tools/power_test.tcl)
+
+# $(call lp_tile_flow,VARIANT,TILE_SDC,TILE_FUNC_SDC)
+define lp_tile_flow
+
+LP_$(1)_TILE_SDC = $(2)
+LP_$(1)_TILE_RESULTS = $$(TILE_WORK)/results/asap7/vtc_tile/$(1)
+LP_$(1)_TILE_REPORTS = $$(TILE_WORK)/reports/asap7/vtc_tile/$(1)
+LP_$(1)_TILE_LOGS = $$(TILE_WORK)/logs/asap7/vtc_tile/$(1)
+# CTS_ARGS goes through the environment: on the make command line, a value
+# that starts with a dash reaches the stock flow's own make calls in
+# MAKEFLAGS, where it is read as an option.
+LP_$(1)_TILE_VCD = $$(LP_POWER_DIR)/tile_$(1)_workload.vcd
+LP_$(1)_TILE_ORFS = env POWER_TEST_VCD=$$(ROOT)/$$(LP_$(1)_TILE_VCD) POWER_TEST_SCOPE=vtc_tile_tb/dut \
+	CTS_ARGS='$$(LP_TILE_CTS_ARGS)' $$(LP_ENV_$(1)) $$(TILE_ORFS) NUM_CORES=$$(LP_THREADS) FLOW_VARIANT=$(1) SDC_FILE=$$(ROOT)/$(2) \
+	TILE_SDC_FILE=$$(ROOT)/$(2) $$(LP_TILE_POWER)
+
+# Synthesis of the 1.5 RTL at the grade's period
+$$(LP_$(1)_TILE_RESULTS)/1_2_yosys.v: $$(LP_$(1)_TILE_VCD) \
+		$$(call content,$$(LP_SOURCE_INPUTS) $(2) tools/synth.tcl flow/lp.mk) | $$(LP_SRC)/.applied
+	mkdir -p $$(LP_$(1)_TILE_RESULTS) $$(LP_$(1)_TILE_REPORTS) $$(LP_$(1)_TILE_LOGS)
+	DESIGN_NAME=vtc_tile VERILOG_FILES="$$(LP_TILE_RTL)" VERILOG_PARAMS="LANES=$$(TILE_LANES)" \
+	SDC_FILE=$(2) LIB_FILES="$$(TILE_SYNTH_LIBS)" LEF_FILES="$$(TILE_SYNTH_LEFS)" \
+	DONT_USE="$$(TILE_SYNTH_DONT_USE)" SET_RC_TCL=$$(PLATFORM_DIR)/setRC.tcl \
+	SYNTH_NETLIST=$$@ SYNTH_REPORTS=$$(LP_$(1)_TILE_REPORTS)/synth NUM_CORES=$$(LP_THREADS) \
+	SYNTH_ACTIVITY=$$(LP_$(1)_TILE_VCD) SYNTH_ACTIVITY_SCOPE=vtc_tile_tb/dut SYNTH_POWER=$$(LP_SYNTH_POWER_$(1)) \
+	$$(SYNTHESIZE) > $$(LP_$(1)_TILE_LOGS)/1_2_synth.log 2>&1 \
+		|| (tail -20 $$(LP_$(1)_TILE_LOGS)/1_2_synth.log; exit 1)
+	cp $(2) $$(LP_$(1)_TILE_RESULTS)/1_2_yosys.sdc
+
+$$(LP_$(1)_TILE_RESULTS)/1_synth.odb: $$(LP_$(1)_TILE_RESULTS)/1_2_yosys.v
+	$$(LP_$(1)_TILE_ORFS) do-1_synth
+
+# The spare groups go in after the tap cells
+$$(LP_$(1)_TILE_RESULTS)/2_floorplan.odb: $$(LP_$(1)_TILE_RESULTS)/1_synth.odb $$(call content,flow/vtc_tile/config.mk \
+		flow/pinplan.py flow/scripts/tile_pins.tcl flow/scripts/scan_swap.tcl flow/scripts/tile_pdn.tcl \
+		$$(SPARE_SCRIPT) flow/lp.mk)
+	env POST_TAPCELL_TCL=$$(SPARE_SCRIPT) SPARE_LAYOUT=tile SPARE_GRID=$$(SPARE_TILE_GRID) SPARE_MIX=next \
+		$$(LP_$(1)_TILE_ORFS) do-floorplan
+
+$$(LP_$(1)_TILE_RESULTS)/3_place.odb: $$(LP_$(1)_TILE_RESULTS)/2_floorplan.odb $$(LP_$(1)_TILE_VCD) \
+		$$(call content,flow/scripts/scan_stitch.tcl tools/power_test.tcl flow/lp.mk)
+	$$(LP_$(1)_TILE_ORFS) do-place
+
+$$(LP_$(1)_TILE_RESULTS)/4_cts.odb: $$(LP_$(1)_TILE_RESULTS)/3_place.odb $$(call content,flow/scripts/tile_clock_wires.tcl \
+		flow/scripts/tile_cts_repair.tcl tools/power_test_then.tcl $(2) flow/lp.mk)
+	env POWER_TEST_THEN=$$(ROOT)/flow/scripts/tile_clock_wires.tcl \
+		$$(LP_$(1)_TILE_ORFS) PRE_CTS_TCL=$$(ROOT)/tools/power_test_then.tcl do-cts
+
+$$(LP_$(1)_TILE_RESULTS)/5_1_grt.odb: $$(LP_$(1)_TILE_RESULTS)/4_cts.odb $$(call content,flow/scripts/tile_route_layers.tcl \
+		flow/scripts/recover_power.tcl tools/power_test.tcl tools/power_test_then.tcl flow/lp.mk)
+	env POWER_TEST_THEN=$$(ROOT)/flow/scripts/tile_route_layers.tcl \
+		$$(LP_$(1)_TILE_ORFS) PRE_GLOBAL_ROUTE_TCL=$$(ROOT)/tools/power_test_then.tcl do-5_1_grt
+
+$$(LP_$(1)_TILE_RESULTS)/5_route.odb: $$(LP_$(1)_TILE_RESULTS)/5_1_grt.odb
+	$$(LP_$(1)_TILE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$$(LP_$(1)_TILE_RESULTS)/6_final.odb: $$(LP_$(1)_TILE_RESULTS)/5_route.odb
+	$$(LP_$(1)_TILE_ORFS) do-finish
+
+$$(addprefix $$(LP_$(1)_TILE_RESULTS)/6_final.,def v spef): $$(LP_$(1)_TILE_RESULTS)/6_final.odb
+
+$$(LP_$(1)_TILE_RESULTS)/6_final.gds: $$(LP_$(1)_TILE_RESULTS)/6_final.odb
+	$$(LP_$(1)_TILE_ORFS) do-gds
+
+# Timing of a saved stage at SS and FF
+$$(LP_$(1)_TILE_REPORTS)/%_timing.rpt: $$(LP_$(1)_TILE_RESULTS)/%.odb $$(call content,$(2) flow/scripts/tile_timing.tcl)
+	LIB_FILES_SLOW="$$(call tile_libs,SS)" LIB_FILES_FAST="$$(call tile_libs,FF)" DESIGN_DB=$$< \
+	SDC_IN=$(2) PLATFORM_DIR=$$(PLATFORM_DIR) REPORT_OUT=$$@ \
+	$$(PNR) flow/scripts/tile_timing.tcl > $$(LP_$(1)_TILE_LOGS)/$$*_timing.log 2>&1 \
+		|| (tail -5 $$(LP_$(1)_TILE_LOGS)/$$*_timing.log; exit 1)
+
+# Abstract and timing views for the cluster, in functional mode, one session
+# for each corner
+$$(LP_$(1)_TILE_RESULTS)/vtc_tile_views.sdc: $$(call content,$(2) $(3))
+	{ sed '/^set_driving_cell/d' $(2); sed -n '/^set_case_analysis/p' $(3); } > $$@
+
+$$(LP_$(1)_TILE_RESULTS)/vtc_tile_%.lib: $$(LP_$(1)_TILE_RESULTS)/6_final.odb \
+		$$(LP_$(1)_TILE_RESULTS)/vtc_tile_views.sdc $$(call content,flow/scripts/tile_views.tcl)
+	LIB_FILES="$$(call tile_libs,$$(TILE_CORNER_$$*))" DESIGN_DB=$$< SPEF_IN=$$(LP_$(1)_TILE_RESULTS)/6_final.spef \
+	SDC_IN=$$(LP_$(1)_TILE_RESULTS)/vtc_tile_views.sdc \
+	PLATFORM_DIR=$$(PLATFORM_DIR) VIEW_CORNER=$$* LIB_OUT=$$@ \
+	$$(if $$(filter slow,$$*),LEF_OUT=$$(LP_$(1)_TILE_RESULTS)/vtc_tile.lef) \
+	$$(PNR) flow/scripts/tile_views.tcl > $$(LP_$(1)_TILE_LOGS)/views_$$*.log 2>&1 \
+		|| (tail -5 $$(LP_$(1)_TILE_LOGS)/views_$$*.log; exit 1)
+
+$$(LP_$(1)_TILE_RESULTS)/vtc_tile.lef: $$(LP_$(1)_TILE_RESULTS)/vtc_tile_slow.lib
+
+# Placed tile, for the floorplan and spare checks
+$$(TILE_WORK)/placed_$(1).def: $$(LP_$(1)_TILE_RESULTS)/3_place.odb
+	DESIGN_DB=$$< DEF_OUT=$$@ $$(PNR) flow/scripts/write_def.tcl
+
+.PHONY: lp-tile-place-$(1) lp-tile-grt-$(1) lp-tile-$(1) lp-tile-timing-$(1)
+lp-tile-place-$(1): lp-src $$(LP_$(1)_TILE_RESULTS)/3_place.odb $$(TILE_WORK)/placed_$(1).def
+lp-tile-grt-$(1): lp-tile-place-$(1) $$(LP_$(1)_TILE_RESULTS)/5_1_grt.odb
+lp-tile-$(1): lp-tile-grt-$(1) lp-faults $$(LP_$(1)_TILE_RESULTS)/6_final.gds \
+	$$(addprefix $$(LP_$(1)_TILE_RESULTS)/,vtc_tile_slow.lib vtc_tile_typical.lib vtc_tile_fast.lib vtc_tile.lef)
+lp-tile-timing-$(1): $$(foreach stage,3_place 4_cts 5_1_grt 6_final,$$(LP_$(1)_TILE_REPORTS)/$$(stage)_timing.rpt)
+
+endef
+
+$(eval $(call lp_tile_flow,1500_lp,constraints/vtc_tile_1500.sdc,constraints/vtc_tile_1500_func.sdc))
+$(eval $(call lp_tile_flow,lp,constraints/vtc_tile.sdc,constraints/vtc_tile_func.sdc))
+
+LP_PERIOD_1500_lp = 0.666
+LP_PERIOD_lp = 0.709
+LP_FUNC_SDC_1500_lp = constraints/vtc_tile_1500_func.sdc
+LP_FUNC_SDC_lp = constraints/vtc_tile_func.sdc
+
+# Power settings of the cluster
+#
+# The top's tree keeps its skew bound and is built from the same smaller
+# buffers as the tiles'. Its own logic is priced like the tile's.
+LP_CLUSTER_CTS_ARGS = -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} -max_skew 40 -may_skew 0 \
+	-max_slew 60
+# The end columns keep the widths of the 1.0 floorplan, and with them the
+# outline and the bump feed points of the sign-off configurations. The 1.5
+# netlists fill them to 45% in place of 44%.
+LP_CLUSTER_FLOORPLAN_ARGS = $(CLUSTER_FLOORPLAN_ARGS) --column-widths 27.648 23.328
+LP_CLUSTER_SYNTH_POWER_1500_lp = 3
+LP_CLUSTER_SYNTH_POWER_lp = 3
+
+# $(call lp_cluster_flow,VARIANT,CLUSTER_SDC)
+define lp_cluster_flow
+
+LP_$(1)_CLUSTER_SDC = $$(ROOT)/$(2)
+LP_$(1)_CLUSTER_RESULTS = $$(CLUSTER_WORK)/results/asap7/vtc_cluster/$(1)
+LP_$(1)_CLUSTER_REPORTS = $$(CLUSTER_WORK)/reports/asap7/vtc_cluster/$(1)
+LP_$(1)_CLUSTER_FLOORPLAN_DIR = $$(CLUSTER_WORK)/floorplan_$(1)
+LP_$(1)_TILE_VIEWS = $$(ROOT)/$$(LP_$(1)_TILE_RESULTS)
+LP_$(1)_CLUSTER_VCD = $$(LP_POWER_DIR)/cluster_$(1)_workload.vcd
+LP_$(1)_CLUSTER_ORFS = env POWER_TEST_VCD=$$(ROOT)/$$(LP_$(1)_CLUSTER_VCD) POWER_TEST_SCOPE=vtc_cluster_tb/dut \
+	CTS_ARGS='$$(LP_CLUSTER_CTS_ARGS)' \
+	$$(ORFS) DESIGN_CONFIG=$$(CLUSTER_CONFIG) WORK_HOME=$$(CLUSTER_WORK) NUM_CORES=$$(LP_THREADS) \
+	FLOW_VARIANT=$(1) CLUSTER_FLOORPLAN_DIR=$$(LP_$(1)_CLUSTER_FLOORPLAN_DIR) TILE_VIEWS=$$(LP_$(1)_TILE_VIEWS) \
+	TILE_LEF=$$(LP_$(1)_TILE_VIEWS)/vtc_tile.lef TILE_LIB_SLOW=$$(LP_$(1)_TILE_VIEWS)/vtc_tile_slow.lib \
+	TILE_LIB_FAST=$$(LP_$(1)_TILE_VIEWS)/vtc_tile_fast.lib SDC_FILE=$$(LP_$(1)_CLUSTER_SDC) \
+	CLUSTER_SDC_FILE=$$(LP_$(1)_CLUSTER_SDC) DONT_USE_CELLS="$$(GRADE_CLUSTER_DONT_USE)" \
+	POWER_RECOVERY_PERCENT=$$(LP_TILE_RECOVER_POWER) POST_GLOBAL_ROUTE_TCL=$$(ROOT)/flow/scripts/recover_power.tcl \
+	$$(LP_POWER_HOOKS)
+
+# Synthesis of the 1.5 RTL against the 1.5 tile's views
+$$(LP_$(1)_CLUSTER_RESULTS)/1_2_yosys.v: $$(LP_$(1)_TILE_RESULTS)/vtc_tile_slow.lib $$(LP_$(1)_CLUSTER_VCD) \
+		$$(call content,$$(LP_SOURCE_INPUTS) $(2) tools/cluster_synth.tcl flow/lp.mk) | $$(LP_SRC)/.applied
+	mkdir -p $$(LP_$(1)_CLUSTER_RESULTS) $$(LP_$(1)_CLUSTER_REPORTS)
+	DESIGN_NAME=vtc_cluster VERILOG_FILES="$$(LP_CLUSTER_RTL)" SDC_FILE=$$(LP_$(1)_CLUSTER_SDC) \
+	LIB_FILES="$$(CLUSTER_LIBS)" BLOCK_LIB_FILES=$$(LP_$(1)_TILE_VIEWS)/vtc_tile_slow.lib SYNTH_BLACKBOXES=vtc_tile \
+	LEF_FILES="$$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $$(CLUSTER_CELL_LEFS) $$(LP_$(1)_TILE_VIEWS)/vtc_tile.lef" \
+	DONT_USE="$$(GRADE_CLUSTER_DONT_USE)" SET_RC_TCL=$$(PLATFORM_DIR)/setRC.tcl \
+	SYNTH_NETLIST=$$@ SYNTH_REPORTS=$$(LP_$(1)_CLUSTER_REPORTS) NUM_CORES=$$(LP_THREADS) \
+	SYNTH_ACTIVITY=$$(ROOT)/$$(LP_$(1)_CLUSTER_VCD) SYNTH_ACTIVITY_SCOPE=vtc_cluster_tb/dut \
+	SYNTH_POWER=$$(LP_CLUSTER_SYNTH_POWER_$(1)) \
+	$$(CLUSTER_SYNTHESIZE) > $$(LP_$(1)_CLUSTER_REPORTS)/synth.log 2>&1 \
+		|| (tail -20 $$(LP_$(1)_CLUSTER_REPORTS)/synth.log; exit 1)
+	cp $$(LP_$(1)_CLUSTER_SDC) $$(LP_$(1)_CLUSTER_RESULTS)/1_2_yosys.sdc
+
+$$(LP_$(1)_CLUSTER_FLOORPLAN_DIR)/floorplan.tcl: $$(LP_$(1)_CLUSTER_RESULTS)/1_2_yosys.v $$(LP_$(1)_TILE_RESULTS)/vtc_tile.lef \
+		$$(call content,$$(ROOT)/flow/cluster_floorplan.py $$(CLUSTER_CONFIG) $$(CLUSTER_POWER_SOURCES) flow/lp.mk)
+	$$(PYTHON) $$(ROOT)/flow/cluster_floorplan.py --tile-lef $$(LP_$(1)_TILE_VIEWS)/vtc_tile.lef \
+		$$(foreach lef,$$(CLUSTER_CELL_LEFS),--cell-lef $$(lef)) --netlist $$(LP_$(1)_CLUSTER_RESULTS)/1_2_yosys.v \
+		--out $$(LP_$(1)_CLUSTER_FLOORPLAN_DIR) --sources $$(LP_$(1)_CLUSTER_FLOORPLAN_DIR)/power.toml \
+		$$(LP_CLUSTER_FLOORPLAN_ARGS) | tee $$(LP_$(1)_CLUSTER_REPORTS)/floorplan.txt
+	cmp $$(LP_$(1)_CLUSTER_FLOORPLAN_DIR)/power.toml $$(CLUSTER_POWER_SOURCES)
+
+# The spare groups go in after the tap cells
+$$(LP_$(1)_CLUSTER_RESULTS)/2_floorplan.odb: $$(LP_$(1)_CLUSTER_RESULTS)/1_2_yosys.v \
+		$$(LP_$(1)_CLUSTER_FLOORPLAN_DIR)/floorplan.tcl $$(LP_$(1)_TILE_RESULTS)/vtc_tile_fast.lib \
+		$$(call content,$$(CLUSTER_CONFIG) $$(CLUSTER_FLOORPLAN_SCRIPTS) $$(SPARE_SCRIPT) flow/lp.mk)
+	env POST_TAPCELL_TCL=$$(SPARE_SCRIPT) SPARE_LAYOUT=cluster SPARE_MIX=next $$(LP_$(1)_CLUSTER_ORFS) do-1_synth do-floorplan
+
+$$(LP_$(1)_CLUSTER_RESULTS)/3_place.def: $$(LP_$(1)_CLUSTER_RESULTS)/2_floorplan.odb \
+		$$(call content,$$(CLUSTER_PLACE_SCRIPTS) tools/power_test.tcl flow/lp.mk)
+	$$(LP_$(1)_CLUSTER_ORFS) do-place
+	cat $$(LP_$(1)_CLUSTER_REPORTS)/3_place_cells.txt $$(LP_$(1)_CLUSTER_REPORTS)/3_place_wns.txt \
+		$$(LP_$(1)_CLUSTER_REPORTS)/3_place_tns.txt
+
+$$(LP_$(1)_CLUSTER_RESULTS)/4_cts.odb: $$(LP_$(1)_CLUSTER_RESULTS)/3_place.def \
+		$$(call content,$$(CLUSTER_CTS_SCRIPTS) $$(LP_$(1)_CLUSTER_SDC) tools/power_test_then.tcl flow/lp.mk)
+	env POWER_TEST_THEN=$$(ROOT)/flow/scripts/cluster_clock_wires.tcl \
+		$$(LP_$(1)_CLUSTER_ORFS) PRE_CTS_TCL=$$(ROOT)/tools/power_test_then.tcl do-cts
+
+$$(LP_$(1)_CLUSTER_RESULTS)/5_1_grt.odb: $$(LP_$(1)_CLUSTER_RESULTS)/4_cts.odb $$(call content,flow/scripts/cluster_route_layers.tcl \
+		flow/scripts/recover_power.tcl tools/power_test.tcl tools/power_test_then.tcl flow/lp.mk)
+	env POWER_TEST_THEN=$$(ROOT)/flow/scripts/cluster_route_layers.tcl \
+		$$(LP_$(1)_CLUSTER_ORFS) PRE_GLOBAL_ROUTE_TCL=$$(ROOT)/tools/power_test_then.tcl do-5_1_grt
+
+$$(LP_$(1)_CLUSTER_RESULTS)/5_route.odb: $$(LP_$(1)_CLUSTER_RESULTS)/5_1_grt.odb
+	$$(LP_$(1)_CLUSTER_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$$(LP_$(1)_CLUSTER_RESULTS)/6_final.def: $$(LP_$(1)_CLUSTER_RESULTS)/5_route.odb $$(call content,flow/scripts/cluster_mesh_rc.tcl)
+	$$(LP_$(1)_CLUSTER_ORFS) do-finish
+
+$$(LP_$(1)_CLUSTER_RESULTS)/6_final.gds: $$(LP_$(1)_CLUSTER_RESULTS)/6_final.def $$(LP_$(1)_TILE_RESULTS)/6_final.gds
+	$$(LP_$(1)_CLUSTER_ORFS) do-gds
+
+.PHONY: lp-cluster-place-$(1) lp-cluster-grt-$(1) lp-cluster-$(1)
+lp-cluster-place-$(1): lp-tile-$(1) $$(LP_$(1)_CLUSTER_RESULTS)/3_place.def
+lp-cluster-grt-$(1): lp-cluster-place-$(1) $$(LP_$(1)_CLUSTER_RESULTS)/5_1_grt.odb
+lp-cluster-$(1): lp-cluster-grt-$(1) $$(LP_$(1)_CLUSTER_RESULTS)/6_final.def $$(LP_$(1)_CLUSTER_RESULTS)/6_final.gds
+
+endef
+
+$(eval $(call lp_cluster_flow,1500_lp,constraints/vtc_cluster_1500.sdc))
+$(eval $(call lp_cluster_flow,lp,constraints/vtc_cluster.sdc))

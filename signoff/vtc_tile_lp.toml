@@ -1,0 +1,154 @@
+# vtc_tile release 1.5, 1.41 GHz: both levels laid out again for power, with the 1.4 function
+include = "signoff/vtc_tile.limits.toml"
+name = "vtc_tile-lp"
+design = "designs/vtc_tile_lp.json"
+
+[vars]
+base = "build/vtc_tile/results/asap7/vtc_tile/base"
+lp = "build/vtc_tile/results/asap7/vtc_tile/lp"
+
+[files]
+synth = "$lp/1_2_yosys.v"
+def = "$lp/6_final.def"
+gds = "$lp/6_final.gds"
+
+# A new layout of the same abstract: ports, pins, pin order and outline stay
+# those of the 1.0 tile.
+[frozen]
+start = "$base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
+# Power on the bench workload, at least 10% below release 1.4's
+[[goal]]
+figure = "power_mw"
+max = 7.59
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/vtc_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vtc_tile_shift.sdc"]
+
+# Port budgets, from the mean clock arrival at the tile's registers. The
+# hop and control budgets are derived in constraints/vtc_tile.sdc.
+[[timing.port]]
+name = "*"
+input_ns = [-0.03, 0.33]
+output_ns = [0.0, 0.33]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "w_*"
+input_ns = [-0.03, 0.38]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "e_*"
+input_ns = [-0.03, 0.38]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [-0.03, 0.38]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [-0.03, 3.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 3.0]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan and the chains are stitched after global placement"
+
+# Configuration bus bits that no register holds
+[[allow]]
+what = "constant_output"
+names = ["cfg_rdata[17]", "cfg_rdata[18]", "cfg_rdata[19]", "cfg_rdata[20]", "cfg_rdata[21]", "cfg_rdata[22]", "cfg_rdata[23]", "cfg_rdata[24]", "cfg_rdata[25]", "cfg_rdata[26]", "cfg_rdata[27]", "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[30]", "cfg_rdata[31]"]
+reason = "the widest register is a 17-bit operation word, so read data bits 31:17 are always 0 (Interface, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the widest register is a 17-bit operation word, so write data bits 31:17 are never stored (Interface, Registers)"
+
+# Faults that the bench must catch: the 1.0 and 1.1 faults on the 1.4
+# sources, and faults of the change
+
+[[fault]]
+patch = "build/lp/faults/swap_slow.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/lp/faults/round_truncates.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/lp/faults/drain_gaps.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/lp/faults/running_write_kept.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/lp/faults/last_unchecked.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/lp/faults/saturate_unqualified.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/lp/faults/saturate_clear_wins.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/lp/faults/saturate_follows_result.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/lp/faults/saturate_minus_32769.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/lp/faults/saturate_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/lp/faults/saturate_overflow_any_kind.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/lp/faults/saturate_overflow_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/lp/faults/saturate_overflow_unqualified.patch"
+fails = "bench"
+
+# Faults of the power changes
+[[fault]]
+patch = "build/lp/faults/store_landing_zero.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/lp/faults/shift_source_inverted.patch"
+fails = "bench"
