@@ -13,14 +13,18 @@ LP_THREADS ?= 8
 #
 # Synthesis prices switching on the workload: 1% of power is worth 3% of
 # area at 1.50 GHz and 5% at 1.41 GHz, where 3% left the tile 0.3% over its
-# goal (run P2). The 1.4 tree spent half its power in 72 BUFx12f: the tree is built
-# from smaller buffers, with a slew of 60 ps at the registers in place of the
-# libraries' 33 ps, which took 30% of its buffers away. Power recovery
-# downsizes cells on paths with slack after the global-route repairs, and
-# only swaps towards the higher threshold.
+# goal (run P2). The tree aims at a slew of 60 ps at the registers in place of
+# the libraries' 33 ps, which takes a quarter of its buffers away. At
+# 1.41 GHz it is built from buffers up to BUFx8. At 1.50 GHz that tree came
+# 11 ps later than 1.4's, and the cluster's port registers 18 ps later with
+# it, so BUFx12f stays in the list there. Power recovery downsizes cells on
+# paths with slack after the global-route repairs, and only swaps towards the
+# higher threshold.
 LP_SYNTH_POWER_1500_lp = 3
 LP_SYNTH_POWER_lp = 5
-LP_TILE_CTS_ARGS = -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} -max_slew 60
+LP_TILE_CTS_ARGS_lp = -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} -max_slew 60
+LP_TILE_CTS_ARGS_1500_lp = -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+	-max_slew 60
 LP_TILE_RECOVER_POWER = 50
 LP_TILE_POWER = POWER_RECOVERY_PERCENT=$(LP_TILE_RECOVER_POWER) \
 	POST_GLOBAL_ROUTE_TCL=$(ROOT)/flow/scripts/recover_power.tcl $(LP_POWER_HOOKS)
@@ -44,7 +48,7 @@ LP_$(1)_TILE_LOGS = $$(TILE_WORK)/logs/asap7/vtc_tile/$(1)
 # MAKEFLAGS, where it is read as an option.
 LP_$(1)_TILE_VCD = $$(LP_POWER_DIR)/tile_$(1)_workload.vcd
 LP_$(1)_TILE_ORFS = env POWER_TEST_VCD=$$(ROOT)/$$(LP_$(1)_TILE_VCD) POWER_TEST_SCOPE=vtc_tile_tb/dut \
-	CTS_ARGS='$$(LP_TILE_CTS_ARGS)' $$(LP_ENV_$(1)) $$(TILE_ORFS) NUM_CORES=$$(LP_THREADS) FLOW_VARIANT=$(1) SDC_FILE=$$(ROOT)/$(2) \
+	CTS_ARGS='$$(LP_TILE_CTS_ARGS_$(1))' $$(LP_ENV_$(1)) $$(TILE_ORFS) NUM_CORES=$$(LP_THREADS) FLOW_VARIANT=$(1) SDC_FILE=$$(ROOT)/$(2) \
 	TILE_SDC_FILE=$$(ROOT)/$(2) $$(LP_TILE_POWER)
 
 # Synthesis of the 1.5 RTL at the grade's period
@@ -143,8 +147,10 @@ LP_FUNC_SDC_lp = constraints/vtc_tile_func.sdc
 #
 # The top's tree keeps its skew bound and is built from the same smaller
 # buffers as the tiles'. Its own logic is priced like the tile's.
-LP_CLUSTER_CTS_ARGS = -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} -max_skew 40 -may_skew 0 \
+LP_CLUSTER_CTS_ARGS_lp = -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} -max_skew 40 -may_skew 0 \
 	-max_slew 60
+LP_CLUSTER_CTS_ARGS_1500_lp = -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+	-max_skew 40 -may_skew 0 -max_slew 60
 # The end columns keep the widths of the 1.0 floorplan, and with them the
 # outline and the bump feed points of the sign-off configurations. The 1.5
 # netlists fill them to 45% in place of 44%.
@@ -162,7 +168,7 @@ LP_$(1)_CLUSTER_FLOORPLAN_DIR = $$(CLUSTER_WORK)/floorplan_$(1)
 LP_$(1)_TILE_VIEWS = $$(ROOT)/$$(LP_$(1)_TILE_RESULTS)
 LP_$(1)_CLUSTER_VCD = $$(LP_POWER_DIR)/cluster_$(1)_workload.vcd
 LP_$(1)_CLUSTER_ORFS = env POWER_TEST_VCD=$$(ROOT)/$$(LP_$(1)_CLUSTER_VCD) POWER_TEST_SCOPE=vtc_cluster_tb/dut \
-	CTS_ARGS='$$(LP_CLUSTER_CTS_ARGS)' \
+	CTS_ARGS='$$(LP_CLUSTER_CTS_ARGS_$(1))' \
 	$$(ORFS) DESIGN_CONFIG=$$(CLUSTER_CONFIG) WORK_HOME=$$(CLUSTER_WORK) NUM_CORES=$$(LP_THREADS) \
 	FLOW_VARIANT=$(1) CLUSTER_FLOORPLAN_DIR=$$(LP_$(1)_CLUSTER_FLOORPLAN_DIR) TILE_VIEWS=$$(LP_$(1)_TILE_VIEWS) \
 	TILE_LEF=$$(LP_$(1)_TILE_VIEWS)/vtc_tile.lef TILE_LIB_SLOW=$$(LP_$(1)_TILE_VIEWS)/vtc_tile_slow.lib \
