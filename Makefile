@@ -43,6 +43,7 @@ include scripts/spares.mk
 include scripts/masks.mk
 include scripts/power.mk
 include scripts/workload.mk
+include scripts/lp_checks.mk
 include tools/equiv.mk
 include flow/handoff.mk
 

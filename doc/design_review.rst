@@ -531,3 +531,70 @@ timing, and found five cases.
      - The specification says that the bit records the saturation event,
        so a program reads SATURATE before it clears it inside a chain.
      - bench phases ``clear_before_writeback`` and ``limit_shifts``
+
+An eighth review read the plan for release 1.5, power recovery at both
+grades, with the power of release 1.4 measured in run P1, and found five
+cases.
+
+.. list-table:: Eighth review
+   :header-rows: 1
+   :widths: 6 8 34 34 18
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covering test or run
+   * - R8-1
+     - medium
+     - The own check was to hold the SLVT share to 1.4's. The share is SLVT
+       cells over all cells, so taking out LVT repair and hold buffers
+       raises it with no swap at all, and the check would fail a correct
+       layout or keep useless buffers.
+     - The own check bounds the count of SLVT cells at each level and grade
+       by 1.4's, beside the locked 28% share.
+     - ``lp-check-slvt-count-V`` on all four 1.5 layouts, and its self-test
+   * - R8-2
+     - medium
+     - A new enable that is low only when D already equals Q keeps 1.4's
+       value in every reachable state, but a register-matched proof takes
+       Q as free and reports a counterexample. The bench is locked, so no
+       assertion can stand in.
+     - Each register whose enable changes gets a proof of its invariant on
+       the 1.5 RTL first, and the matched proof of the 1.5 RTL against the
+       1.4 RTL runs under those invariants. The specification lists the
+       registers and their invariants.
+     - ``make proof-lp``, and ``proof-lp-selftest`` with the fault that
+       drops ``start`` from the swap counters' gate, which sign-off's
+       ``faults`` of the cluster configurations carries too
+   * - R8-3
+     - medium
+     - A new tile tree moves each tile's insertion delay, the top follows
+       it, and the cluster's mean arrival at its stream port registers
+       moves with it. A chip that keeps 1.4's fabric balance then loses
+       that amount of setup on one fabric edge and of hold at FF on the
+       other.
+     - The top's latency absorbs the tile's change: the mean arrival at
+       the cluster's port registers stays within 10 ps of 1.4's at SS and
+       FF in each grade, and the hand-off compares the Liberty clock
+       latency and stream port arcs with 1.4's.
+     - ``lp-check-port-arrival-V`` with its self-test, and the hand-off's
+       release comparison (``make handoff``)
+   * - R8-4
+     - low
+     - Tile goals rounded up to 7.60 and 8.31 mW would pass at 9.95% and
+       9.97% savings, and with the tiles at goal the cluster's own logic
+       must save about 10.5%, which the plan did not state.
+     - Tile goals of 7.59 and 8.30 mW; the specification states the
+       own-logic saving that the cluster goal implies.
+     - sign-off ``power_mw`` and ``goals`` of all four 1.5 configurations
+   * - R8-5
+     - low
+     - The stimulus copies that the benches read are not locked. A payload
+       with the same beats and fewer toggles keeps every cycle count, busy
+       figure, window and period, and cuts data power with no check to
+       catch it.
+     - An own check compares the MD5 of each stimulus copy that the
+       workload reads, the benches and workload runs, and the ``[power]``
+       settings of the four 1.5 configurations with 1.4's, in CI too.
+     - ``make check-workload`` and ``check-workload-selftest``

@@ -19,6 +19,10 @@ SPARES_CLUSTER_LEFS ?= $(SPARES_TILE_LEFS) $(SPARES_TILE_LEF)
 SPARES_SELFTEST_DEF ?= $(BUILD)/vtc_tile/placed_$(SPARES_VARIANT).def
 SPARES_CHECK = $(PYTHON) scripts/check_spares.py
 
+# The groups' mix of cells, as check_spares.py names it. Left empty, the
+# script takes the 1.3 mix.
+SPARES_MIX ?=
+
 .PHONY: check-spares-tile check-spares-cluster check-spares-selftest check-spares-used-selftest
 
 # $(1) file that must exist, $(2) what it is
@@ -35,7 +39,7 @@ endef
 # after the DEF's folder and file.
 define spares_run
 	@$(call spares_need,$(2),$(1) DEF)
-	$(SPARES_CHECK) $(1) $(2) $(addprefix --lef ,$(3)) \
+	$(SPARES_CHECK) $(1) $(2) $(addprefix --lef ,$(3)) $(if $(SPARES_MIX),--mix $(SPARES_MIX)) \
 		--table $(SPARES_WORK)/$(1)_$(notdir $(patsubst %/,%,$(dir $(2))))_$(notdir $(basename $(2)))_groups.rst
 
 endef
