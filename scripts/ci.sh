@@ -40,6 +40,8 @@ step "port register check fails on bad inputs" make check-ports-selftest
 step "tile pin order" make check-pin-order
 step "sequencer proof" make proof-sequencer
 step "sequencer proof fails on a bad input" make proof-sequencer-selftest
+step "run control through a tile reset, proof on the 1.5 copy" make proof-run-reset RUN_RESET_COPIES=lp
+step "run control proof fails on bad inputs" make proof-run-reset-selftest
 
 # The routed layouts' checks: legal placement and macros, a whole grid, routing
 # without opens or shorts, extracted parasitics, slack in every mode and corner,
