@@ -34,6 +34,7 @@ include flow/lp.mk
 include tools/lp_power.mk
 include formal/model.mk
 include formal/proof.mk
+include formal/lp.mk
 include tools/checks.mk
 include scripts/checks.mk
 include tools/flat.mk

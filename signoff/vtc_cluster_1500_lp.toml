@@ -246,3 +246,11 @@ fails = "bench"
 [[fault]]
 patch = "build/lp/faults/push_beat_on_bypass.patch"
 fails = "bench"
+
+# The fault that drops START from the swap counters' gate enable must fail
+# the invariant proof (make proof-lp), which the register-matched proof of
+# the 1.5 RTL against the 1.4 RTL relies on
+[[fault]]
+patch = "build/lp/faults/swaps_gate_without_start.patch"
+command = "make proof-lp"
+says = "FAIL lp_swaps_hold: counterexample to the swap-count invariant"
