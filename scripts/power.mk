@@ -42,3 +42,20 @@ power-table-selftest:
 		fi; \
 	done
 	@echo "PASS power table self-test: each broken copy stopped the script"
+
+# Release 1.5 from its sign-off runs (make signoff), each beside release 1.4's
+# run of the same level and grade
+LP_POWER_PAIRS = vtc_tile-lp:vtc_tile-metal vtc_tile-1500-lp:vtc_tile-1500-metal \
+	vtc_cluster-lp:vtc_cluster-metal vtc_cluster-1500-lp:vtc_cluster-1500-metal
+
+.PHONY: power-tables-1.5
+power-tables-1.5:
+	mkdir -p $(POWER_TABLES)
+	for pair in $(LP_POWER_PAIRS); do \
+		after=$${pair%%:*}; before=$${pair##*:}; \
+		test -f $(BUILD)/signoff/$$after/report.json || { echo "no sign-off run of $$after"; exit 1; }; \
+		test -f $(BUILD)/signoff/power_$$before/report.json || { echo "no power run of $$before (make power-tables-1.4)"; exit 1; }; \
+		$(PYTHON) scripts/power_table.py $(BUILD)/signoff/$$after --name $$after --out $(POWER_TABLES)/$$after.rst || exit 1; \
+		$(PYTHON) scripts/power_table.py $(BUILD)/signoff/$$after --before $(BUILD)/signoff/power_$$before \
+			--name $$after --out $(POWER_TABLES)/$$after-against-1.4.rst || exit 1; \
+	done
