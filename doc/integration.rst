@@ -140,6 +140,26 @@ grades (``build/masks/<grade>.rpt`` from ``make metal-masks-<grade>``), so
 wafers of a 1.3 grade held after M1 can take 1.4. The cluster's own spare
 groups are all free.
 
+Release 1.5
+-----------
+
+Release 1.5 has the function of release 1.4 and spends less power on the
+same work. Both levels of both grades are laid out again, with new base
+layers (folders ``lp`` at 1.41 GHz and ``1500_lp`` at 1.50 GHz). The
+outlines, pins, pin order and abstracts are those of release 1.0, and each
+grade keeps its constraints and budgets, so a chip that integrated a grade
+of 1.4 takes every view of 1.5 of that grade (GDS, netlists, SPEF, Liberty)
+and keeps its floorplan, grid, constraints and abstract.
+
+The cluster's mean clock arrival at its stream port registers stays within
+10 ps of release 1.4's at SS and FF in each grade, so a chip keeps its
+balance of the frame fabric. ``make handoff`` compares the Liberty views'
+mean register arrival and every stream port's arcs with those of 1.4 of the
+same grade (``build/handoff/<grade>/previous_release.txt``), beside the
+abstracts against 1.0's. The spare groups take the mix of 21 cells with
+x1 NAND2 and NOR2 (Specification, "Spare mix for the next base-layer
+release"), placed by the same grid as in 1.3.
+
 Hand-off views
 --------------
 

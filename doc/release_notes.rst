@@ -8,6 +8,35 @@ release commit, and its figures come from an earlier ``make signoff
 SIGNOFF_ARGS=--record`` run named in its section. The run records are in
 ``runs/``, with a table of all runs in ``runs/index.rst``.
 
+Release 1.5
+-----------
+
+Release 1.5 spends at least 10% less power than release 1.4 on the bench
+workload, at both grades and both levels, with the function, outlines,
+pins, abstracts, constraints and budgets of release 1.4 (Specification,
+"Release 1.5: power recovery"). Both levels of both grades are laid out
+again with new base layers. The RTL changes hold the store's and the
+credit buffers' FIFO write data low unless an entry is written, keep the
+lanes' shifter still outside SH loads and put the swap counters behind
+clock gates (``eco/lp/rtl.patch``). Synthesis and the layout steps price
+the workload's switching, the clock tree is built with fewer and smaller
+buffers at a slew of 60 ps, and power recovery downsizes cells on paths
+with slack. The spare groups take the next mix.
+
+Run P1 measured release 1.4 by class, unit and register group, run P2
+recorded each change with its power and slack, and run P3 (``make signoff
+SIGNOFF_ARGS=--record`` from a clean checkout of ``409c0c1``, run alone,
+99 minutes) passed all four configurations: tile 7.457 and 8.030 mW,
+cluster 96.9 and 104.2 mW, against goals of 7.59, 8.30, 99.8 and 108.8 mW.
+The 1.0, 1.3 and 1.4 DEFs rebuilt with their recorded MD5s in that run.
+The figures of both grades are in the README until the next release. The
+release bars have not yet run on a release commit.
+
+For a chip, release 1.5 of a grade takes the place of release 1.4 of that
+grade with the same floorplan, constraints and abstract, and the cluster's
+stream port registers keep their clock arrival within 10 ps of 1.4's
+(Integration notes, "Release 1.5").
+
 Release 1.4
 -----------
 
@@ -593,6 +622,34 @@ Closed items
 
 These items were closed in the course of the releases, newest first. The
 items still open are listed in the README, under "Status".
+
+- Cluster mutant 98 (a tile's ``run_q`` and ``stop_q`` keep no reset),
+  which survived since run C4, is proved unobservable in mission mode by
+  ``make proof-run-reset``, on the RTL of release 1.0 and the copies of
+  releases 1.1 to 1.3, 1.4 and 1.5. The strip registers the core reset into
+  each column's reset at the same edge at which the controller clears
+  ``ctl_run`` and ``ctl_stop``, and then adds a register of its own to
+  those, so a released tile still sees ``ctl_run`` (or ``ctl_stop``) high at
+  the first edge of a reset, and both are low from the second edge on. Run
+  C4's reason, that the strip holds ``ctl_run`` low through every reset, was
+  wrong in that detail. A proof on the cluster with free tiles (PDR) shows
+  this for all twelve tiles, and that every tile reset lasts at least two
+  edges, with the reset applied at power-up and no reset pulse shorter than
+  two edges. A miter of the tile against the mutant, both starting in the
+  same state when the power-up reset reaches the tiles, runs under that run
+  control with ``scan_en`` low and shows by k-induction that their outputs
+  agree in every cycle: the mutant starts a pass for one cycle inside the
+  reset, which only reloads the fetched word and the stream units' vectors,
+  and the next start loads them again before they are read. The rest of the
+  cluster is the same in both, so its pins cannot differ.
+  ``make proof-run-reset-selftest`` plants a controller that keeps
+  ``ctl_run`` through a reset, which the cluster proof catches with a
+  counterexample, and runs the miter without the run-control assumption,
+  which also ends in a counterexample. Scan mode and the first four cycles
+  after power-up are not covered, and two steps are argued by hand: that
+  the cluster proof's guarantees are the miter's assumptions, and that equal
+  tile outputs give equal cluster pins. The proof takes about four minutes a
+  copy; CI runs it on the 1.5 copy.
 
 - Release 1.4 is signed off at both grades and both levels with the release
   bars (run M3, commit ``c0369a7``), recorded in run M2 from a clean

@@ -969,3 +969,178 @@ NAND3           1 ``xp33``     2 ``xp33``
 NOR3            1 ``xp33``     2 ``xp33``
 other cells     as in 1.3      as in 1.3
 =============== ============== ==============
+
+Release 1.5: power recovery
+---------------------------
+
+Release 1.5 lays out both levels of both grades again, with new base
+layers, to spend at least 10% less power than release 1.4 on the bench
+workload at TT. The function is release 1.4's, and the outlines, pins, pin
+order, abstracts, each grade's constraints and budgets and the locked
+limits stay as released. The goals are sign-off's ``power_mw`` of 7.59 mW
+(tile) and 99.8 mW (cluster) at 1.41 GHz, and 8.30 mW and 108.8 mW at
+1.50 GHz. Sign-off adds each tile's own figure twelve times to the
+cluster's own logic, so with the tiles exactly at their goals the
+cluster's own logic must save about 10.5% (9.62 to 8.60 mW at 1.41 GHz,
+10.14 to 9.08 mW at 1.50 GHz).
+
+The workload is release 1.4's. The 1.5 benches are the 1.4 benches and read
+the same stimulus copies, and ``make check-workload`` compares those copies
+with release 1.4's by MD5, together with the benches, the workload run and
+its period, and the ``[power]`` settings of each 1.5 configuration against
+its 1.4 configuration.
+
+Where the power went
+~~~~~~~~~~~~~~~~~~~~
+
+Run P1 split release 1.4's power by class, unit and register group. In the
+1.50 GHz tile (9.23 mW) the clock tree took 1.54 mW, the flops 3.43 mW and
+logic 3.34 mW. Most of that is real work, since the lanes' registers load
+new data in 82% of cycles. Three things were not. The store's 1,024 flops
+see 3.8% of clock edges, but their D pins followed the landing bus in every
+cycle (0.30 mW in the flops). The lanes' shifter followed every
+accumulation although the SH registers load in 20% of cycles. And 72
+BUFx12f in the tree took 0.72 mW. In the cluster's own logic (10.1 mW),
+the input buffers' FIFO entries see 0.9% of edges but their D pins took
+the port data in every cycle (1.0 mW), the twelve swap counters saw every
+edge for a change every few hundred cycles (0.34 mW), and timing repair
+left 3,733 slew buffers (1.7 mW).
+
+RTL changes
+~~~~~~~~~~~
+
+The patches are in ``eco/lp/rtl.patch``, which ``eco/lp.mk`` applies to a
+copy of the 1.4 RTL (``build/lp/src``). Every output changes in the same
+cycle as in release 1.4.
+
+===================== ========================== ===============================================
+module                register                   change
+===================== ========================== ===============================================
+``vtc_store``         each entry's               D is zero while the entry is not written; the
+                      ``contents_q``             clock gate's enable is unchanged
+``vtc_lane``          ``shifted_q``,             the shifter reads the accumulator only in a
+                      ``round_q``,               cycle with ``shift_load``, the SH registers'
+                      ``above_range_q``,         own gate enable; elsewhere it reads zero
+                      ``below_range_q``
+``vtc_in_buffer``,    FIFO ``entry_q``           the write data is zero unless a beat is pushed;
+``vtc_out_buffer``                               each entry's gate enable is unchanged
+``vtc_controller``    ``swaps[t]``, now          a ``vtc_clock_gate`` for each counter, enabled
+                      ``g_swaps[t].count_q``     by ``!reset_n || start || tile_swap[t]``, test
+                                                 enable on ``scan_en``
+===================== ========================== ===============================================
+
+The first three change a register's D only in cycles in which its clock
+gate is closed, so the register's next value is release 1.4's in every
+cycle. The swap counters get a new enable, which is low only when the
+counter would keep its value. Both statements are proved (`Proofs of
+release 1.5`_). The west input registers ``w_data_q`` (128 flops, every
+edge, 0.38 mW at 1.50 GHz) and the cluster's port registers stay without a
+gate, since the interface keeps those pins straight into their registers
+(Credit buffers).
+
+Layout settings
+~~~~~~~~~~~~~~~
+
+Both levels are synthesized from the copy with the workload's switching
+priced: a record of the ports on the workload test drives synthesis, and
+1% of power is worth 3% of area at 1.50 GHz (5% for the 1.41 GHz tile).
+Placement, the tree and the repairs price the same workload's power. The
+tree aims at a slew of 60 ps at the registers in place of the libraries'
+33 ps, within the 60 ps limit at TT, which takes about a quarter of its
+buffers away. At 1.50 GHz BUFx12f stays in the tree's list, which keeps the
+tile's insertion and the cluster's port-register arrival at release 1.4's.
+Power recovery downsizes cells on paths with slack after the global-route
+repairs, towards the higher threshold only. The spare groups take the mix
+given above for the next base layers. The cluster's end columns keep the
+1.0 widths, so the outline and the bump feed points stay as released.
+
+Proofs of release 1.5
+~~~~~~~~~~~~~~~~~~~~~
+
+A proof that pairs registers by name takes each register's output as free,
+so a new enable that is low only when the register would keep its value
+fails it although the design is right. The swap counters' invariant is
+therefore proved first, on the 1.5 RTL, and the register-matched proof of
+the 1.5 RTL against the 1.4 RTL may then assume it (``make proof-lp``). Both
+run with ``scan_en`` low, with each clock-gate cell replaced by an enable
+on the registers behind it (``(ENA | SE) ? D : Q``), which takes the gate's
+enable to settle before the rising edge, as the gating check at SS makes it.
+
+.. list-table:: Registers changed by release 1.5
+   :header-rows: 1
+   :widths: 22 16 20 20 22
+
+   * - register (1.5 name)
+     - module
+     - clock-gate enable
+     - change
+     - invariant
+   * - ``g_entry[e].contents_q``, e = 0 to 15
+     - ``vtc_store``, every tile
+     - ``write_hit || (|land_hit)``, unchanged
+     - D is 0 while the entry is not written (was ``land_data[0]``)
+     - none: D differs only while the gate is closed
+   * - ``u_fifo.g_entry[i].entry_q``, i = 0 to 8
+     - ``vtc_in_buffer``, four a cluster
+     - ``push && write_index == i``, unchanged
+     - D is 0 unless ``push``
+     - none, as above
+   * - ``u_fifo.g_entry[i].entry_q``, i = 0 to 7
+     - ``vtc_out_buffer``, four a cluster
+     - ``push && write_index == i``, unchanged
+     - D is 0 unless ``push``
+     - none, as above
+   * - ``shifted_q``, ``round_q``, ``above_range_q``, ``below_range_q``
+     - ``vtc_lane``, every lane
+     - ``shift_load``, unchanged
+     - the shifter reads ``shift_load ? accumulator_q : 0``
+     - none, as above
+   * - ``g_swaps[t].count_q``, t = 0 to 11 (1.4: ``swaps[t]``)
+     - ``vtc_controller``
+     - ``!reset_n || start || tile_swap[t]``, new, test enable ``scan_en``
+     - own clock gate for each count (was the free-running clock)
+     - enable low implies that 1.4's next count, ``(!reset_n || start) ? 0
+       : tile_swap[t] ? count_q + 1 : count_q``, equals ``count_q``
+
+The invariant holds by induction (depth 1) on the 1.5 controller with every
+input free. The matched proof then shows, for ``vtc_tile`` and for the whole
+``vtc_cluster`` with its twelve tiles, that from any pair of states in which
+every paired register agrees both releases give equal outputs and equal
+next states, for every input and either clock (3,177 bit pairs in the tile,
+44,554 in the cluster). On this RTL it needs no invariant, since the
+counter's hold term uses the terms of its enable. With ``start`` dropped
+from the counters' gate enable the chain stops at the invariant with a
+counterexample (``make proof-lp-selftest``), and sign-off's ``faults`` of
+both 1.5 clusters carries that fault. Shift mode is not compared. Sign-off's
+``equiv`` and ``rtl`` prove each 1.5 netlist against the 1.5 RTL.
+
+Power before and after
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power on the workload at TT, in mW, from run P1 (release 1.4)
+and run P3 (release 1.5), by the classes of ``scripts/power_table.py``. The
+clusters' columns are their own logic; sign-off adds the tile's figure
+twelve times. The tables by unit and register group are generated files in
+``runs/power/``.
+
+================ ============== ============== ================ ================
+class            tile 1.41 GHz  tile 1.50 GHz  cluster 1.41 GHz cluster 1.50 GHz
+================ ============== ============== ================ ================
+clock tree       1.357 / 1.136  1.544 / 1.235  1.817 / 1.799    1.927 / 1.938
+clock gates      0.089 / 0.088  0.092 / 0.098  0.062 / 0.072    0.066 / 0.076
+flops            3.219 / 3.053  3.425 / 3.236  3.795 / 2.375    4.025 / 2.515
+logic            3.131 / 2.634  3.340 / 2.826  0.864 / 0.529    0.905 / 0.585
+repair buffers   0.361 / 0.252  0.541 / 0.302  1.922 / 1.617    2.120 / 1.627
+hold buffers     0.097 / 0.106  0.110 / 0.139  0.540 / 0.492    0.445 / 0.516
+port buffers     0.139 / 0.142  0.131 / 0.146  0.575 / 0.516    0.590 / 0.532
+spare cells      0.045 / 0.045  0.048 / 0.048  0.032 / 0.032    0.034 / 0.034
+total            8.438 / 7.457  9.232 / 8.030  9.607 / 7.433    10.113 / 7.824
+sign-off figure  8.44 / 7.46    9.23 / 8.03    110.9 / 96.9     120.9 / 104.2
+================ ============== ============== ================ ================
+
+By unit at 1.50 GHz, the tile's store fell from 0.760 to 0.356 mW, its
+lanes from 4.396 to 4.031 mW and its tree from 1.544 to 1.235 mW; the
+cluster's input buffers fell from 4.580 to 3.591 mW, its output buffers
+from 1.731 to 0.800 mW and its controller from 0.457 to 0.137 mW, while
+its tree kept 1.94 mW, since the top keeps its latency to the tiles'
+registers and its port-register arrival at release 1.4's.

@@ -93,3 +93,11 @@ data, only lane throughput, and the cluster's workload had no write-back in
 flight to the vector that the next pass reads first. The workload now has
 one in every pass (commit ``08fa168``): the mutant drops the lanes to 79.98%
 busy and the run fails, and run R1 counts it caught.
+
+Later note (release 1.5): the reason given above for mutant 98 was wrong in
+one detail. The strip registers the core reset into each column's reset at
+the same edge at which the controller clears ``ctl_run`` and ``ctl_stop``,
+and adds a register of its own to those, so a released tile still sees
+``ctl_run`` high at the first edge of a reset. ``make proof-run-reset``
+proves that the mutant is not seen at the tile's ports in mission mode all
+the same (Release notes, "Closed items").

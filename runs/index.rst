@@ -39,6 +39,11 @@ M1    tiles 1.4    1cbd34e   metal-only ECO  +19.3   0      +2.2 (FF)    n/a    
 M2    all 1.4      1cbd34e   SIGNOFF PASS    +67.2   0      +7.6 (FF)    none     0         release 1.4, recorded, 4 configs
 M3    all 1.4      c0369a7   release PASS    +67.2   0      +7.6 (FF)    none     0         release 1.4, both grades, both levels
 M4    all 1.4      1cbd34e   DRC draws       n/a     n/a    n/a          n/a      0         tiles 49/49, clusters 203, 170/630
+P1    all 1.4      3965cf2   power tables    n/a     n/a    n/a          n/a      n/a       9.23 and 8.44 mW tiles, by class
+P2    all 1.5      409c0c1   power trials    +30.3   0      +3.3 (FF)    none     not run   1.50 GHz tile 8.03 mW, 13 steps
+P3    all 1.5      409c0c1   SIGNOFF PASS    +22.2   0      +7.7 (FF)    none     0         release 1.5, recorded, 4 configs
+P4    all 1.5      409c0c1   DRC draws       n/a     n/a    n/a          n/a      0         tiles 49/49, clusters in part
+K1    flow         409c0c1   content keys    n/a     n/a    n/a          n/a      n/a       fresh checkout rebuilt no stage
 ===== ============ ========= =============== ======= ====== ============ ======== ========= ===============================
 
 .. [#] Before the clock tree, with ideal clocks. The west inputs carry a -30 ps

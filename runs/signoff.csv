@@ -29,6 +29,21 @@ vtc_cluster-1500,setup_slack_ns,0.064495
 vtc_cluster-1500,synth_cells,13272
 vtc_cluster-1500,timed_endpoints,30618
 vtc_cluster-1500,wire_length_um,251674
+vtc_cluster-1500-lp,bench_lane_busy_pct,94.1
+vtc_cluster-1500-lp,bench_link_busy_pct,100
+vtc_cluster-1500-lp,cell_area_um2,3923.35
+vtc_cluster-1500-lp,core_area_um2,60062.3
+vtc_cluster-1500-lp,die_area_um2,60062.3
+vtc_cluster-1500-lp,excepted_endpoints,328
+vtc_cluster-1500-lp,exceptions,10
+vtc_cluster-1500-lp,hold_slack_ns,0.00773
+vtc_cluster-1500-lp,max_delays_ns,10.666
+vtc_cluster-1500-lp,period_ns,0.666
+vtc_cluster-1500-lp,power_mw,104.184
+vtc_cluster-1500-lp,setup_slack_ns,0.022161
+vtc_cluster-1500-lp,synth_cells,13598
+vtc_cluster-1500-lp,timed_endpoints,30680
+vtc_cluster-1500-lp,wire_length_um,255846
 vtc_cluster-1500-metal,bench_lane_busy_pct,94.1
 vtc_cluster-1500-metal,bench_link_busy_pct,100
 vtc_cluster-1500-metal,cell_area_um2,3883.27
@@ -74,6 +89,21 @@ vtc_cluster-eco,setup_slack_ns,0.049609
 vtc_cluster-eco,synth_cells,13273
 vtc_cluster-eco,timed_endpoints,30618
 vtc_cluster-eco,wire_length_um,248489
+vtc_cluster-lp,bench_lane_busy_pct,94.11
+vtc_cluster-lp,bench_link_busy_pct,100
+vtc_cluster-lp,cell_area_um2,3934.21
+vtc_cluster-lp,core_area_um2,60062.3
+vtc_cluster-lp,die_area_um2,60062.3
+vtc_cluster-lp,excepted_endpoints,328
+vtc_cluster-lp,exceptions,10
+vtc_cluster-lp,hold_slack_ns,0.007443
+vtc_cluster-lp,max_delays_ns,10.709
+vtc_cluster-lp,period_ns,0.709
+vtc_cluster-lp,power_mw,96.9108
+vtc_cluster-lp,setup_slack_ns,0.039368
+vtc_cluster-lp,synth_cells,14055
+vtc_cluster-lp,timed_endpoints,30680
+vtc_cluster-lp,wire_length_um,258602
 vtc_cluster-metal,bench_lane_busy_pct,94.11
 vtc_cluster-metal,bench_link_busy_pct,100
 vtc_cluster-metal,cell_area_um2,3884.77
@@ -134,6 +164,21 @@ vtc_tile-1500,setup_slack_ns,0.025239
 vtc_tile-1500,synth_cells,13218
 vtc_tile-1500,timed_endpoints,13146
 vtc_tile-1500,wire_length_um,92629.2
+vtc_tile-1500-lp,bench_cycles,1248
+vtc_tile-1500-lp,bench_lane_busy_pct,94.1
+vtc_tile-1500-lp,bench_link_busy_pct,100
+vtc_tile-1500-lp,cell_area_um2,2744.22
+vtc_tile-1500-lp,core_area_um2,3625.24
+vtc_tile-1500-lp,die_area_um2,3756.46
+vtc_tile-1500-lp,excepted_endpoints,0
+vtc_tile-1500-lp,exceptions,2
+vtc_tile-1500-lp,hold_slack_ns,0.003258
+vtc_tile-1500-lp,period_ns,0.666
+vtc_tile-1500-lp,power_mw,8.03004
+vtc_tile-1500-lp,setup_slack_ns,0.030273
+vtc_tile-1500-lp,synth_cells,14928
+vtc_tile-1500-lp,timed_endpoints,13216
+vtc_tile-1500-lp,wire_length_um,88841.8
 vtc_tile-1500-metal,bench_cycles,1248
 vtc_tile-1500-metal,bench_lane_busy_pct,94.1
 vtc_tile-1500-metal,bench_link_busy_pct,100
@@ -179,6 +224,21 @@ vtc_tile-eco,setup_slack_ns,0.027623
 vtc_tile-eco,synth_cells,13185
 vtc_tile-eco,timed_endpoints,13146
 vtc_tile-eco,wire_length_um,85648.3
+vtc_tile-lp,bench_cycles,1248
+vtc_tile-lp,bench_lane_busy_pct,94.1
+vtc_tile-lp,bench_link_busy_pct,100
+vtc_tile-lp,cell_area_um2,2715.6
+vtc_tile-lp,core_area_um2,3625.24
+vtc_tile-lp,die_area_um2,3756.46
+vtc_tile-lp,excepted_endpoints,0
+vtc_tile-lp,exceptions,2
+vtc_tile-lp,hold_slack_ns,0.004748
+vtc_tile-lp,period_ns,0.709
+vtc_tile-lp,power_mw,7.45648
+vtc_tile-lp,setup_slack_ns,0.03927
+vtc_tile-lp,synth_cells,14903
+vtc_tile-lp,timed_endpoints,13216
+vtc_tile-lp,wire_length_um,87905.2
 vtc_tile-metal,bench_cycles,1248
 vtc_tile-metal,bench_lane_busy_pct,94.1
 vtc_tile-metal,bench_link_busy_pct,100

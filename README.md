@@ -10,46 +10,44 @@ where four 16-bit lanes (16x16 multiply, 40-bit saturating accumulate,
 rounded and saturated write-back) compute on one buffer while the stream
 units fill and drain the other. A 100 MHz register ring configures it.
 
-<img src="doc/images/vtc_cluster_1500_spare.png" width="480" alt="The 1.50 GHz cluster: twelve tiles, the strip and the end columns, spare groups in green">
+<img src="doc/images/vtc_cluster_1500_lp.png" width="480" alt="The 1.50 GHz cluster of release 1.5: twelve tiles, the strip and the end columns in purple, spare groups in green">
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 sets a lane's SATURATE bit also when its accumulator
-saturates. It is a metal-only change made from the spare cells of both
-grades' 1.3 layouts, and the cluster keeps its own 1.3 layout (above at
-1.50 GHz). Figures come from run M2 (a `--record` sign-off of `1cbd34e`)
-and the DRC row from run M4. Run M3 signed off the release commit
-`c0369a7` with the release bars.
+Release 1.5 spends at least 10% less power than release 1.4 on the bench
+workload, with 1.4's function, abstract and constraints. Both levels of
+both grades are laid out again (above at 1.50 GHz): power patches in the
+RTL, synthesis and layout that price the workload's switching, a leaner
+clock tree and power recovery, and the next spare-cell mix. Figures come
+from run P3 (a `--record` sign-off of `409c0c1`); the release bars have
+not yet run on a release commit.
 
-| target | specification | 1.41 GHz, release 1.4 | 1.50 GHz, release 1.4 |
+| target | specification | 1.41 GHz, release 1.5 | 1.50 GHz, release 1.5 |
 |---|---|---|---|
-| tile timing | 709 or 666 ps at SS with OCV 5% and 21 ps setup uncertainty, hold at FF | +25.6 ps setup at SS, +5.2 ps hold at FF | +24.0 ps, +2.2 ps |
-| cluster timing | | +88.8 ps, +8.8 ps, tiles by their views | +67.2 ps, +7.6 ps |
-| flat timing, both netlists and SPEF | | +22.0 ps setup at SS, +5.0 ps hold at FF; shift mode met | +20.0 ps, +2.2 ps; shift mode met |
-| new paths of the change (change script, extracted) | | flags' D +23.6 ps at SS, lane registers' D +43.3, qualifier's D +26.2, hold at FF +37.6 or more | flags' D +19.3, lane registers' D +43.6, qualifier's D +44.2, hold +13.6 or more |
-| AC path into `accumulator_q` after the tap | | +22.0 ps (before: +22.0) | +20.0 ps (before: +20.0) |
-| store read into the operand registers | every tile | +61.2 ps, +36.4 ps in all twelve tiles | +69.8 ps, +24.9 ps |
-| worst tile-to-tile hop | | +285.8 ps at SS, +90.6 ps hold at FF | +245.6 ps, +74.0 ps |
-| worst control-edge path | | +142.1 ps, top to `u_tile_r0_c5` | +135.5 ps, top to `u_tile_r0_c0` |
-| cells added, removed, moved, resized | 0 (metal-only) | 0, 0, 0, 0 at both levels | the same |
-| nets rerouted in the tile | at most 200 (our bound) | 125 | 118 |
-| spare cells used in the tile | | 9 flops, 35 gates, 3 tie cells (403 of 450 left) | 9 flops, 33 gates, 3 tie cells (405 left) |
-| changed masks | metal and via layers only | M2 to M5, V1 to V4; every base layer equal to 1.3's | the same |
-| SLVT share | 28% of cells, no SLVT flop | tile 2.09%, cluster with its tiles 2.19% | tile 9.82%, cluster 9.24% |
-| skew | 60 ps tile, 120 ps cluster | 16.8 ps, 17.6 ps (sign-off) | 23.6 ps, 24.4 ps |
-| IR drop | 1% tile, 2% cluster | 0.25%, 1.64% | 0.35%, 1.80% |
-| TT power on the bench workload | | tile 8.44 mW, cluster 110.9 mW | tile 9.23 mW, cluster 120.9 mW |
-| placed cells, with the spare cells | about 310,000 | as in 1.3: tile 16,115, top 22,183, 215,563 in the macro | as in 1.3: tile 16,942, top 21,893, 225,197 |
-| equivalence | tile to a synthesis of the 1.4 RTL, both new registers paired | tile 6,738 points register by register and 386 against the 1.4 RTL; cluster 15,687 and 2,805 | the same counts |
-| scan chains | as in 1.3 | tile 4 x 799, cluster 8 x 4,794, 6,291, 169, equal to the 1.3 flush | the same |
-| coverage, mutants, faults | 90%; 85% of 30, 70% of 20; each caught | tile 100/100, 30/30, 20/20, 13 of 13; cluster 99.5/99.1, 29/30 (mutant 23 counted), 19/20, 25 of 25 | tile 100/100, 30/30, 20/20, 13 of 13; cluster 99.5/98.6, 30/30, 19/20, 25 of 25 |
-| DRC | no violation | tile 49 of 49 windows in four draws; cluster 203 of 630 in three (M4) | tile 49 of 49 in five draws; cluster 170 of 630 in two |
+| TT power on the bench workload | at least 10% under 1.4: tile 7.59 and 8.30 mW, cluster 99.8 and 108.8 mW | tile 7.457 mW (1.4: 8.438), cluster 96.9 mW (110.9) | tile 8.030 mW (9.232), cluster 104.2 mW (120.9) |
+| cluster's own logic | | 7.433 mW (1.4: 9.607) | 7.824 mW (10.113) |
+| tile timing | 709 or 666 ps at SS with OCV 5% and 21 ps setup uncertainty, hold at FF | +39.3 ps setup at SS, +4.7 ps hold at FF | +30.3 ps, +3.3 ps |
+| cluster timing | | +39.4 ps, +7.4 ps, tiles by their views | +22.2 ps, +7.7 ps |
+| flat timing, both netlists and SPEF | | +32.3 ps setup at SS, +4.9 ps hold at FF; shift mode met | +16.8 ps, +3.1 ps; shift mode met |
+| store read into the operand registers | every tile | +348.5 ps, +34.5 ps in all twelve tiles | +314.6 ps, +29.3 ps |
+| worst tile-to-tile or buffer hop | | +47.6 ps at SS, +33.1 ps hold at FF | +17.2 ps, +36.7 ps |
+| worst control-edge path | | +144.3 ps, +24.2 ps | +96.3 ps, +24.8 ps |
+| clock arrival at the stream port registers | within 10 ps of 1.4's | +7.2 ps at SS, +4.4 ps at FF | -1.5 ps, -1.2 ps |
+| SLVT | 28% of cells; count no more than 1.4's | tile 134 cells (1.4: 336), cluster 7 (686) | tile 943 (1,664), cluster 25 (842) |
+| skew | 60 ps tile, 120 ps cluster | 23.8 ps, 27.3 ps (sign-off) | 25.6 ps, 21.5 ps |
+| IR drop | 1% tile, 2% cluster | 0.24%, 1.45% | 0.27%, 1.56% |
+| placed cells | about 310,000 | 192,661 in the macro | 192,504 |
+| equivalence | netlists to the 1.5 RTL; 1.5 RTL to 1.4's register by register | sign-off `equiv` and `rtl`; `make proof-lp`: tile 3,177 and cluster 44,554 bit pairs, swap-count invariant by induction | the same |
+| workload | 1.4's stimulus, benches and power settings | `make check-workload`: every stimulus copy, bench and setting equal | the same |
+| coverage, mutants, faults | 90%; 85% of 30, 70% of 20; each caught | tile 100/100, 30/30, 20/20, 15 of 15; cluster 99.5/98.7, 30/30, 19/20, 27 of 27 | tile 100/100, 30/30, 20/20, 15 of 15; cluster 99.5/98.2, 30/30, 19/20, 27 of 27 |
+| DRC | no violation | tile 49 of 49 windows (run P4); cluster one sign-off draw | tile sign-off draw and four more; cluster one sign-off draw |
 | abstract | equal to 1.0's | tile and cluster LEF equal to 1.0's (`make handoff`) | the same |
 
 ## Releases
 
 | release | commit | signed off by | what changed |
 |---|---|---|---|
+| 1.5 | not yet | recorded in P3 | at least 10% less power at both grades and levels, laid out again |
 | 1.4 | `c0369a7` | M3 (recorded in M2) | SATURATE also set on accumulator saturation, in metal from the 1.3 spare cells |
 | 1.3 | `9af0375` | R4 (recorded in S2) | both grades laid out again with spare-cell groups |
 | 1.2 | `cbd13ff` | R3 (recorded in G2) | the 1.50 GHz grade of 1.1, with the same abstract |
@@ -61,26 +59,38 @@ closed items, are in [Release notes](doc/release_notes.rst).
 
 ## Status
 
-Release 1.4 is signed off at both grades and both levels. Open items:
+Release 1.5 is recorded at both grades and both levels (run P3, every
+configuration `SIGNOFF PASS`, every power goal met); its release bars have
+not yet run on a release commit. Release 1.4 is signed off. Open items:
 
-- The spare xp33 gates are too weak for a read term at 666 ps (run S3),
-  so 1.4 moves the original read gates' flag pins. The specification's mix
-  for the next base-layer release (NAND2 and NOR2 at x1, one more NAND2,
-  NAND3 and NOR3 a group) is not laid out.
+- The release run of 1.5 (`make signoff SIGNOFF_ARGS=--release` from a
+  clean checkout of the release commit) has not been made.
 - The DRC deck samples windows. Every tile window was checked from 1.2 on
-  (runs G1, S4, M4), but 1.1's tile only 47 of 49 (E1), and the clusters
-  in part: 126 of 630 windows for 1.0 to 1.2 and the 1.50 GHz 1.3 cluster,
-  293 for the 1.41 GHz one (S4), 203 and 170 for the 1.4 clusters (M4).
-- The macro has 225,197 placed cells at 1.50 GHz and 215,563 at 1.41 GHz
-  with the spare cells (run S2, 1.4 adds none), below the requirements'
-  figure of about 310,000. Nothing was padded.
-- Cluster mutant 98 survives (a tile's run flag that loses its reset, C4).
+  (runs G1, S4, M4, P4), but 1.1's tile only 47 of 49 (E1), and the
+  clusters in part: 126 of 630 windows for 1.0 to 1.2, the 1.50 GHz 1.3
+  cluster and both 1.5 clusters (P4, short of the 400 that 1.5 asks for),
+  293 for the 1.41 GHz 1.3 cluster (S4), 203 and 170 for the 1.4 clusters
+  (M4).
+- The macro has 192,504 placed cells at 1.50 GHz and 192,661 at 1.41 GHz in
+  release 1.5 (225,197 and 215,563 in 1.3 and 1.4), below the requirements'
+  figure of about 310,000. Power-aware synthesis took repair buffers away,
+  and nothing was padded.
+- The 1.50 GHz flat timing has its closest hop at +17.2 ps at SS and hold at
+  +3.1 ps at FF (run P3); the 1.50 GHz tile's hold at FF is +3.3 ps.
+- The spare xp33 gates are too weak for a read term at 666 ps (run S3).
+  Release 1.5 lays out the next mix (x1 NAND2 and NOR2, more NAND3 and
+  NOR3); no change has used it yet.
+- The proof that settles cluster mutant 98 covers mission mode only, from
+  the fourth cycle after power-up, with two steps argued by hand (Release
+  notes, "Closed items").
 - The placed tile does not keep the specification's four lane slices (T6).
 - ASAP7 has no LVS deck (metal and vias traced to the cells' pins).
 - The chip SDC read-back runs at SS with the netlist only, and each grade's
   chip SDC names the crossing pins of its own netlist.
 - LANES below 4 is not simulated with SATURATE (the bench may not override
   parameters).
+- A file deleted from a wildcard list of inputs does not rebuild its stage,
+  and build products still keep to their dates (run K1).
 
 ## Building and testing
 
@@ -89,19 +99,22 @@ The test command, which CI runs, is
     make test
 
 It runs the function checks, layouts, sign-off checks, equivalence, flat
-timing and hand-off views of releases 1.0 and 1.1, and the chain of release
-1.4 at 1.50 GHz from the 1.3 spare flows through the metal-only change and
-its checks, each of the project's own checks also on a bad input. In a
-clean clone of `c0369a7` with an empty HOME, 63 steps passed and none
-failed in 34 minutes on 15 cores, with a peak build folder of 9.5 GiB
-(sampled every 30 seconds) and run M4's cluster DRC draws beside it at the
-lowest priority. Release 1.3's CI took 36 minutes for 56 steps. The
-1.41 GHz grade and releases 1.2 and 1.3 are left to the targets below.
+timing and hand-off views of releases 1.0 and 1.1, the proofs of the
+sequencer and of the tiles' run control through a reset, and the chain of
+release 1.5 at 1.50 GHz: the workload check, the proofs of the power
+changes, both levels laid out with their routed sign-off checks, power and
+goals, the 1.4 layouts of the grade for comparison, and the own checks,
+each of the project's own checks also on a bad input. CI figures: see the
+closing paragraph of the run record of the latest CI trial, P5. The
+1.41 GHz grade and releases 1.2 to 1.4 are left to the targets below.
 
 | target | what it does |
 |---|---|
-| `make signoff` | release 1.4 at both grades: both 1.0 levels, the four 1.3 layouts and the change, sign-off of the four 1.4 configurations and the own checks (`SIGNOFF_ARGS="--release"` for the release bars, 70 minutes for `--record` in run M2) |
-| `make signoff-1.3`, `make signoff-1.2`, `make signoff-1.1`, `make signoff-1.0` | the sign-off of releases 1.3, 1.2, 1.1 and 1.0 |
+| `make signoff` | release 1.5 at both grades: both 1.0 levels, the four 1.5 layouts, their sign-off, the 1.4 layouts for comparison, the own checks, the workload check and the proofs of the power changes (`SIGNOFF_ARGS="--release"` for the release bars, 99 minutes for `--record` in run P3) |
+| `make signoff-1.4`, `make signoff-1.3`, `make signoff-1.2`, `make signoff-1.1`, `make signoff-1.0` | the sign-off of releases 1.4, 1.3, 1.2, 1.1 and 1.0 |
+| `make lp-tile-VARIANT`, `make lp-cluster-VARIANT`, `make lp-checks-VARIANT` | a release 1.5 layout (`lp` at 1.41 GHz, `1500_lp` at 1.50 GHz) with its views, and its own checks, SLVT count and port-register arrival against 1.4 |
+| `make power-tables-1.4`, `make power-tables-1.5`, `make check-workload` | power by class, unit and register group (runs P1 and P3); the 1.5 workload against 1.4's |
+| `make proof-lp`, `make proof-run-reset` | the 1.5 RTL against the 1.4 RTL under the proven invariants; the tiles' run control through a reset (cluster mutant 98) |
 | `make metal-tile-VARIANT`, `make metal-cluster-VARIANT`, `make metal-checks-VARIANT` | a release 1.4 tile (`metal` at 1.41 GHz, `1500_metal` at 1.50 GHz) with its views, the cluster's GDS, and the own checks, chain lengths against 1.3, used and free spare cells, equivalence and changed masks |
 | `make spare-tile-VARIANT`, `make spare-cluster-VARIANT`, `make spare-checks-VARIANT` | a release 1.3 layout (`spare` at 1.41 GHz, `1500_spare` at 1.50 GHz) with its views, and its own checks, floorplan rules, spare-group check and equivalence |
 | `make spare-tile-overflow`; `make spare-trial spare-trial-timing spare-trial-equiv spare-trial-frozen` | the 1.50 GHz spare tile's global route again, failing on any overflow; the trial metal-only change on a copy of that tile (run S3) |
@@ -109,15 +122,15 @@ lowest priority. Release 1.3's CI took 36 minutes for 56 steps. The
 | `make eco-tile`, `make eco-cluster`, `make eco-checks` | the patched sources, the ECO on the routed tile with its views, the 1.1 cluster's GDS; the own checks of 1.1 |
 | `make checks`, `make check-ports-cluster`, `make flat-timing` | scan flush, reset from X, SLVT share and skew; the cluster's stream inputs into port registers; flat timing of both levels at SS and FF, functional and shift modes |
 | `make model`, `make proof-sequencer` | the two Murphi models (installs the model checker if missing); the unbounded proof that a write-back in the RD stage is for the compute buffer, on the 1.0 and 1.1 RTL |
-| `make handoff` | the hand-off views of release 1.4 at both grades in `build/handoff/metal/` and `build/handoff/1500_metal/`, read back, with a manifest each, and their abstracts compared with release 1.0's (`HANDOFF_RELEASE=spare`, `1500_spare`, `eco`, `1500` or `base` for the views of 1.3, 1.2, 1.1 or 1.0 alone) |
+| `make handoff` | the hand-off views of release 1.5 at both grades in `build/handoff/lp/` and `build/handoff/1500_lp/`, read back, with a manifest each, their abstracts compared with release 1.0's and their clock arrival and stream port arcs with 1.4's (`HANDOFF_RELEASE=metal`, `1500_metal`, `spare`, `1500_spare`, `eco`, `1500` or `base` for the views of 1.4, 1.3, 1.2, 1.1 or 1.0 alone) |
 | `make tile-final`, `make cluster-final`, `make cluster-utilization` | the 1.0 layouts, to GDS; cell utilization of the end columns and the strip |
 | `make tile-image`, `make cluster-image`, `make tile-units-image` | the layout pictures in `doc/images/` |
 
 Only a `SIGNOFF PASS` line from the machine's `signoff` command counts as
 signed off. The project needs that command (the sign-off tool), the
 OpenROAD-flow-scripts flow in `$FLOW_HOME` with its ASAP7 platform,
-OpenROAD, Verilator, Python 3, and SymbiYosys with Yosys for the sequencer
-proof. The programs that synthesize, lay out, simulate and check
+OpenROAD, Verilator, Python 3, and SymbiYosys with Yosys, Yices and Z3 for the
+proofs. The programs that synthesize, lay out, simulate and check
 equivalence, with their versions and settings, are described in
 `tools/README.rst`.
 
@@ -126,10 +139,10 @@ equivalence, with their versions and settings, are described in
 | folder | contents |
 |---|---|
 | `rtl/`, `tb/`, `tests/cases/` | SystemVerilog, one module per file; testbenches and the cases that the reference model writes |
-| `eco/`, `designs/` | release 1.1: patches to the RTL, model and benches, faults of the change, make rules, with `eco/metal/` and `metal.mk` the same for release 1.4; the tile's design file, and the 1.1, 1.2 and 1.4 design files of both levels |
+| `eco/`, `designs/` | release 1.1: patches to the RTL, model and benches, faults of the change, make rules, with `eco/metal/` and `metal.mk` the same for release 1.4 and `eco/lp/` and `lp.mk` for release 1.5; the tile's design file, and the 1.1, 1.2, 1.4 and 1.5 design files of both levels |
 | `tests/faults/`, `tests/netlists/` | faults planted by sign-off's `faults` check; a small netlist for the port check's self-test |
 | `model/`, `formal/` | Python reference model and case generators; Murphi models of the link protocol and the tile pipeline, and the sequencer's property with its proof job |
-| `constraints/`, `flow/` | SDC by level and mode; flow settings, floorplan, pin plan, grid, scan and clock scripts, with `grade.mk` for the 1.50 GHz grade, `spare.mk` and `spare_cells.tcl` for release 1.3, `spare_trial.mk` for its trial change, `metal.mk` and `metal_saturate.tcl` for release 1.4 |
+| `constraints/`, `flow/` | SDC by level and mode; flow settings, floorplan, pin plan, grid, scan and clock scripts, with `grade.mk` for the 1.50 GHz grade, `spare.mk` and `spare_cells.tcl` for release 1.3, `spare_trial.mk` for its trial change, `metal.mk` and `metal_saturate.tcl` for release 1.4, `lp.mk` and `recover_power.tcl` for release 1.5 |
 | `signoff/`, `scripts/` | sign-off configurations, the locked limits, open items; CI and the project's own checks |
 | `doc/`, `runs/` | specification, interface, review table, integration notes, models and release notes; the table of runs and a record of each |
 | `tools/` | tool-specific make includes, scripts, notes and log excerpts |
