@@ -156,7 +156,12 @@ The cluster's mean clock arrival at its stream port registers stays within
 balance of the frame fabric. ``make handoff`` compares the Liberty views'
 mean register arrival and every stream port's arcs with those of 1.4 of the
 same grade (``build/handoff/<grade>/previous_release.txt``), beside the
-abstracts against 1.0's. The spare groups take the mix of 21 cells with
+abstracts against 1.0's. At 1.50 GHz the mean arrival moved by 0.3 ps at
+SS, while single stream port arcs moved by up to 73 ps, since each layout
+buffers its ports in its own way (``sin_data`` needs 20 ps more setup on
+average at SS). Every port still meets the specification's budgets, which
+sign-off holds, so a chip that times the fabric against those budgets
+keeps its margins; one that times against 1.4's views must take 1.5's. The spare groups take the mix of 21 cells with
 x1 NAND2 and NOR2 (Specification, "Spare mix for the next base-layer
 release"), placed by the same grid as in 1.3.
 

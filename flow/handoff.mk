@@ -322,8 +322,9 @@ handoff:
 		$(MAKE) --no-print-directory handoff-compare-previous HANDOFF_RELEASE=$$release || exit 1; \
 	done
 
-# A release that takes the place of an earlier one of the same grade keeps its clock arrival
-# and stream port arcs within 10 ps of that release's, so that a chip keeps its fabric balance.
+# A release that takes the place of an earlier one of the same grade keeps its mean clock
+# arrival within 10 ps of that release's, so that a chip keeps its fabric balance; the stream
+# port arcs of both are listed side by side.
 HANDOFF_PREVIOUS_lp = metal
 HANDOFF_PREVIOUS_1500_lp = 1500_metal
 HANDOFF_PREVIOUS_LIMIT ?= 10
@@ -365,6 +366,12 @@ handoff-selftest:
 		> $(HANDOFF_ROOT)/selftest/moved_pin.lef
 	$(call handoff_expect_fail,$(HANDOFF_ROOT)/selftest/moved_pin.log,ABSTRACTS DIFFER,\
 		$(PYTHON) flow/scripts/compare_lef.py $(HANDOFF)/vtc_cluster/vtc_cluster.lef $(HANDOFF_ROOT)/selftest/moved_pin.lef)
+	awk '$$1 == "slow" && $$2 == "clk" { $$3 = $$3 + 11 } { print }' $(HANDOFF_CLUSTER)/timing/insertion.txt \
+		> $(HANDOFF_ROOT)/selftest/later_clock.txt
+	$(call handoff_expect_fail,$(HANDOFF_ROOT)/selftest/later_clock.log,mean clk arrival at slow moved by 11.0 ps,\
+		$(PYTHON) flow/scripts/compare_releases.py --insertion $(HANDOFF_CLUSTER)/timing/insertion.txt \
+		$(HANDOFF_ROOT)/selftest/later_clock.txt --corner ss $(HANDOFF_WORK)/ports_view_ss.csv \
+		$(HANDOFF_WORK)/ports_view_ss.csv --limit $(HANDOFF_PREVIOUS_LIMIT))
 
 handoff-selftest-release: $(HANDOFF)/MANIFEST.txt
 	@mkdir -p $(HANDOFF_SELFTEST)

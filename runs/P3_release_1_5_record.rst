@@ -89,8 +89,10 @@ Earlier releases
 The run rebuilt the DEFs of 1.0 (``6d2a3c32``, ``da95be5f``), 1.3
 (``4eae0e4d``, ``70104d04``, ``bb7144b6``, ``8c495783``) and 1.4
 (``27388690``, ``db977ea0``, ``0468ca64``, ``8cefe4c7``) with their
-recorded checksums. The 1.5 DEFs equal those of the working tree in which
-the DRC draws of run P4 ran.
+recorded checksums. In the same checkout, ``make eco-tile grade-cluster``
+then rebuilt the 1.1 ECO tile (``f31dfacc``) and the 1.2 layouts
+(``5d12abb5``, ``ea4bff60``) with theirs. The 1.5 DEFs equal those of the
+working tree in which the DRC draws of run P4 ran.
 
 What was not run
 ----------------

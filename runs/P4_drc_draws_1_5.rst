@@ -16,21 +16,22 @@ GDS files that each draw keeps, with run P3's own draw copied beside them
 
    p3_vtc_tile-1500-lp_drc and seeds 2 to 5: covered 49 of 49 windows, DRC WINDOWS PASS
    p3_vtc_tile-lp_drc and seeds 1 to 5:      covered 49 of 49 windows, DRC WINDOWS PASS
-   p3_vtc_cluster-lp_drc:                    covered 126 of 630 windows
-   p3_vtc_cluster-1500-lp_drc:               covered 126 of 630 windows
+   p3_vtc_cluster-lp_drc and seed 2:         covered 173 of 630 windows
+   p3_vtc_cluster-1500-lp_drc and seed 2:    covered 173 of 630 windows
 
 ==================== =========================== ================
 layout               draws                       windows covered
 ==================== =========================== ================
 1.50 GHz tile        P3's, 2 to 5                49 of 49
 1.41 GHz tile        P3's, 1 to 5                49 of 49
-1.41 GHz cluster     P3's                        126 of 630
-1.50 GHz cluster     P3's                        126 of 630
+1.41 GHz cluster     P3's, 2                     173 of 630
+1.50 GHz cluster     P3's, 2                     173 of 630
 ==================== =========================== ================
 
-A cluster draw took about 20 minutes at eight threads in run P3. More
-cluster draws (seeds 2 to 6 at each grade) were started at the lowest
-priority beside the CI trial; the 400 windows of each cluster that the
-release asks for are not reached yet, and the windows not covered are the
-ones ``scripts/drc_windows.py`` lists for P3's draws, most of them over the
-tiles' interiors, whose own 49 windows are all checked.
+A cluster draw took about 20 minutes at eight threads in run P3 and 34 at
+three threads beside the CI trial (seed 2 of each grade, 0 violations).
+The 400 windows of each cluster that the release asks for are not reached
+yet. The 457 windows of each cluster that no draw reached are those that
+``scripts/drc_windows.py`` lists for these draws; nearly all lie over the
+tiles' interiors (columns 3 to 42 of the 45 by 14 grid), whose own 49
+windows are all checked at the tile level.

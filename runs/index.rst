@@ -44,6 +44,7 @@ P2    all 1.5      409c0c1   power trials    +30.3   0      +3.3 (FF)    none   
 P3    all 1.5      409c0c1   SIGNOFF PASS    +22.2   0      +7.7 (FF)    none     0         release 1.5, recorded, 4 configs
 P4    all 1.5      409c0c1   DRC draws       n/a     n/a    n/a          n/a      0         tiles 49/49, clusters in part
 K1    flow         409c0c1   content keys    n/a     n/a    n/a          n/a      n/a       fresh checkout rebuilt no stage
+P5    CI           409c0c1   CI trial        n/a     n/a    n/a          n/a      n/a       60 passed, 4 failed and fixed, 56 min
 ===== ============ ========= =============== ======= ====== ============ ======== ========= ===============================
 
 .. [#] Before the clock tree, with ideal clocks. The west inputs carry a -30 ps

@@ -40,8 +40,20 @@ step "port register check fails on bad inputs" make check-ports-selftest
 step "tile pin order" make check-pin-order
 step "sequencer proof" make proof-sequencer
 step "sequencer proof fails on a bad input" make proof-sequencer-selftest
-step "run control through a tile reset, proof on the 1.5 copy" make proof-run-reset RUN_RESET_COPIES=lp
-step "run control proof fails on bad inputs" make proof-run-reset-selftest
+
+# The proofs of the tiles' run control through a reset take about ten minutes
+# on one core each, so they run beside everything else and are counted at the
+# end.
+proof_steps() {
+    step "run control through a tile reset, proof on the 1.5 copy" make proof-run-reset RUN_RESET_COPIES=lp
+    step "run control proof fails on bad inputs" make proof-run-reset-selftest
+    echo "$passed $failed" > build/ci/proof_counts
+    printf '%s\n' "${failures[@]}" > build/ci/proof_failures
+}
+
+make eco-src metal-src lp-src > build/ci/sources.log 2>&1
+( passed=0; failed=0; failures=(); proof_steps ) > build/ci/proof.log 2>&1 &
+proof_pid=$!
 
 # The routed layouts' checks: legal placement and macros, a whole grid, routing
 # without opens or shorts, extracted parasitics, slack in every mode and corner,
@@ -73,6 +85,10 @@ grade_steps() {
     local lp_tile=build/vtc_tile/results/asap7/vtc_tile/1500_lp
     local lp_cluster=build/vtc_cluster/results/asap7/vtc_cluster/1500_lp
     step "1.5 sources and faults" make lp-src lp-faults
+    # the 1.4 layouts of the grade build beside the 1.5 steps, for the comparisons at the end
+    ( make metal-cluster-1500_metal NUM_CORES=4 CLUSTER_CORES=4 METAL_THREADS=4 > build/ci/metal_1500.log 2>&1
+      echo $? > build/ci/metal_1500.rc ) &
+    local metal_pid=$!
     step "workload as in 1.4" make check-workload
     step "workload check fails on a changed stimulus" make check-workload-selftest
     step "1.5 RTL against 1.4, register by register" make proof-lp
@@ -84,8 +100,8 @@ grade_steps() {
     step "tile 1.5 (1.50 GHz) early" verdict build/ci/tile_1500_lp_early.log \
         signoff run signoff/vtc_tile_1500_lp.toml --early build/vtc_tile/placed_1500_lp.def \
         --out build/signoff/ci_tile_1500_lp_early
-    step "tile 1.5 (1.50 GHz) routed layout, power and equivalence" verdict build/ci/tile_1500_lp_routed.log \
-        signoff run signoff/vtc_tile_1500_lp.toml --only frozen,$routed_checks,power,equiv,rtl,goals -j 4
+    step "tile 1.5 (1.50 GHz) routed layout, power, equivalence and goals" verdict build/ci/tile_1500_lp_routed.log \
+        signoff run signoff/vtc_tile_1500_lp.toml --only frozen,$routed_checks,power,equiv,rtl,bench,goals -j 4
     step "cluster 1.5 (1.50 GHz) function" verdict build/ci/cluster_1500_lp_function.log \
         signoff run signoff/vtc_cluster_1500_lp.toml --only lock,design,bench -j 4 \
         --out build/signoff/ci_cluster_1500_lp_function
@@ -93,15 +109,15 @@ grade_steps() {
     step "cluster 1.5 (1.50 GHz) early" verdict build/ci/cluster_1500_lp_early.log \
         signoff run signoff/vtc_cluster_1500_lp.toml --early $lp_cluster/3_place.def \
         --out build/signoff/ci_cluster_1500_lp_early
-    step "cluster 1.5 (1.50 GHz) routed layout and power" verdict build/ci/cluster_1500_lp_routed.log \
-        signoff run signoff/vtc_cluster_1500_lp.toml --only frozen,$routed_checks,power,goals -j 4 \
+    step "cluster 1.5 (1.50 GHz) routed layout, power and goals" verdict build/ci/cluster_1500_lp_routed.log \
+        signoff run signoff/vtc_cluster_1500_lp.toml --only frozen,$routed_checks,power,bench,goals -j 4 \
         --out build/signoff/ci_cluster_1500_lp_routed
-    step "1.4 (1.50 GHz) layouts, for comparison" make metal-cluster-1500_metal NUM_CORES=4 CLUSTER_CORES=4 \
-        METAL_THREADS=4
+    wait $metal_pid
+    step "1.4 (1.50 GHz) layouts, for comparison" grep -qx 0 build/ci/metal_1500.rc
     step "1.5 (1.50 GHz) scan, reset, SLVT, skew, port registers and flat timing" make lp-own-checks-1500_lp
     step "1.5 (1.50 GHz) floorplan targets" make lp-check-floorplan-1500_lp
     step "1.5 (1.50 GHz) spare groups of the new mix" make lp-check-groups-1500_lp
-    step "spare group check fails on bad inputs" make check-spares-selftest
+    step "spare group check fails on bad inputs" make check-spares-selftest SPARES_VARIANT=1500_lp SPARES_MIX=next
     step "1.5 (1.50 GHz) SLVT cells no more than 1.4's" make lp-check-slvt-count-1500_lp
     step "SLVT count check fails on a bad input" make lp-check-slvt-count-selftest
     step "1.5 (1.50 GHz) port-register clock arrival as in 1.4" make lp-check-port-arrival-1500_lp
@@ -162,20 +178,25 @@ step "flat timing fails on bad inputs" make flat-timing-selftest
 step "flat timing" make flat-timing
 step "flat timing 1.1" make eco-flat-timing
 
-# the grade's chain
-wait $grade_pid
-cat build/ci/grade.log
-if [ -f build/ci/grade_counts ]; then
-    read -r grade_passed grade_failed < build/ci/grade_counts
-    passed=$((passed + grade_passed))
-    failed=$((failed + grade_failed))
-    while read -r name; do
-        [ -n "$name" ] && failures+=("$name")
-    done < build/ci/grade_failures
-else
-    failed=$((failed + 1))
-    failures+=("release 1.5 chain ended without its counts")
-fi
+# the chains that ran beside this one
+collect() {
+    local name=$1 pid=$2 what=$3
+    wait "$pid"
+    cat "build/ci/$name.log"
+    if [ -f "build/ci/${name}_counts" ]; then
+        read -r chain_passed chain_failed < "build/ci/${name}_counts"
+        passed=$((passed + chain_passed))
+        failed=$((failed + chain_failed))
+        while read -r failure; do
+            [ -n "$failure" ] && failures+=("$failure")
+        done < "build/ci/${name}_failures"
+    else
+        failed=$((failed + 1))
+        failures+=("$what ended without its counts")
+    fi
+}
+collect grade "$grade_pid" "release 1.5 chain"
+collect proof "$proof_pid" "run control proofs"
 
 # hand-off views of both levels, of release 1.1 and of release 1.5 at 1.50 GHz (the layouts
 # that CI builds), read back and compared with flat timing, their abstracts held against 1.0's,

@@ -65,24 +65,25 @@ check-spares-cluster:
 # does not see it gone: its neighbours reach its whole square.
 SPARES_CASES = $(SPARES_WORK)/selftest
 SPARES_GOOD_LEFS = $(addprefix --lef ,$(SPARES_TILE_LEFS))
+SPARES_MIX_OPTION = $(if $(SPARES_MIX),--mix $(SPARES_MIX))
 
 check-spares-selftest:
 	@$(call spares_need,$(SPARES_SELFTEST_DEF),good tile DEF)
 	@mkdir -p $(SPARES_CASES)
-	@$(SPARES_CHECK) tile $(SPARES_SELFTEST_DEF) $(SPARES_GOOD_LEFS) > $(SPARES_CASES)/good.log 2>&1 \
+	@$(SPARES_CHECK) tile $(SPARES_SELFTEST_DEF) $(SPARES_GOOD_LEFS) $(SPARES_MIX_OPTION) > $(SPARES_CASES)/good.log 2>&1 \
 		|| { echo "FAIL the unedited $(SPARES_SELFTEST_DEF) fails, see $(SPARES_CASES)/good.log"; exit 1; }
 	@echo "pass: $(SPARES_SELFTEST_DEF) passes unedited"
 	$(SPARES_CHECK) mutate $(SPARES_SELFTEST_DEF) $(SPARES_CASES)/group_removed.def --group 0 --kind remove
 	$(SPARES_CHECK) mutate $(SPARES_SELFTEST_DEF) $(SPARES_CASES)/flop_unchained.def --group 12 --kind unchain
 	head -n 2000 $(SPARES_SELFTEST_DEF) > $(SPARES_CASES)/cut_short.def
 	$(call spares_expect_fail,$(SPARES_CASES)/group_removed.log,FAIL g00: missing,\
-		$(SPARES_CHECK) tile $(SPARES_CASES)/group_removed.def $(SPARES_GOOD_LEFS))
+		$(SPARES_CHECK) tile $(SPARES_CASES)/group_removed.def $(SPARES_GOOD_LEFS) $(SPARES_MIX_OPTION))
 	@grep -q 'cells farther than 12.5 um' $(SPARES_CASES)/group_removed.log \
 		|| { echo "FAIL the distance rule passed without g00"; exit 1; }
 	$(call spares_expect_fail,$(SPARES_CASES)/flop_unchained.log,FAIL spare_g12_sdfh_1: in no scan chain,\
-		$(SPARES_CHECK) tile $(SPARES_CASES)/flop_unchained.def $(SPARES_GOOD_LEFS))
+		$(SPARES_CHECK) tile $(SPARES_CASES)/flop_unchained.def $(SPARES_GOOD_LEFS) $(SPARES_MIX_OPTION))
 	$(call spares_expect_fail,$(SPARES_CASES)/cut_short.log,FAIL cannot check,\
-		$(SPARES_CHECK) tile $(SPARES_CASES)/cut_short.def $(SPARES_GOOD_LEFS))
+		$(SPARES_CHECK) tile $(SPARES_CASES)/cut_short.def $(SPARES_GOOD_LEFS) $(SPARES_MIX_OPTION))
 	$(call spares_expect_fail,$(SPARES_CASES)/no_slvt_lef.log,masters not in the LEF files,\
 		$(SPARES_CHECK) tile $(SPARES_SELFTEST_DEF) $(addprefix --lef ,$(filter-out %_SL_1x_220121a.lef,$(SPARES_TILE_LEFS))))
 	@echo "spare check self-test passed: every broken input fails"

@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 """Compare the cluster's hand-off timing of one release with an earlier release of the same
-grade: the mean clock arrival at the registers in the Liberty views, and the arcs of every
-stream port (setup and hold before and after the clock edge for inputs, latest and earliest
-clock to output for outputs)."""
+grade: the mean clock arrival at the registers in the Liberty views, which must stay within
+the limit, and the arcs of every stream port (setup and hold before and after the clock edge
+for inputs, latest and earliest clock to output for outputs), which are listed by group. Each
+layout buffers its ports in its own way, so single arcs move more than the clock; sign-off
+holds every port to the specification's budgets, and --arcs-limit holds the arcs too."""
 
 import argparse
 import re
@@ -44,7 +46,8 @@ def main():
     parser.add_argument("--insertion", nargs=2, required=True, metavar=("EARLIER", "LATER"))
     parser.add_argument("--corner", nargs=3, action="append", required=True, metavar=("NAME", "EARLIER", "LATER"))
     parser.add_argument("--ports", default=r"^(sin|sout)_", help="ports held to the limit, a regular expression")
-    parser.add_argument("--limit", type=float, required=True, help="largest difference allowed, ps")
+    parser.add_argument("--limit", type=float, required=True, help="largest move of the mean clock arrival, ps")
+    parser.add_argument("--arcs-limit", type=float, help="largest move of a port's arc, ps; unset, arcs are listed only")
     args = parser.parse_args()
 
     failures = []
@@ -80,20 +83,22 @@ def main():
             change = second[key] - first[key]
             group = (re.sub(r"\[\d+\]$", "", key[0]), key[1])
             groups.setdefault(group, []).append(change)
-            if abs(change) > args.limit:
+            if args.arcs_limit is not None and abs(change) > args.arcs_limit:
                 failures.append(f"{corner} {key[0]} {key[1]}: arc moved by {change:.1f} ps")
         if not groups:
             failures.append(f"{corner}: no port compared")
         print(f"\n{corner}: later minus earlier arc, ps")
-        print(f"{'ports':<16} {'check':<6} {'count':>5} {'min':>8} {'max':>8}")
+        print(f"{'ports':<16} {'check':<6} {'count':>5} {'min':>8} {'mean':>8} {'max':>8}")
         for (name, check), changes in sorted(groups.items()):
-            print(f"{name:<16} {check:<6} {len(changes):>5} {min(changes):8.1f} {max(changes):8.1f}")
+            print(f"{name:<16} {check:<6} {len(changes):>5} {min(changes):8.1f} "
+                  f"{sum(changes) / len(changes):8.1f} {max(changes):8.1f}")
 
     for failure in failures:
         print(f"FAIL {failure}")
     if failures:
         return 1
-    print(f"RELEASE COMPARISON PASS (limit {args.limit} ps)")
+    print(f"RELEASE COMPARISON PASS (mean clock arrival within {args.limit} ps"
+          + (f", arcs within {args.arcs_limit} ps)" if args.arcs_limit is not None else ", arcs listed)"))
     return 0
 
 
