@@ -7,6 +7,12 @@
 ECO_SRC := $(BUILD)/eco/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_INPUTS := $(wildcard rtl/*.sv model/*.py tb/*.sv tests/cases/*)
+FAULT_PATCHES := $(wildcard tests/faults/*.patch)
+ECO_FAULT_PATCHES := $(wildcard eco/faults/*.patch)
+$(call content_list,ECO_PATCHES)
+$(call content_list,ECO_INPUTS)
+$(call content_list,FAULT_PATCHES)
+$(call content_list,ECO_FAULT_PATCHES)
 
 .PHONY: eco-src
 

@@ -7,6 +7,9 @@
 
 LP_SRC := $(BUILD)/lp/src
 LP_PATCHES := $(sort $(wildcard eco/lp/*.patch))
+LP_FAULT_PATCHES := $(wildcard eco/lp/faults/*.patch)
+$(call content_list,LP_PATCHES)
+$(call content_list,LP_FAULT_PATCHES)
 
 .PHONY: lp-src lp-faults
 

@@ -6,6 +6,9 @@
 
 METAL_SRC := $(BUILD)/metal/src
 METAL_PATCHES := $(sort $(wildcard eco/metal/*.patch))
+METAL_FAULT_PATCHES := $(wildcard eco/metal/faults/*.patch)
+$(call content_list,METAL_PATCHES)
+$(call content_list,METAL_FAULT_PATCHES)
 
 .PHONY: metal-src
 

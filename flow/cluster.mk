@@ -14,6 +14,7 @@ CLUSTER_CORES ?= 8
 CLUSTER_POWER_SOURCES ?= $(ROOT)/signoff/vtc_cluster_power.toml
 
 CLUSTER_RTL = $(sort $(wildcard $(ROOT)/rtl/*.sv))
+$(call content_list,CLUSTER_RTL)
 CLUSTER_SDC = $(ROOT)/constraints/vtc_cluster.sdc
 CLUSTER_LIBS = $(foreach vt,LVT SLVT,$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*)))
 CLUSTER_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASR* DHL* DLL*

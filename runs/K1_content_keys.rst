@@ -56,3 +56,17 @@ rules, whose recipes name their first prerequisite, are keyed by date. A
 stamp that does not exist yet takes its file's date, so adopting the scheme
 over an old build folder needs ``make content-adopt`` once, on a folder
 that is current with the sources.
+
+Later note (after ``4d6e323``): the lists that a wildcard gives (the
+cluster's RTL, the 1.1 inputs, the patch sets and the fault patches of 1.1,
+1.4 and 1.5) now have stamps of their own (``$(call content_list,VAR)`` in
+``scripts/content.mk``), which hold the sorted names and change only when a
+file joins or leaves the list, and a stage whose inputs hold a file of such
+a list depends on its stamp. In the working tree's build folder, after
+``make content-adopt``, a dry run showed nothing to do for ``lp-faults`` and
+``build/metal/src/.applied``; with ``eco/lp/faults/swaps_kept.patch`` moved
+away, the dry run rebuilt the 1.5 faults, and with ``eco/metal/tb_tile.patch``
+moved away, the 1.4 sources. An RTL file that the tile's design file names
+stops make with "No rule to make target" when it is deleted. A list whose
+files are all deleted is no longer seen in its stage's inputs, and the
+hand-off rules and build products still keep to their dates.

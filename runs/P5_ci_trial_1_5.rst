@@ -44,3 +44,8 @@ chain started, and the 1.5 chain then held the hand-off back. The proofs
 and the 1.4 layouts now run beside the other steps; the reorganized script
 ran with every program replaced by a stub (64 steps counted, the chains
 collected), not yet as a whole.
+
+Later note: the project's CI ran ``.ci/run`` on a clean checkout of
+``4d6e323``, which holds these fixes and the reorganized script, and passed
+in 2,552 seconds (43 minutes). Only its verdict and time were reported; its
+log was not kept, so its step count and peak build folder are not known.

@@ -13,7 +13,20 @@
 CONTENT_DIR ?= $(BUILD)/content
 
 content = $(foreach file,$(1),$(if $(filter $(ROOT)/%,$(filter-out $(abspath $(BUILD))/%,$(abspath $(file)))), \
-	$(CONTENT_DIR)/$(patsubst $(ROOT)/%,%,$(abspath $(file))).md5,$(file)))
+	$(CONTENT_DIR)/$(patsubst $(ROOT)/%,%,$(abspath $(file))).md5,$(file))) $(call content_lists_of,$(1))
+
+# Lists that a wildcard gives. $(call content_list,VAR) registers the variable
+# VAR and writes its stamp, which holds the sorted names of its files and is
+# rewritten only when a file joins or leaves the list. A stage whose inputs
+# hold any file of a registered list then depends on that list's stamp too,
+# so that a file deleted from the list redoes the stage. (A list whose files
+# are all deleted is no longer seen in the stage's inputs.) The stamp is
+# replaced by a rename, so that makes that run side by side never read half of it.
+CONTENT_LISTS :=
+content_list = $(eval CONTENT_LISTS += $(1))$(shell mkdir -p $(CONTENT_DIR)/lists; \
+	stamp=$(CONTENT_DIR)/lists/$(1); names='$(sort $(patsubst $(ROOT)/%,%,$(abspath $($(1)))))'; \
+	if [ ! -e $$stamp ] || [ "$$(cat $$stamp)" != "$$names" ]; then echo "$$names" > $$stamp.$$$$; mv $$stamp.$$$$ $$stamp; fi)
+content_lists_of = $(foreach list,$(CONTENT_LISTS),$(if $(filter $(abspath $($(list))),$(abspath $(1))),$(CONTENT_DIR)/lists/$(list)))
 
 $(CONTENT_DIR)/%.md5: %
 	+@mkdir -p $(@D); sum=$$(md5sum < $<); sum=$${sum%% *}; part=$@.$$$$; \
@@ -31,6 +44,7 @@ content-adopt:
 		stamp=$(CONTENT_DIR)/$$file.md5; mkdir -p $$(dirname $$stamp); \
 		sum=$$(md5sum < $$file); echo $${sum%% *} > $$stamp; touch -d @0 $$stamp; \
 	done
+	$(if $(CONTENT_LISTS),touch -d @0 $(addprefix $(CONTENT_DIR)/lists/,$(CONTENT_LISTS)))
 
 # The Makefile's own first target stays the default goal
 ifeq ($(.DEFAULT_GOAL),content-adopt)

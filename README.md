@@ -89,8 +89,9 @@ not yet run on a release commit. Release 1.4 is signed off. Open items:
   chip SDC names the crossing pins of its own netlist.
 - LANES below 4 is not simulated with SATURATE (the bench may not override
   parameters).
-- A file deleted from a wildcard list of inputs does not rebuild its stage,
-  and build products still keep to their dates (run K1).
+- Build products and the hand-off rules still keep to their dates, and a
+  wildcard list whose files are all deleted is not seen (run K1, later
+  note).
 
 ## Building and testing
 
@@ -107,9 +108,9 @@ goals, the 1.4 layouts of the grade for comparison, and the own checks,
 each of the project's own checks also on a bad input. A clean clone of
 `409c0c1` with an empty HOME (run P5) passed 60 steps and failed 4 in
 56 minutes, with a peak build folder of 12.1 GiB; the four were fixed and
-each ran again alone in that clone and passed, and the run-control proofs
-and the 1.4 layouts were moved beside the other steps, which has not yet
-run as a whole. The 1.41 GHz grade and releases 1.2 to 1.4 are left to the
+the run-control proofs and the 1.4 layouts moved beside the other steps.
+The project's CI then passed on `4d6e323` in 43 minutes (run P5, later
+note). A passing CI run removes its scratch build folder. The 1.41 GHz grade and releases 1.2 to 1.4 are left to the
 targets below.
 
 | target | what it does |
