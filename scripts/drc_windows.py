@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Tally which layout windows the DRC runs of sign-off covered, from the clipped GDS
-files that each run leaves in its drc folder."""
+files that each run leaves in its drc folder (window*.gds, or window*.gds.gz once
+compressed to keep many draws on the disk)."""
 
 import argparse
 import glob
@@ -15,7 +16,8 @@ WINDOW_LAYER = (45, 0)
 
 def window_centres(folder):
     centres = []
-    files = sorted(glob.glob(os.path.join(folder, "window*.gds")))
+    files = sorted(glob.glob(os.path.join(folder, "window*.gds")) +
+                   glob.glob(os.path.join(folder, "window*.gds.gz")))
     if not files:
         raise SystemExit(f"FAIL {folder}: no window GDS files")
     die = None
