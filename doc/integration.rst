@@ -161,9 +161,11 @@ SS, while single stream port arcs moved by up to 73 ps, since each layout
 buffers its ports in its own way (``sin_data`` needs 20 ps more setup on
 average at SS). Every port still meets the specification's budgets, which
 sign-off holds, so a chip that times the fabric against those budgets
-keeps its margins; one that times against 1.4's views must take 1.5's. The spare groups take the mix of 21 cells with
-x1 NAND2 and NOR2 (Specification, "Spare mix for the next base-layer
-release"), placed by the same grid as in 1.3.
+keeps its margins; one that times against 1.4's views must take 1.5's.
+
+The spare groups take the mix of 21 cells with x1 NAND2 and NOR2
+(Specification, "Spare mix for the next base-layer release"), placed by the
+same grid as in 1.3.
 
 Hand-off views
 --------------
