@@ -42,7 +42,7 @@ M4    all 1.4      1cbd34e   DRC draws       n/a     n/a    n/a          n/a    
 P1    all 1.4      3965cf2   power tables    n/a     n/a    n/a          n/a      n/a       9.23 and 8.44 mW tiles, by class
 P2    all 1.5      409c0c1   power trials    +30.3   0      +3.3 (FF)    none     not run   1.50 GHz tile 8.03 mW, 13 steps
 P3    all 1.5      409c0c1   SIGNOFF PASS    +22.2   0      +7.7 (FF)    none     0         release 1.5, recorded, 4 configs
-P4    all 1.5      409c0c1   DRC draws       n/a     n/a    n/a          n/a      0         tiles 49/49, clusters in part
+P4    all 1.5      409c0c1   DRC draws       n/a     n/a    n/a          n/a      0         tiles 49/49, clusters 411/630
 K1    flow         409c0c1   content keys    n/a     n/a    n/a          n/a      n/a       fresh checkout rebuilt no stage
 P5    CI           409c0c1   CI trial        n/a     n/a    n/a          n/a      n/a       60 passed, 4 failed and fixed, 56 min
 ===== ============ ========= =============== ======= ====== ============ ======== ========= ===============================
