@@ -156,12 +156,17 @@ The cluster's mean clock arrival at its stream port registers stays within
 balance of the frame fabric. ``make handoff`` compares the Liberty views'
 mean register arrival and every stream port's arcs with those of 1.4 of the
 same grade (``build/handoff/<grade>/previous_release.txt``), beside the
-abstracts against 1.0's. At 1.50 GHz the mean arrival moved by 0.3 ps at
-SS, while single stream port arcs moved by up to 73 ps, since each layout
-buffers its ports in its own way (``sin_data`` needs 20 ps more setup on
-average at SS). Every port still meets the specification's budgets, which
-sign-off holds, so a chip that times the fabric against those budgets
-keeps its margins; one that times against 1.4's views must take 1.5's.
+abstracts against 1.0's. In the hand-off of run P6 the mean arrival of
+``clk`` moved by 7.1 ps at SS and 4.9 ps at FF at 1.41 GHz, and by 0.3 and
+0.5 ps at 1.50 GHz; that of ``ring_clk`` moved by 10.0 ps at SS at
+1.50 GHz, at the comparison's limit, and by 2.7 ps at 1.41 GHz, against
+its period of 10 ns. Single stream port arcs moved by up to 96.3 ps at
+1.41 GHz and 82.3 ps at 1.50 GHz (both a ``sout_data`` setup arc at SS),
+since each layout buffers its ports in its own way (``sin_data`` needs
+20 ps more setup on average at SS at 1.50 GHz). Every port still meets
+the specification's budgets, which sign-off holds, so a chip that times the
+fabric against those budgets keeps its margins; one that times against
+1.4's views must take 1.5's.
 
 The spare groups take the mix of 21 cells with x1 NAND2 and NOR2
 (Specification, "Spare mix for the next base-layer release"), placed by the

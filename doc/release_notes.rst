@@ -29,8 +29,11 @@ SIGNOFF_ARGS=--record`` from a clean checkout of ``409c0c1``, run alone,
 99 minutes) passed all four configurations: tile 7.457 and 8.030 mW,
 cluster 96.9 and 104.2 mW, against goals of 7.59, 8.30, 99.8 and 108.8 mW.
 The 1.0, 1.3 and 1.4 DEFs rebuilt with their recorded MD5s in that run.
-The figures of both grades are in the README until the next release. The
-release bars have not yet run on a release commit.
+The figures of both grades are in the README until the next release. Run
+P6 (``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of the
+release commit ``fee4410``, run alone, 127 minutes) passed all four
+configurations with the release bars, with every recorded figure and every
+DEF checksum equal to P3's.
 
 For a chip, release 1.5 of a grade takes the place of release 1.4 of that
 grade with the same floorplan, constraints and abstract, and the cluster's

@@ -45,6 +45,7 @@ P3    all 1.5      409c0c1   SIGNOFF PASS    +22.2   0      +7.7 (FF)    none   
 P4    all 1.5      409c0c1   DRC draws       n/a     n/a    n/a          n/a      0         tiles 49/49, clusters 411/630
 K1    flow         409c0c1   content keys    n/a     n/a    n/a          n/a      n/a       fresh checkout rebuilt no stage
 P5    CI           409c0c1   CI trial        n/a     n/a    n/a          n/a      n/a       60 passed, 4 failed and fixed, 56 min
+P6    all 1.5      fee4410   release PASS    +22.2   0      +7.7 (FF)    none     0         release 1.5, both grades, both levels
 ===== ============ ========= =============== ======= ====== ============ ======== ========= ===============================
 
 .. [#] Before the clock tree, with ideal clocks. The west inputs carry a -30 ps
@@ -134,3 +135,8 @@ the release bars. Its slack figures are the 1.50 GHz cluster's.
 
 M4 is the extra DRC draws of the release 1.4 layouts with ``--seed``,
 tallied by ``scripts/drc_windows.py``.
+
+P6 is release 1.5: ``make signoff SIGNOFF_ARGS=--release`` from a clean
+checkout of ``fee4410``, run alone, with the four configurations passing
+the release bars and every DEF checksum of run P3. Its slack figures are
+the 1.50 GHz cluster's.
