@@ -6,6 +6,7 @@ compressed to keep many draws on the disk)."""
 import argparse
 import glob
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -36,15 +37,40 @@ def window_centres(folder):
     return die, centres
 
 
+def not_reached_before(path, columns, rows):
+    """Windows that an earlier tally left uncovered: '(column, row)' pairs, '#' comments."""
+    pairs = set()
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.split("#", 1)[0]
+            rest = re.sub(r"\(\s*\d+\s*,\s*\d+\s*\)", "", text)
+            if rest.strip():
+                raise SystemExit(f"FAIL {path}:{number}: not a list of (column, row) pairs: {line.strip()}")
+            for x, y in re.findall(r"\(\s*(\d+)\s*,\s*(\d+)\s*\)", text):
+                cell = (int(x), int(y))
+                if not (0 <= cell[0] < columns and 0 <= cell[1] < rows):
+                    raise SystemExit(f"FAIL {path}:{number}: window {cell} outside the {columns}x{rows} grid")
+                pairs.add(cell)
+    if not pairs:
+        raise SystemExit(f"FAIL {path}: no windows listed")
+    return pairs
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folders", nargs="+", help="drc folders of sign-off runs")
     parser.add_argument("--grid", required=True, help="windows across and up, as COLUMNSxROWS")
     parser.add_argument("--require-all", action="store_true", help="fail unless every window is covered")
+    parser.add_argument("--not-reached-before", metavar="FILE",
+                        help="an earlier tally's windows that no draw reached; every other window counts as covered")
     args = parser.parse_args()
 
     columns, rows = (int(value) for value in args.grid.lower().split("x"))
     covered = set()
+    if args.not_reached_before:
+        before = not_reached_before(args.not_reached_before, columns, rows)
+        covered = {(x, y) for x in range(columns) for y in range(rows)} - before
+        print(f"{args.not_reached_before}: {len(covered)} windows reached before")
     for folder in args.folders:
         die, centres = window_centres(folder)
         pitch_x, pitch_y = die.width() / columns, die.height() / rows
