@@ -166,3 +166,7 @@ row):
    (40, 8) (40, 11) (40, 13) (41, 0) (41, 4) (41, 5) (41, 8) (41, 10) (41,
    11)
 
+
+Later note: run P7 drew seeds 17 to 21 of both clusters on P6's layouts,
+whose DEFs are these, and reached 462 of 630 windows at 1.41 GHz and 458 at
+1.50 GHz, window (7, 6) among them.

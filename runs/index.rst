@@ -46,6 +46,7 @@ P4    all 1.5      409c0c1   DRC draws       n/a     n/a    n/a          n/a    
 K1    flow         409c0c1   content keys    n/a     n/a    n/a          n/a      n/a       fresh checkout rebuilt no stage
 P5    CI           409c0c1   CI trial        n/a     n/a    n/a          n/a      n/a       60 passed, 4 failed and fixed, 56 min
 P6    all 1.5      fee4410   release PASS    +22.2   0      +7.7 (FF)    none     0         release 1.5, both grades, both levels
+P7    all 1.5      fee4410   DRC draws       n/a     n/a    n/a          n/a      0         clusters 462 and 458 of 630
 ===== ============ ========= =============== ======= ====== ============ ======== ========= ===============================
 
 .. [#] Before the clock tree, with ideal clocks. The west inputs carry a -30 ps
@@ -140,3 +141,6 @@ P6 is release 1.5: ``make signoff SIGNOFF_ARGS=--release`` from a clean
 checkout of ``fee4410``, run alone, with the four configurations passing
 the release bars and every DEF checksum of run P3. Its slack figures are
 the 1.50 GHz cluster's.
+
+P7 is five more DRC draws of each 1.5 cluster in P6's checkout, tallied
+with the windows that P4's record lists as not reached.

@@ -41,7 +41,7 @@ every figure that sign-off records and every DEF checksum was P3's.
 | equivalence | netlists to the 1.5 RTL; 1.5 RTL to 1.4's register by register | sign-off `equiv` and `rtl`; `make proof-lp`: tile 3,177 and cluster 44,554 bit pairs, swap-count invariant by induction | the same |
 | workload | 1.4's stimulus, benches and power settings | `make check-workload`: every stimulus copy, bench and setting equal | the same |
 | coverage, mutants, faults | 90%; 85% of 30, 70% of 20; each caught | tile 100/100, 30/30, 20/20, 15 of 15; cluster 99.5/98.7, 30/30 (29/30 in P6, mutant 23 counted), 19/20, 27 of 27 | tile 100/100, 30/30, 20/20, 15 of 15; cluster 99.5/98.2, 30/30 (29/30 in P6), 19/20, 27 of 27 |
-| DRC | no violation | tile 49 of 49 windows, cluster 411 of 630 (run P4) | tile 49 of 49, cluster 411 of 630 |
+| DRC | no violation | tile 49 of 49 windows (run P4), cluster 462 of 630 (runs P4, P7) | tile 49 of 49, cluster 458 of 630 |
 | abstract | equal to 1.0's | tile and cluster LEF equal to 1.0's (`make handoff`) | the same |
 
 ## Releases
@@ -69,7 +69,8 @@ recorded checksum. Open items:
 - The DRC deck samples windows. Every tile window was checked from 1.2 on
   (runs G1, S4, M4, P4), but 1.1's tile only 47 of 49 (E1), and the
   clusters in part: 126 of 630 windows for 1.0 to 1.2 and the 1.50 GHz 1.3
-  cluster, 411 for each 1.5 cluster (P4; the 219 left are listed there),
+  cluster, 462 and 458 for the 1.41 and 1.50 GHz 1.5 clusters (P4 and
+  P7; the 168 and 172 left, all over tile interiors, are listed in P7),
   293 for the 1.41 GHz 1.3 cluster (S4), 203 and 170 for the 1.4 clusters
   (M4).
 - The macro has 192,504 placed cells at 1.50 GHz and 192,661 at 1.41 GHz in
