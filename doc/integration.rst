@@ -260,7 +260,8 @@ clock          func           shift        source
 ============== ============== ============ ===========================================
 
 The stream ports have no synchronizer, so the frame fabric must run on
-``clk``. Both clocks must run while either reset is asserted.
+``clk``. Both clocks must run while either reset is asserted. Outside the
+resets either clock may stop while no ring request is in progress.
 
 The macro's own tree inserts the delay below between its clock pin and the
 mean arrival at its registers. The Liberty views give it as the clock tree
@@ -393,12 +394,13 @@ Resets
 ------
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each must be
-held low for at least 4 ring cycles (57 core cycles) with both clocks
-running. What each reset clears alone is given in Interface ("Resets of the
-cluster"). For the ring master the outcome is:
+held low for at least 4 ring cycles (57 core cycles at 709 ps, 61 at
+666 ps) with both clocks running. What each reset clears alone is given in
+Interface ("Resets of the cluster"). For the ring master the outcome is:
 
 - After ``rst_n`` alone, a request that was outstanding is answered with
-  ERROR.
+  ERROR, even a write that reached some or all of its tiles, and the master
+  sends it again.
 - After ``ring_rst_n`` alone, a request in progress gets no response, so the
   master must give up on it and send it again.
 
@@ -452,7 +454,9 @@ A request that reaches a busy cluster comes back to the master as a request
 with status RETRY, and the master sends it again. A request for a cluster
 number that no cluster has comes back unchanged. A response comes back with
 status ERROR for an address with no target, a read of the broadcast target,
-or a request outstanding when the core side was reset.
+or a request outstanding when the core side was reset. A write answered
+ERROR after a core reset may have reached some or all of its tiles, so the
+master sends it again.
 
 Writes are posted. A write's response says OK once the write has been sent
 to the tile, whether or not the tile took it. A tile that is not idle or

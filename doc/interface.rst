@@ -102,6 +102,8 @@ The descriptor ``LANDk`` sets the channel's mode:
 - landing (``LANDk.land`` = 1): beats are written into the transfer buffer
   by stream-in unit ``k``.
 
+The mode applies to a beat when it leaves the FIFO.
+
 East channel ``k`` is driven either by west channel ``k`` in pass-through
 or by the stream-out unit when ``DRAIN.out`` is ``k``. When both have a beat
 for the same east channel, the channel is given to one source for a whole
@@ -135,7 +137,8 @@ address   name      access   reset  fields
 0x16      SATURATE  R, W1C   0      sticky lane saturation flags (new in 1.1)
 ========= ========= ======== ====== ======================================
 
-PLEN values above 16 run 16 operations.
+PLEN values above 16 run 16 operations. Fields read back as written, and
+bits that no table lists read 0.
 
 =========== ========================================================
 LANDk bits  meaning
@@ -173,7 +176,8 @@ STATUS bits  meaning
 =========== ==========================================================
 ERROR bits  meaning
 =========== ==========================================================
-0           a configuration write came while the tile was running
+0           a write to PROG, PLEN, LAND or DRAIN was dropped (tile
+            running or stopping)
 1           ``last`` disagreed with the count on landing channel 0
 2           ``last`` disagreed with the count on landing channel 1
 =========== ==========================================================
@@ -354,6 +358,8 @@ The tile is then stopped. ``ctl_stopped`` is 1 when the sequencer is idle or
 stopped, no write-back is in flight, every FIFO is empty and no east channel
 is in the middle of a block. A drain block cut short by a dropped pass
 counts as ended. Lowering ``ctl_stop`` restarts the tile if ``ctl_run`` is 1.
+``ctl_run`` rising while ``ctl_stop`` is 1 starts the tile and a stop at
+once.
 
 Lowering ``ctl_run`` while the tile is running or stopping drops the pass in
 progress, which loses data. Lowering ``ctl_stop`` while the tile is stopping
@@ -384,7 +390,8 @@ credit counters and every state machine. Operations in flight are dropped,
 so a write-back whose RS stage has not been reached when reset comes sets no
 SATURATE bit. In release 1.4 an accumulator that saturates during reset or
 in the cycle before it sets none either. The program buffer and the store
-are not cleared. ``rst_n`` must stay low for at least 2 cycles.
+are not cleared. ``rst_n`` must stay low for at least 2 cycles. A write
+with ``cfg_sel`` in the last cycle before ``rst_n`` falls is lost.
 
 Cluster ports
 -------------
@@ -451,7 +458,8 @@ bits   field    meaning
 ====== ======== ==========================================================
 
 A valid request with ``cid`` equal to ``ring_cluster_id`` is taken when the
-endpoint is idle, and its slot leaves empty. When the endpoint is busy the
+endpoint is idle, and its slot leaves empty. The endpoint is idle again from
+the slot after its response. When the endpoint is busy the
 request passes on unchanged except for ``status``, which is set to RETRY.
 Every other frame passes unchanged. The response (``rsp`` 1, this cluster's
 ``cid``, the request's ``wr``, ``tag`` and ``addr``) goes out in the first
@@ -465,9 +473,10 @@ for writes and for ERROR responses. Controller addresses that are not listed
 read 0, ignore writes and answer OK.
 
 Response status: OK for a done write or read, ERROR for an address with no
-target, a read of the broadcast target, and a request still outstanding at
-the core side when the core side was reset (a posted write that the core side
-has already sent to the tiles is answered OK).
+target, a read of the broadcast target, and a request still outstanding when
+the core side was reset. OK means the request was done. A write answered
+ERROR after a core reset may have reached some or all of its tiles, so the
+master sends it again.
 
 Cluster address map
 -------------------
@@ -511,11 +520,13 @@ ignored.
 
 The sequence has fixed timing once the request has crossed into ``clk``.
 With both synchronizers resolving in their first cycle, the first beat that
-waits in an input buffer reaches ``sout_`` exactly 26 ``clk`` edges after the
+waits in an input buffer reaches ``sout_`` exactly 26 ``clk`` edges
+(counted to the ``clk`` edge that samples the beat on ``sout_``) after the
 ``ring_clk`` edge at which the endpoint takes the START write, through a row
 that passes it. After a STOP write is taken, the beat that tile (0, 0) drains
 once ``ctl_stop`` ends its empty landing reaches ``sout_`` exactly 40 ``clk``
-edges later. A synchronizer that resolves one cycle late adds a cycle to both.
+edges (counted to the ``clk`` edge that samples the beat on ``sout_``)
+later. A synchronizer that resolves one cycle late adds a cycle to both.
 
 Configuration writes reach the tiles through a register pipeline along the
 strip. A write is posted: its ring response says OK once it has been sent to
@@ -531,13 +542,13 @@ same cycle. ``ring_rst_n`` passes a two-stage synchronizer in ``ring_clk``.
 =============== ================================ ===========================
 reset           minimum length                   what it does alone
 =============== ================================ ===========================
-``rst_n``       4 ring cycles (57 core cycles)   clears tiles, credit
-                                                 buffers, controller and
+``rst_n``       4 ring cycles (57 core cycles    clears tiles, credit
+                at 709 ps, 61 at 666 ps)         buffers, controller and
                                                  swap counts; a ring request
                                                  outstanding is answered
                                                  with ERROR
-``ring_rst_n``  4 ring cycles (57 core cycles)   clears the ring endpoint;
-                                                 the core side finishes a
+``ring_rst_n``  4 ring cycles (57 core cycles    clears the ring endpoint;
+                at 709 ps, 61 at 666 ps)         the core side finishes a
                                                  request in progress and
                                                  its response is dropped
 =============== ================================ ===========================

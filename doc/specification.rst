@@ -415,7 +415,8 @@ handshake register. Each reset pin has to be seen in both domains, in its
 own through its synchronizer and in the other through the handshake's copy.
 The slower clock sets the length:
 
-    4 x 10 ns = 40 ns = 40 / 0.709 = 56.4 core periods, rounded up to 57.
+    4 x 10 ns = 40 ns = 40 / 0.709 = 56.4 core periods at 709 ps, rounded
+    up to 57, and 40 / 0.666 = 60.1 core periods at 666 ps, rounded up to 61.
 
 The initial credits follow the same idea. A receiver waits 16 cycles after
 its reset before it returns its first credit, and the two ends of a link
