@@ -26,6 +26,7 @@ include flow/cluster.mk
 include eco/eco.mk
 include eco/metal.mk
 include eco/lp.mk
+include eco/fix.mk
 include flow/grade.mk
 include flow/spare.mk
 include flow/spare_trial.mk
