@@ -1,8 +1,9 @@
 # Records of the ports on the bench workload for the 1.5 layouts, from the
-# 1.5 RTL and the 1.4 bench and cases. Poppy writes the VCD. gatesyn reads it
-# with read_activity (tools/synth.tcl, tools/cluster_synth.tcl), and laypnr
-# with set_power_test in tools/power_test.tcl, which flow/lp.mk hooks into each
-# step that places, sizes or builds the tree.
+# 1.5 RTL and the 1.4 bench and cases, and for the 1.6 layouts from the 1.6
+# RTL. Poppy writes the VCD. gatesyn reads it with read_activity
+# (tools/synth.tcl, tools/cluster_synth.tcl), and laypnr with set_power_test
+# in tools/power_test.tcl, which flow/lp.mk hooks into each step that places,
+# sizes or builds the tree.
 
 LP_BENCH_INPUTS = $(wildcard tb/*.sv tb/cells/*.v model/*.py)
 LP_TILE_SIM_FILES = tb/cells/ICGx1_ASAP7_75t_L.v $(LP_TILE_RTL) $(METAL_SRC)/tb/vtc_tile_tb.sv
@@ -24,6 +25,36 @@ LP_CLUSTER_SIM_FILES = tb/cells/ICGx1_ASAP7_75t_L.v $(LP_TILE_RTL) \
 $(LP_POWER_DIR)/cluster_%_workload.vcd: $(call content,$(LP_SOURCE_INPUTS) $(LP_BENCH_INPUTS)) | $(LP_SRC)/.applied
 	mkdir -p $(@D)
 	printf '%s\n' $(LP_CLUSTER_SIM_FILES) > $(@D)/cluster_$*.f
+	poppy sim -f $(@D)/cluster_$*.f --top vtc_cluster_tb --timescale 1ns/1ps --threads 4 --seed 1 \
+		+test=workload +period_ns=$(LP_PERIOD_$*) -vcd $@.part > $(@D)/cluster_$*_workload.log 2>&1 \
+		|| (tail -5 $(@D)/cluster_$*_workload.log; exit 1)
+	tail -n 1 $(@D)/cluster_$*_workload.log | grep -qx 'BENCH PASS'
+	mv $@.part $@
+
+# The same records for the 1.6 layouts, from the 1.6 RTL and the same benches
+FIX_TILE_RTL = $(addprefix $(FIX_SRC)/,$(TILE_RTL))
+FIX_TILE_SIM_FILES = tb/cells/ICGx1_ASAP7_75t_L.v $(FIX_TILE_RTL) $(METAL_SRC)/tb/vtc_tile_tb.sv
+FIX_CLUSTER_SIM_FILES = tb/cells/ICGx1_ASAP7_75t_L.v $(FIX_TILE_RTL) \
+	$(filter-out $(FIX_TILE_RTL),$(patsubst $(ROOT)/rtl/%,$(FIX_SRC)/rtl/%,$(CLUSTER_RTL))) \
+	$(addprefix $(METAL_SRC)/tb/,vtc_cluster_ring_master.sv vtc_cluster_stream_source.sv vtc_cluster_stream_sink.sv \
+		vtc_cluster_tb.sv)
+FIX_TILE_VCDS = $(LP_POWER_DIR)/tile_fix_workload.vcd $(LP_POWER_DIR)/tile_1500_fix_workload.vcd
+FIX_CLUSTER_VCDS = $(LP_POWER_DIR)/cluster_fix_workload.vcd $(LP_POWER_DIR)/cluster_1500_fix_workload.vcd
+
+$(FIX_TILE_VCDS): $(LP_POWER_DIR)/tile_%_workload.vcd: \
+		$(call content,$(LP_INPUTS_fix) $(LP_BENCH_INPUTS)) | $(FIX_SRC)/.applied
+	mkdir -p $(@D)
+	printf '%s\n' $(FIX_TILE_SIM_FILES) > $(@D)/tile_$*.f
+	poppy sim -f $(@D)/tile_$*.f --top vtc_tile_tb --timescale 1ns/1ps --threads 4 --seed 1 \
+		+test=workload +period_ns=$(LP_PERIOD_$*) -vcd $@.part > $(@D)/tile_$*_workload.log 2>&1 \
+		|| (tail -5 $(@D)/tile_$*_workload.log; exit 1)
+	tail -n 1 $(@D)/tile_$*_workload.log | grep -qx 'BENCH PASS'
+	mv $@.part $@
+
+$(FIX_CLUSTER_VCDS): $(LP_POWER_DIR)/cluster_%_workload.vcd: \
+		$(call content,$(LP_INPUTS_fix) $(LP_BENCH_INPUTS)) | $(FIX_SRC)/.applied
+	mkdir -p $(@D)
+	printf '%s\n' $(FIX_CLUSTER_SIM_FILES) > $(@D)/cluster_$*.f
 	poppy sim -f $(@D)/cluster_$*.f --top vtc_cluster_tb --timescale 1ns/1ps --threads 4 --seed 1 \
 		+test=workload +period_ns=$(LP_PERIOD_$*) -vcd $@.part > $(@D)/cluster_$*_workload.log 2>&1 \
 		|| (tail -5 $(@D)/cluster_$*_workload.log; exit 1)
