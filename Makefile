@@ -9,7 +9,8 @@ JOBS ?= 4
 include scripts/content.mk
 
 .PHONY: all test ci lint bench cases model signoff signoff-tile signoff-cluster signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 \
-        signoff-1.4 signoff-tile-1500-lp signoff-cluster-1500-lp signoff-tile-lp signoff-cluster-lp \
+        signoff-1.4 signoff-1.5 signoff-tile-1500-fix signoff-cluster-1500-fix signoff-tile-fix signoff-cluster-fix \
+        signoff-tile-1500-lp signoff-cluster-1500-lp signoff-tile-lp signoff-cluster-lp \
         signoff-tile-1500-metal signoff-cluster-1500-metal signoff-tile-metal signoff-cluster-metal \
         signoff-tile-1500-spare signoff-cluster-1500-spare signoff-tile-spare signoff-cluster-spare \
         signoff-tile-eco signoff-cluster-eco signoff-tile-1500 signoff-cluster-1500 \
@@ -63,14 +64,33 @@ lint-signoff:
 test ci:
 	bash scripts/ci.sh
 
-# Full sign-off of the newest release, 1.5 (both grades laid out again for
-# power): each grade's tile first, then its cluster, then the project's own
-# checks, the workload check and the proofs of the power changes. The 1.0
+# Full sign-off of the newest release, 1.6 (the 1.5 layouts made again from
+# the repaired RTL): each grade's tile first, then its cluster, then the
+# project's own checks and the swap-count invariant on the 1.6 copy. The 1.0
 # databases are built first, since the frozen tables go back to them, and the
-# 1.4 layouts, which the own checks compare with. SIGNOFF_ARGS takes --release
+# 1.5 layouts, which the own checks compare with. SIGNOFF_ARGS takes --release
 # or --record.
 SIGNOFF_ARGS ?=
-signoff: signoff-tile-1500-lp signoff-cluster-1500-lp signoff-tile-lp signoff-cluster-lp
+signoff: signoff-tile-1500-fix signoff-cluster-1500-fix signoff-tile-fix signoff-cluster-fix
+	$(MAKE) lp-cluster-1500_lp lp-cluster-lp
+	$(MAKE) lp-checks-1500_fix lp-checks-fix proof-fix
+
+signoff-tile-1500-fix: lp-tile-1500_fix tile-final
+	signoff run signoff/vtc_tile_1500_fix.toml -j 8 $(SIGNOFF_ARGS)
+
+signoff-cluster-1500-fix: lp-cluster-1500_fix cluster-final
+	signoff run signoff/vtc_cluster_1500_fix.toml -j 8 $(SIGNOFF_ARGS)
+
+signoff-tile-fix: lp-tile-fix tile-final
+	signoff run signoff/vtc_tile_fix.toml -j 8 $(SIGNOFF_ARGS)
+
+signoff-cluster-fix: lp-cluster-fix cluster-final
+	signoff run signoff/vtc_cluster_fix.toml -j 8 $(SIGNOFF_ARGS)
+
+# Release 1.5: both grades laid out again for power, with the 1.4 layouts
+# that its own checks compare with, the workload check and the proofs of the
+# power changes
+signoff-1.5: signoff-tile-1500-lp signoff-cluster-1500-lp signoff-tile-lp signoff-cluster-lp
 	$(MAKE) metal-cluster-1500_metal metal-cluster-metal
 	$(MAKE) lp-checks-1500_lp lp-checks-lp check-workload proof-lp
 

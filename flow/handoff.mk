@@ -6,12 +6,12 @@
 
 # Releases and their settings
 # Each release is built into a folder of its own by a make of its own. A release named on the
-# command line is built alone, and otherwise both grades of release 1.5 (lp and 1500_lp)
+# command line is built alone, and otherwise both grades of release 1.6 (fix and 1500_fix)
 # are built. The abstracts of every release built must equal release 1.0's. HANDOFF_RELEASE=base
 # gives release 1.0's views, eco release 1.1's and 1500 release 1.2's.
 HANDOFF_ROOT := $(BUILD)/handoff
 HANDOFF_RELEASE ?= eco
-HANDOFF_RELEASES ?= $(if $(filter command line,$(origin HANDOFF_RELEASE)),$(HANDOFF_RELEASE),lp 1500_lp)
+HANDOFF_RELEASES ?= $(if $(filter command line,$(origin HANDOFF_RELEASE)),$(HANDOFF_RELEASE),fix 1500_fix)
 
 # Constraints (tile, tile func, cluster) and clk period (ps) of each release
 HANDOFF_SETTINGS_base = vtc_tile vtc_tile_func vtc_cluster 709
@@ -23,6 +23,8 @@ HANDOFF_SETTINGS_metal = vtc_tile vtc_tile_func vtc_cluster 709
 HANDOFF_SETTINGS_1500_metal = vtc_tile_1500 vtc_tile_1500_func vtc_cluster_1500 666
 HANDOFF_SETTINGS_lp = vtc_tile vtc_tile_func vtc_cluster 709
 HANDOFF_SETTINGS_1500_lp = vtc_tile_1500 vtc_tile_1500_func vtc_cluster_1500 666
+HANDOFF_SETTINGS_fix = vtc_tile vtc_tile_func vtc_cluster 709
+HANDOFF_SETTINGS_1500_fix = vtc_tile_1500 vtc_tile_1500_func vtc_cluster_1500 666
 HANDOFF_SETTINGS = $(or $(HANDOFF_SETTINGS_$(HANDOFF_RELEASE)),$(error no hand-off settings for release $(HANDOFF_RELEASE)))
 HANDOFF_TILE_CONSTRAINTS = $(word 1,$(HANDOFF_SETTINGS))
 HANDOFF_TILE_FUNC_CONSTRAINTS = $(word 2,$(HANDOFF_SETTINGS))
@@ -327,6 +329,8 @@ handoff:
 # port arcs of both are listed side by side.
 HANDOFF_PREVIOUS_lp = metal
 HANDOFF_PREVIOUS_1500_lp = 1500_metal
+HANDOFF_PREVIOUS_fix = lp
+HANDOFF_PREVIOUS_1500_fix = 1500_lp
 HANDOFF_PREVIOUS_LIMIT ?= 10
 HANDOFF_PREVIOUS = $(HANDOFF_PREVIOUS_$(HANDOFF_RELEASE))
 HANDOFF_PREVIOUS_DIR = $(HANDOFF_ROOT)/$(HANDOFF_PREVIOUS)

@@ -1,13 +1,25 @@
-# Release 1.5: both grades laid out again from the 1.5 sources, for power
+# Releases 1.5 and 1.6: both grades laid out from a patched copy of the sources
 #
-# The tile and the cluster are synthesized from the copy in build/lp/src and
-# laid out with the 1.0 floorplan, grid, pin, clock and scan scripts, the
-# spare groups of the next base-layer mix, and the power settings below.
+# The tile and the cluster are synthesized from the copy in build/lp/src
+# (release 1.5, variants lp and 1500_lp) or build/fix/src (release 1.6, fix
+# and 1500_fix) and laid out with the 1.0 floorplan, grid, pin, clock and scan
+# scripts, the spare groups of the next base-layer mix, and the power settings
+# below. Release 1.6 keeps every setting of 1.5.
 
 LP_TILE_RTL = $(addprefix $(LP_SRC)/,$(TILE_RTL))
 LP_SOURCE_INPUTS = $(CLUSTER_RTL) $(ECO_PATCHES) $(METAL_PATCHES) $(LP_PATCHES)
 LP_CLUSTER_RTL = $(patsubst $(ROOT)/rtl/%,$(ROOT)/$(LP_SRC)/rtl/%,$(CLUSTER_RTL))
 LP_THREADS ?= 8
+
+# Source copy and its inputs for each variant
+LP_TREE_lp = $(LP_SRC)
+LP_TREE_1500_lp = $(LP_SRC)
+LP_TREE_fix = $(FIX_SRC)
+LP_TREE_1500_fix = $(FIX_SRC)
+LP_INPUTS_lp = $(LP_SOURCE_INPUTS)
+LP_INPUTS_1500_lp = $(LP_SOURCE_INPUTS)
+LP_INPUTS_fix = $(LP_SOURCE_INPUTS) eco/fix/rtl.patch
+LP_INPUTS_1500_fix = $(LP_SOURCE_INPUTS) eco/fix/rtl.patch
 
 # Power settings of the tile
 #
@@ -22,9 +34,13 @@ LP_THREADS ?= 8
 # higher threshold.
 LP_SYNTH_POWER_1500_lp = 3
 LP_SYNTH_POWER_lp = 5
+LP_SYNTH_POWER_1500_fix = 3
+LP_SYNTH_POWER_fix = 5
 LP_TILE_CTS_ARGS_lp = -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} -max_slew 60
 LP_TILE_CTS_ARGS_1500_lp = -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
 	-max_slew 60
+LP_TILE_CTS_ARGS_fix = $(LP_TILE_CTS_ARGS_lp)
+LP_TILE_CTS_ARGS_1500_fix = $(LP_TILE_CTS_ARGS_1500_lp)
 LP_TILE_RECOVER_POWER = 50
 LP_TILE_POWER = POWER_RECOVERY_PERCENT=$(LP_TILE_RECOVER_POWER) \
 	POST_GLOBAL_ROUTE_TCL=$(ROOT)/flow/scripts/recover_power.tcl $(LP_POWER_HOOKS)
@@ -53,9 +69,9 @@ LP_$(1)_TILE_ORFS = env POWER_TEST_VCD=$$(ROOT)/$$(LP_$(1)_TILE_VCD) POWER_TEST_
 
 # Synthesis of the 1.5 RTL at the grade's period
 $$(LP_$(1)_TILE_RESULTS)/1_2_yosys.v: $$(LP_$(1)_TILE_VCD) \
-		$$(call content,$$(LP_SOURCE_INPUTS) $(2) tools/synth.tcl flow/lp.mk) | $$(LP_SRC)/.applied
+		$$(call content,$$(LP_INPUTS_$(1)) $(2) tools/synth.tcl flow/lp.mk) | $$(LP_TREE_$(1))/.applied
 	mkdir -p $$(LP_$(1)_TILE_RESULTS) $$(LP_$(1)_TILE_REPORTS) $$(LP_$(1)_TILE_LOGS)
-	DESIGN_NAME=vtc_tile VERILOG_FILES="$$(LP_TILE_RTL)" VERILOG_PARAMS="LANES=$$(TILE_LANES)" \
+	DESIGN_NAME=vtc_tile VERILOG_FILES="$$(addprefix $$(LP_TREE_$(1))/,$$(TILE_RTL))" VERILOG_PARAMS="LANES=$$(TILE_LANES)" \
 	SDC_FILE=$(2) LIB_FILES="$$(TILE_SYNTH_LIBS)" LEF_FILES="$$(TILE_SYNTH_LEFS)" \
 	DONT_USE="$$(TILE_SYNTH_DONT_USE)" SET_RC_TCL=$$(PLATFORM_DIR)/setRC.tcl \
 	SYNTH_NETLIST=$$@ SYNTH_REPORTS=$$(LP_$(1)_TILE_REPORTS)/synth NUM_CORES=$$(LP_THREADS) \
@@ -127,21 +143,32 @@ $$(TILE_WORK)/placed_$(1).def: $$(LP_$(1)_TILE_RESULTS)/3_place.odb
 	DESIGN_DB=$$< DEF_OUT=$$@ $$(PNR) flow/scripts/write_def.tcl
 
 .PHONY: lp-tile-place-$(1) lp-tile-grt-$(1) lp-tile-$(1) lp-tile-timing-$(1)
-lp-tile-place-$(1): lp-src $$(LP_$(1)_TILE_RESULTS)/3_place.odb $$(TILE_WORK)/placed_$(1).def
+lp-tile-place-$(1): $$(LP_TREE_$(1))/.applied $$(LP_$(1)_TILE_RESULTS)/3_place.odb $$(TILE_WORK)/placed_$(1).def
 lp-tile-grt-$(1): lp-tile-place-$(1) $$(LP_$(1)_TILE_RESULTS)/5_1_grt.odb
-lp-tile-$(1): lp-tile-grt-$(1) lp-faults $$(LP_$(1)_TILE_RESULTS)/6_final.gds \
+lp-tile-$(1): lp-tile-grt-$(1) $$(LP_FAULTS_$(1)) $$(LP_$(1)_TILE_RESULTS)/6_final.gds \
 	$$(addprefix $$(LP_$(1)_TILE_RESULTS)/,vtc_tile_slow.lib vtc_tile_typical.lib vtc_tile_fast.lib vtc_tile.lef)
 lp-tile-timing-$(1): $$(foreach stage,3_place 4_cts 5_1_grt 6_final,$$(LP_$(1)_TILE_REPORTS)/$$(stage)_timing.rpt)
 
 endef
 
+LP_FAULTS_lp = lp-faults
+LP_FAULTS_1500_lp = lp-faults
+LP_FAULTS_fix = fix-faults
+LP_FAULTS_1500_fix = fix-faults
+
 $(eval $(call lp_tile_flow,1500_lp,constraints/vtc_tile_1500.sdc,constraints/vtc_tile_1500_func.sdc))
 $(eval $(call lp_tile_flow,lp,constraints/vtc_tile.sdc,constraints/vtc_tile_func.sdc))
+$(eval $(call lp_tile_flow,1500_fix,constraints/vtc_tile_1500.sdc,constraints/vtc_tile_1500_func.sdc))
+$(eval $(call lp_tile_flow,fix,constraints/vtc_tile.sdc,constraints/vtc_tile_func.sdc))
 
 LP_PERIOD_1500_lp = 0.666
 LP_PERIOD_lp = 0.709
+LP_PERIOD_1500_fix = 0.666
+LP_PERIOD_fix = 0.709
 LP_FUNC_SDC_1500_lp = constraints/vtc_tile_1500_func.sdc
 LP_FUNC_SDC_lp = constraints/vtc_tile_func.sdc
+LP_FUNC_SDC_1500_fix = constraints/vtc_tile_1500_func.sdc
+LP_FUNC_SDC_fix = constraints/vtc_tile_func.sdc
 
 # Power settings of the cluster
 #
@@ -151,12 +178,16 @@ LP_CLUSTER_CTS_ARGS_lp = -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_
 	-max_slew 60
 LP_CLUSTER_CTS_ARGS_1500_lp = -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
 	-max_skew 40 -may_skew 0 -max_slew 60
+LP_CLUSTER_CTS_ARGS_fix = $(LP_CLUSTER_CTS_ARGS_lp)
+LP_CLUSTER_CTS_ARGS_1500_fix = $(LP_CLUSTER_CTS_ARGS_1500_lp)
 # The end columns keep the widths of the 1.0 floorplan, and with them the
 # outline and the bump feed points of the sign-off configurations. The 1.5
 # netlists fill them to 45% in place of 44%.
 LP_CLUSTER_FLOORPLAN_ARGS = $(CLUSTER_FLOORPLAN_ARGS) --column-widths 27.648 23.328
 LP_CLUSTER_SYNTH_POWER_1500_lp = 3
 LP_CLUSTER_SYNTH_POWER_lp = 3
+LP_CLUSTER_SYNTH_POWER_1500_fix = 3
+LP_CLUSTER_SYNTH_POWER_fix = 3
 
 # $(call lp_cluster_flow,VARIANT,CLUSTER_SDC)
 define lp_cluster_flow
@@ -179,9 +210,9 @@ LP_$(1)_CLUSTER_ORFS = env POWER_TEST_VCD=$$(ROOT)/$$(LP_$(1)_CLUSTER_VCD) POWER
 
 # Synthesis of the 1.5 RTL against the 1.5 tile's views
 $$(LP_$(1)_CLUSTER_RESULTS)/1_2_yosys.v: $$(LP_$(1)_TILE_RESULTS)/vtc_tile_slow.lib $$(LP_$(1)_CLUSTER_VCD) \
-		$$(call content,$$(LP_SOURCE_INPUTS) $(2) tools/cluster_synth.tcl flow/lp.mk) | $$(LP_SRC)/.applied
+		$$(call content,$$(LP_INPUTS_$(1)) $(2) tools/cluster_synth.tcl flow/lp.mk) | $$(LP_TREE_$(1))/.applied
 	mkdir -p $$(LP_$(1)_CLUSTER_RESULTS) $$(LP_$(1)_CLUSTER_REPORTS)
-	DESIGN_NAME=vtc_cluster VERILOG_FILES="$$(LP_CLUSTER_RTL)" SDC_FILE=$$(LP_$(1)_CLUSTER_SDC) \
+	DESIGN_NAME=vtc_cluster VERILOG_FILES="$$(patsubst $$(ROOT)/rtl/%,$$(ROOT)/$$(LP_TREE_$(1))/rtl/%,$$(CLUSTER_RTL))" SDC_FILE=$$(LP_$(1)_CLUSTER_SDC) \
 	LIB_FILES="$$(CLUSTER_LIBS)" BLOCK_LIB_FILES=$$(LP_$(1)_TILE_VIEWS)/vtc_tile_slow.lib SYNTH_BLACKBOXES=vtc_tile \
 	LEF_FILES="$$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $$(CLUSTER_CELL_LEFS) $$(LP_$(1)_TILE_VIEWS)/vtc_tile.lef" \
 	DONT_USE="$$(GRADE_CLUSTER_DONT_USE)" SET_RC_TCL=$$(PLATFORM_DIR)/setRC.tcl \
@@ -240,3 +271,5 @@ endef
 
 $(eval $(call lp_cluster_flow,1500_lp,constraints/vtc_cluster_1500.sdc))
 $(eval $(call lp_cluster_flow,lp,constraints/vtc_cluster.sdc))
+$(eval $(call lp_cluster_flow,1500_fix,constraints/vtc_cluster_1500.sdc))
+$(eval $(call lp_cluster_flow,fix,constraints/vtc_cluster.sdc))

@@ -1,4 +1,5 @@
-# Release 1.5 against release 1.4 (make proof-lp, make proof-lp-selftest)
+# Release 1.5 against release 1.4 (make proof-lp, make proof-lp-selftest), and the invariant on
+# the 1.6 copy (make proof-fix)
 
 LP_PROOF_WORK ?= $(BUILD)/proof/lp
 LP_PROOF_RTL ?= $(LP_SRC)/rtl
@@ -94,3 +95,12 @@ proof-lp-selftest: lp-src metal-src
 		tail -6 $(LP_SELFTEST).log; \
 		echo "FAIL gate_without_start: the proof did not find the planted fault, see $(LP_SELFTEST).log"; exit 1; \
 	fi
+
+# Release 1.6 keeps the swap counters of 1.5, so their invariant is proved again on the 1.6 copy
+FIX_PROOF_RTL ?= $(FIX_SRC)/rtl
+
+.PHONY: proof-fix
+
+proof-fix: LP_PROOF_WORK = $(BUILD)/proof/fix
+proof-fix: fix-src
+	$(call lp_invariant,lp_swaps_hold,$(FIX_PROOF_RTL))
