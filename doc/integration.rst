@@ -473,7 +473,9 @@ the cluster runs:
 #. Write 0x2 (STOP) to ``CTRL`` (0xD000).
 #. Read ``STATUS`` (0xD002) until bits 1:0 read 3 (stopped). The input
    buffers hold new blocks meanwhile, and the frame fabric must keep taking
-   results on ``sout_``.
+   results on ``sout_``. Every block that left the input buffers is landed,
+   computed and drained, also when the two channels of a row were sent
+   different numbers of blocks.
 #. Write the new ``PROG``, ``PLEN``, ``LAND0``, ``LAND1`` and ``DRAIN`` of
    each tile, or of every tile at once through the broadcast target.
 #. Read ``ERRORS`` (0xD003). For a tile whose bit is set, read its ``ERROR``

@@ -105,12 +105,18 @@ The descriptor ``LANDk`` sets the channel's mode:
 The mode applies to a beat when it leaves the FIFO.
 
 East channel ``k`` is driven either by west channel ``k`` in pass-through
-or by the stream-out unit when ``DRAIN.out`` is ``k``. When both have a beat
-for the same east channel, the channel is given to one source for a whole
-block: the stream-out unit wins when both start in the same cycle, and the
-other source waits until the owner's beat with ``last`` has been sent. A
-pass-through beat that waits stays in its FIFO, so its credit is returned
-later.
+or by the stream-out unit when ``DRAIN.out`` is ``k``. The channel is given
+to one source for a whole block, which starts with the block's first beat,
+and the other source waits until the owner's beat with ``last`` has been
+sent. A source has a beat waiting when the head of the FIFO is in
+pass-through, or when the stream-out unit has a beat to send, with or
+without a credit. If the other source has a beat waiting in the cycle in
+which the owner sends its beat with ``last``, the other source sends the
+next block. Otherwise the channel is free, and the first source to send
+starts the next block. The stream-out unit wins when both start in the same
+cycle. While both have beats waiting, the two sources therefore alternate
+block by block. A pass-through beat that waits stays in its FIFO, so its
+credit is returned later.
 
 Between beats each east channel holds ``e_last`` and ``e_data`` at the
 values of its last beat, so the east wires toggle only when a beat is sent.
@@ -361,6 +367,14 @@ counts as ended. Lowering ``ctl_stop`` restarts the tile if ``ctl_run`` is 1.
 ``ctl_run`` rising while ``ctl_stop`` is 1 starts the tile and a stop at
 once.
 
+A block that reaches the head of a landing FIFO of a stopped tile while
+``ctl_run`` and ``ctl_stop`` are 1 is landed if no write to PROG, PLEN, LAND
+or DRAIN has been taken since the tile stopped. The tile then starts a
+stopping pass without a swap, which lands the block as above, and the passes
+after it compute and drain it before the tile is stopped again. STATUS.state
+reads 2 meanwhile. After such a write, blocks wait in their FIFOs for the
+restart and land in its first pass.
+
 Lowering ``ctl_run`` while the tile is running or stopping drops the pass in
 progress, which loses data. Lowering ``ctl_stop`` while the tile is stopping
 restarts it and drops the pass in the same way. When the new level is first
@@ -512,11 +526,11 @@ other tile ``ctl_run`` 0. It then releases the input buffers and clears the
 swap counts. STOP (while running) first holds every input buffer at a block
 boundary: it passes the rest of a block in progress and then holds. Once every
 input buffer holds, it waits 16 cycles for beats on the links into column 0.
-It then stops the tiles west to east, one column at a time: it raises ``ctl_stop``
-on both tiles of the column, waits until both report ``ctl_stopped``, waits
-16 more cycles for beats on the links, and goes to the next column. After
-the last column the state is stopped. START or STOP in any other state is
-ignored.
+It then raises ``ctl_stop`` on every tile and waits for the columns west to
+east, one at a time: it waits until both tiles of the column report
+``ctl_stopped``, waits 16 more cycles for beats on the links, and goes to the
+next column. After the last column the state is stopped. START or STOP in
+any other state is ignored.
 
 The sequence has fixed timing once the request has crossed into ``clk``.
 With both synchronizers resolving in their first cycle, the first beat that

@@ -230,6 +230,15 @@ finishes at once, as if it had landed nothing. A landing that has started
 always finishes its block, which the sender completes because blocks are
 never cut.
 
+In the cluster every tile is asked to stop at once, so a block of the old
+program can still reach a tile after its landing on that channel finished.
+Such a block is landed in a later stopping pass or, once the tile has
+stopped, in a stopping pass of its own that starts without a swap. The tile
+computes and drains it as usual and then stops again. The tile cannot tell
+an old block from a new one by itself, so a configuration write while it is
+stopped marks the start of the new program, and blocks that arrive after it
+wait for the restart.
+
 Cluster
 -------
 
@@ -340,11 +349,17 @@ also pass through its column's stage, and so does the core reset.
 
 The START and STOP sequences are defined in Interface ("Cluster address
 map"). The order matters. STOP holds the input buffers first, so no new block
-enters, and then stops the tiles west to east, producers before consumers.
-The 16 cycles that it waits after each column let the last beats on the
-links reach the next column before that column is asked to stop. START
-releases the tiles east to west, consumers first, and the input buffers last,
-so no beat sent under an old descriptor reaches a new one.
+enters, and then raises ``ctl_stop`` on every tile at once. A tile that waits
+for a block on one landing channel must learn that none will come, because
+the blocks of its other channel queue behind it in the FIFOs of the columns
+to the west, and those columns could otherwise never empty. The controller
+then judges the columns west to east, producers before consumers. The 16
+cycles that it waits after each column let the last beats on the links reach
+the next column before that column is judged, and a block that reaches a
+column after its tiles stopped is computed and drained there before they
+report stopped again (Stopping). START releases the tiles east to west,
+consumers first, and the input buffers last, so no beat sent under an old
+descriptor reaches a new one.
 
 Reset distribution
 ~~~~~~~~~~~~~~~~~~
