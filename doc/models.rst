@@ -27,10 +27,16 @@ travel back as a count. The tile lands each block into its transfer buffer,
 the program computes it at the next pass, and the drain sends its results
 to the sink at the pass after that, over a second credit link. Write-backs
 are messages that land in order at any later step, so they can land after
-one or more swaps. The controller starts the tile, stops it (hold the source
-at a block boundary, raise ``ctl_stop``, wait for ``ctl_stopped`` and for
-the east link to empty) and restarts it. One reset puts the source, the tile
-and the sink into reset together, and they leave it in any order.
+one or more swaps. The controller starts the tile, stops it and restarts it.
+Since every tile gets ``ctl_stop`` at once, the stop can reach the tile with
+beats of a block still on its west link, and the source, which stands for the
+tile to the west as well, can still send whole blocks. The tile is judged
+stopped only once the source has sent its last beat, the west link is empty,
+the tile reports ``ctl_stopped`` and the east link is empty, which stands for
+the west-to-east judging with its link wait. The source holds from then on.
+A stopped tile that finds a beat in its FIFO starts a stopping pass without
+a swap. One reset puts the source, the tile and the sink into reset
+together, and they leave it in any order.
 
 Data is a block number. Each store vector holds the number of the block it
 belongs to and whether it is an input or a result, and a scoreboard follows
@@ -55,8 +61,9 @@ data                        the program reads only its own block's inputs,
                             only that block's final results
 order                       blocks reach the sink in the order sent, and a
                             block is skipped only when a reset lost it
-stop                        a tile that reports stopped holds no block, and a
-                            restart finds no beat left on the west side
+stop                        a tile that is judged stopped holds no block, and
+                            a restart finds no beat left on the west side
+stop completes              every stop ends with the tile judged stopped
 deadlock                    every state has a successor, and from every state
                             a state is reachable in which every block is
                             delivered or lost to the reset
@@ -115,18 +122,20 @@ Runs
 =============== ============================== ========= ===============
 run             model                          states    time, 4 threads
 =============== ============================== ========= ===============
-link-no-reset   link, no reset after power-up    439,942 25 s
-link            link, one reset                2,769,142 127 s
-pipeline        pipeline                       2,416,356 53 s
+link-no-reset   link, no reset after power-up    886,810 57 s
+link            link, one reset                8,609,724 465 s
+pipeline        pipeline                       2,416,356 58 s
 =============== ============================== ========= ===============
 
 The link model runs twice. A reset marks every block in the tile as lost,
 so before the reset the reachability check can always be met through it,
-and only the run without the reset checks those states in earnest. ``make model`` takes about 4 minutes.
+and only the run without the reset checks those states in earnest.
+``make model`` takes about 10 minutes on four threads, most of it in the
+single-threaded check of the liveness properties of the link run.
 
 Both models take a constant ``FAULT`` that breaks one rule.
 ``make model-faults`` runs each broken rule and passes only when the
-verifier reports the property named in ``formal/model.mk``. All twelve
+verifier reports the property named in ``formal/model.mk``. All thirteen
 were seen to fail that way.
 
 ======= ============================================== ======================
@@ -137,7 +146,8 @@ link 2  landing ignores results still to be drained    ownership
 link 3  drain starts with write-backs in flight        data (drain)
 link 4  senders leave reset with a full set of credits credits (DR-4)
 link 5  pulses start before the sender leaves reset    unexpected message
-link 6  ``ctl_stop`` before the source is held         stop
+link 6  tile judged before its west link is empty      stop
+link 9  a stopped tile leaves a landing beat in FIFO   deadlock
 pipe 1  landing ignores write-backs in flight          one writer
 pipe 2  bypass compares the vector alone               reads (DR-2)
 pipe 3  reader may issue 4 cycles after a write-back   reads
@@ -149,21 +159,8 @@ pipe 6  landing ignores the full flags                 drain (DR-7)
 Findings
 --------
 
-Three readings of the Interface specification fail. ``make model-findings``
+Two readings of the Interface specification fail. ``make model-findings``
 reproduces each one and passes while they still fail.
-
-**Stop of the first column** (link, ``FAULT`` 8). STOP holds the input
-buffers and then raises ``ctl_stop`` on column 0 at once. If the last block
-is still on the link, the tile's landing has not started and its FIFO is
-empty, so the landing closes as if it had landed nothing, the pass swaps
-with both buffers empty and the tile reports ``ctl_stopped``. The block then
-reaches the FIFO of a stopped tile, and a reprogramming lands it under the
-new descriptors (DR-9). In the trace, after an empty stop and restart, the
-source sends both beats of block 1, STOP holds the source, ``ctl_stop``
-rises with both beats still on the link, the landing closes, the tile swaps
-and reports stopped. Proposed text for Cluster
-address map: "Once every input buffer holds, the controller waits 16 cycles
-for beats on the links before it raises ``ctl_stop`` on column 0."
 
 **Drain protection in a pass without a drain** (link ``FAULT`` 7, pipeline
 ``FAULT`` 8). Buffers, passes and swaps makes a landing wait while "the
@@ -212,9 +209,9 @@ The RTL should match them, or the model must be changed with it.
   in flight are lost with it. A beat that reaches a receiver in reset after
   that is an error, not a drop. The 16-cycle wait is modelled as a receiver
   that starts its pulses only once the sender is out of reset.
-- The controller waits for the west link to empty before it raises
-  ``ctl_stop``, as proposed above. Without that the link model stops at the
-  first finding.
+- A stopped tile lands a beat that reaches its FIFO in a stopping pass of
+  its own. The model writes descriptors only at a start, so every such beat
+  belongs to the old program.
 
 What the models leave out
 -------------------------
@@ -222,7 +219,10 @@ What the models leave out
 The link model has one tile between a source and a sink, so the controller's
 column order and the east-to-west restart are not covered beyond that. It
 leaves out pass-through and the east channel arbitration, the second
-landing channel, the ERROR bits, the configuration port and the ring. The
+landing channel (so a stop with unequal numbers of blocks on the two
+channels is left to the cluster testbench), configuration writes while
+stopped, after which blocks wait for the restart, the ERROR bits, the
+configuration port and the ring. The
 program is reduced to its write-backs, and the RAW order inside a pass is
 left to the pipeline model. A restart keeps the descriptors, and the check that
 no beat is left on the west side stands for a reprogramming. Landings of one

@@ -8,15 +8,15 @@ const
   WRITEBACK_SLOTS : 4;
   CREDIT_MAX : 15;
 
-  -- broken rules (1 to 6) and literal readings of the specification (7, 8)
+  -- broken rules (1 to 6, 9) and a literal reading of the specification (7)
   --   1  landing ignores write-backs in flight
   --   2  landing ignores results still to be drained
   --   3  drain starts with write-backs in flight
   --   4  senders leave reset holding a full set of credits
   --   5  receivers pulse credits before the sender leaves reset
-  --   6  ctl_stop is raised before the source is held
+  --   6  the tile is judged before the last beats on its west link are in
   --   7  drain protects its vectors in passes where it is skipped
-  --   8  ctl_stop is raised while beats are still on the west link
+  --   9  a stopped tile leaves a landing beat in its FIFO
   FAULT : 0;
 
 type
@@ -47,7 +47,7 @@ type
 
   receiver_t : enum { RX_RESET, RX_WAIT, RX_PULSING, RX_READY };
   sequencer_t : enum { SEQ_IDLE, SEQ_RUNNING, SEQ_STOPPING, SEQ_STOPPED };
-  control_t : enum { CTL_IDLE, CTL_RUNNING, CTL_HOLDING, CTL_STOPPING, CTL_STOPPED };
+  control_t : enum { CTL_IDLE, CTL_RUNNING, CTL_STOPPING, CTL_STOPPED };
   progress_t : enum { BLOCK_NEW, BLOCK_SENT, BLOCK_LANDED, BLOCK_COMPUTED, BLOCK_DELIVERED, BLOCK_LOST };
 
 var
@@ -419,25 +419,11 @@ begin
   start();
 end;
 
+-- ctl_stop reaches every tile at once, and the link wait in front of it
+-- covers only the links into column 0. This tile can therefore get it with
+-- beats of a block still on its west link.
 rule "stop request"
   control = CTL_RUNNING
-==>
-begin
-  if FAULT = 6 then
-    sequencer := SEQ_STOPPING;
-    control := CTL_STOPPING;
-  else
-    source_hold := true;
-    control := CTL_HOLDING;
-  endif;
-end;
-
--- Raise ctl_stop only once the last beats on the west link are in the FIFO.
--- Otherwise a landing that has not started can close on an empty FIFO and
--- the tile reports stopped with a block on its link.
-rule "stop the tile"
-  control = CTL_HOLDING & source_beat = 0
-  & (west_wire_count = 0 | FAULT = 8)
 ==>
 begin
   if sequencer = SEQ_RUNNING then
@@ -446,14 +432,18 @@ begin
   control := CTL_STOPPING;
 end;
 
+-- The source is the input buffer or the tile west of this one, which can
+-- still drain whole blocks here in its own stopping passes. The controller
+-- judges the columns west to east, so this tile is judged only once its
+-- source has sent its last beat and the link wait has let that beat in. The
+-- source holds from then on.
 rule "tile stopped"
   control = CTL_STOPPING & ctl_stopped() & east_wire_count = 0
+  & (FAULT = 6 | (source_beat = 0 & west_wire_count = 0))
 ==>
 begin
   assert !blocks_in_tile() "stopped tile still holds a landed block";
-  if FAULT = 6 then
-    source_hold := true;
-  endif;
+  source_hold := true;
   control := CTL_STOPPED;
 end;
 
@@ -548,6 +538,17 @@ rule "close an idle landing"
 ==>
 begin
   landing_closed := true;
+end;
+
+-- A block that reaches a stopped tile starts a stopping pass without a swap,
+-- and the passes after it compute and drain the block. Descriptors are
+-- written only at a start, so every such block belongs to the old program.
+rule "relaunch"
+  sequencer = SEQ_STOPPED & fifo_count > 0 & FAULT != 9
+==>
+begin
+  sequencer := SEQ_STOPPING;
+  clear_pass();
 end;
 
 rule "issue"
@@ -737,6 +738,9 @@ invariant "a result still to be drained is kept"
          & store[transfer()][drain_list[i]].result
          & store[transfer()][drain_list[i]].block = result_block[transfer()])
     endforall;
+
+liveness "every stop completes"
+  control != CTL_STOPPING;
 
 liveness "every block is delivered or lost to a reset"
   source_block = BLOCKS

@@ -3,7 +3,7 @@
 FORMAL_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 FORMAL_BUILD ?= $(abspath $(FORMAL_DIR)/../build/formal)
 MODEL_THREADS ?= 4
-MODEL_TIMEOUT ?= 600
+MODEL_TIMEOUT ?= 1200
 APT_GET ?= apt-get
 
 FORMAL_RUN = FORMAL_BUILD=$(FORMAL_BUILD) MODEL_THREADS=$(MODEL_THREADS) \
@@ -29,6 +29,7 @@ model-faults: model-tools
 	$(FORMAL_RUN) $(FORMAL_DIR)/link.m link-fault-4 'credits conserved' RESETS=0 FAULT=4
 	$(FORMAL_RUN) $(FORMAL_DIR)/link.m link-fault-5 'credit pulse reached a' RESETS=0 FAULT=5
 	$(FORMAL_RUN) $(FORMAL_DIR)/link.m link-fault-6 'stopped tile still holds a landed block' RESETS=0 FAULT=6
+	$(FORMAL_RUN) $(FORMAL_DIR)/link.m link-fault-9 deadlock RESETS=0 FAULT=9
 	$(FORMAL_RUN) $(FORMAL_DIR)/pipeline.m pipeline-fault-1 'write-back and landing wrote one vector in the same cycle' FAULT=1
 	$(FORMAL_RUN) $(FORMAL_DIR)/pipeline.m pipeline-fault-2 'read did not return the newest write in program order' FAULT=2
 	$(FORMAL_RUN) $(FORMAL_DIR)/pipeline.m pipeline-fault-3 'read did not return the newest write in program order' FAULT=3
@@ -39,6 +40,5 @@ model-faults: model-tools
 # Literal readings of the interface specification that the models reject
 model-findings: model-tools
 	$(FORMAL_RUN) $(FORMAL_DIR)/link.m link-literal-7 deadlock RESETS=0 FAULT=7
-	$(FORMAL_RUN) $(FORMAL_DIR)/link.m link-literal-8 'stopped tile still holds a landed block' RESETS=0 FAULT=8
 	$(FORMAL_RUN) $(FORMAL_DIR)/pipeline.m pipeline-literal-7 'read did not return the newest write in program order' FAULT=7
 	$(FORMAL_RUN) $(FORMAL_DIR)/pipeline.m pipeline-literal-8 'liveness property "passes keep completing" violated' FAULT=8

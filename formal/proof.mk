@@ -112,17 +112,18 @@ define run_reset_tile
 	tail -4 $(PROOF_WORK)/$(1).log
 endef
 
-# Release 1.0's RTL and the copies of releases 1.1 to 1.3, 1.4 and 1.5, or those that
+# Release 1.0's RTL and the copies of releases 1.1 to 1.3, 1.4, 1.5 and 1.6, or those that
 # RUN_RESET_COPIES names. Only PASS counts.
-RUN_RESET_COPIES ?= base eco metal lp
+RUN_RESET_COPIES ?= base eco metal lp fix
 RUN_RESET_RTL_base = rtl
 RUN_RESET_RTL_eco = $(ECO_SRC)/rtl
 RUN_RESET_RTL_metal = $(METAL_SRC)/rtl
 RUN_RESET_RTL_lp = $(LP_SRC)/rtl
+RUN_RESET_RTL_fix = $(FIX_SRC)/rtl
 
 define run_reset_copy
 .PHONY: proof-run-reset-$(1)
-proof-run-reset-$(1): eco-src metal-src lp-src
+proof-run-reset-$(1): eco-src metal-src lp-src $(if $(filter fix,$(1)),fix-src)
 	$$(call run_reset_cluster,run_reset_cluster_$(1),$$(RUN_RESET_RTL_$(1)),$$(RUN_RESET_RTL_$(1))/vtc_controller.sv)
 	$$(call run_reset_tile_files,run_reset_tile_$(1),$$(RUN_RESET_RTL_$(1)))
 	$$(call run_reset_tile,run_reset_tile_$(1),$$(RUN_RESET_RTL_$(1)),formal/vtc_tile_run_reset.sv,3)
@@ -135,7 +136,7 @@ proof-run-reset-$(1): eco-src metal-src lp-src
 	done
 endef
 
-$(foreach copy,base eco metal lp,$(eval $(call run_reset_copy,$(copy))))
+$(foreach copy,base eco metal lp fix,$(eval $(call run_reset_copy,$(copy))))
 
 proof-run-reset: $(addprefix proof-run-reset-,$(RUN_RESET_COPIES))
 
