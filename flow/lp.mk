@@ -29,7 +29,10 @@ LP_INPUTS_1500_fix = $(LP_SOURCE_INPUTS) eco/fix/rtl.patch
 # the libraries' 33 ps, which takes a quarter of its buffers away. At
 # 1.41 GHz it is built from buffers up to BUFx8. At 1.50 GHz that tree came
 # 11 ps later than 1.4's, and the cluster's port registers 18 ps later with
-# it, so BUFx12f stays in the list there. Power recovery downsizes cells on
+# it, so BUFx12f stays in the list there. The 1.41 GHz tile of release 1.6
+# takes BUFx10 as well: with BUFx8 at most its tree came 8 ps later than
+# 1.5's and the cluster's port registers 23 ps later, and with BUFx12f the
+# tile spent 0.9% more power, over its goal. Power recovery downsizes cells on
 # paths with slack after the global-route repairs, and only swaps towards the
 # higher threshold.
 LP_SYNTH_POWER_1500_lp = 3
@@ -39,7 +42,8 @@ LP_SYNTH_POWER_fix = 5
 LP_TILE_CTS_ARGS_lp = -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} -max_slew 60
 LP_TILE_CTS_ARGS_1500_lp = -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
 	-max_slew 60
-LP_TILE_CTS_ARGS_fix = $(LP_TILE_CTS_ARGS_lp)
+LP_TILE_CTS_ARGS_fix = -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L} \
+	-max_slew 60
 LP_TILE_CTS_ARGS_1500_fix = $(LP_TILE_CTS_ARGS_1500_lp)
 LP_TILE_RECOVER_POWER = 50
 LP_TILE_POWER = POWER_RECOVERY_PERCENT=$(LP_TILE_RECOVER_POWER) \
@@ -172,14 +176,9 @@ LP_FUNC_SDC_fix = constraints/vtc_tile_func.sdc
 
 # Power settings of the cluster
 #
-# The top's tree keeps its skew bound and is built from the same smaller
-# buffers as the tiles'. Its own logic is priced like the tile's.
-LP_CLUSTER_CTS_ARGS_lp = -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} -max_skew 40 -may_skew 0 \
-	-max_slew 60
-LP_CLUSTER_CTS_ARGS_1500_lp = -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-	-max_skew 40 -may_skew 0 -max_slew 60
-LP_CLUSTER_CTS_ARGS_fix = $(LP_CLUSTER_CTS_ARGS_lp)
-LP_CLUSTER_CTS_ARGS_1500_fix = $(LP_CLUSTER_CTS_ARGS_1500_lp)
+# The top's tree is built with the settings of flow/vtc_cluster/config.mk
+# (buffers up to BUFx12f, skew bound 40 ps), which sets CTS_ARGS itself. Its
+# own logic is priced like the tile's.
 # The end columns keep the widths of the 1.0 floorplan, and with them the
 # outline and the bump feed points of the sign-off configurations. The 1.5
 # netlists fill them to 45% in place of 44%.
@@ -188,6 +187,19 @@ LP_CLUSTER_SYNTH_POWER_1500_lp = 3
 LP_CLUSTER_SYNTH_POWER_lp = 3
 LP_CLUSTER_SYNTH_POWER_1500_fix = 3
 LP_CLUSTER_SYNTH_POWER_fix = 3
+
+# Release 1.6 takes the place of 1.5 at the same clock arrival at the
+# stream port registers. The 1.5 trees kept none of the rounds that even the
+# top's tree out, and a round kept in a 1.6 tree moved that arrival by up to
+# 50 ps, so the 1.6 trees stay as built. The 1.6 netlists loaded the upper
+# levels of the top's tree more than 1.5's, up to 11 ps a level slower with
+# BUFx12f, so BUFx16f joins the list, which took the 1.50 GHz port registers
+# from 18 to 6 ps after 1.5's.
+LP_CLUSTER_TREE_ROUNDS_fix = 0
+LP_CLUSTER_TREE_ROUNDS_1500_fix = 0
+LP_CLUSTER_TREE_BUFFERS_fix = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+	BUFx16f_ASAP7_75t_L
+LP_CLUSTER_TREE_BUFFERS_1500_fix = $(LP_CLUSTER_TREE_BUFFERS_fix)
 
 # $(call lp_cluster_flow,VARIANT,CLUSTER_SDC)
 define lp_cluster_flow
@@ -199,7 +211,8 @@ LP_$(1)_CLUSTER_FLOORPLAN_DIR = $$(CLUSTER_WORK)/floorplan_$(1)
 LP_$(1)_TILE_VIEWS = $$(ROOT)/$$(LP_$(1)_TILE_RESULTS)
 LP_$(1)_CLUSTER_VCD = $$(LP_POWER_DIR)/cluster_$(1)_workload.vcd
 LP_$(1)_CLUSTER_ORFS = env POWER_TEST_VCD=$$(ROOT)/$$(LP_$(1)_CLUSTER_VCD) POWER_TEST_SCOPE=vtc_cluster_tb/dut \
-	CTS_ARGS='$$(LP_CLUSTER_CTS_ARGS_$(1))' \
+	$$(if $$(LP_CLUSTER_TREE_ROUNDS_$(1)),CLUSTER_TREE_ROUNDS=$$(LP_CLUSTER_TREE_ROUNDS_$(1))) \
+	$$(if $$(LP_CLUSTER_TREE_BUFFERS_$(1)),CLUSTER_TREE_BUFFERS='$$(LP_CLUSTER_TREE_BUFFERS_$(1))') \
 	$$(ORFS) DESIGN_CONFIG=$$(CLUSTER_CONFIG) WORK_HOME=$$(CLUSTER_WORK) NUM_CORES=$$(LP_THREADS) \
 	FLOW_VARIANT=$(1) CLUSTER_FLOORPLAN_DIR=$$(LP_$(1)_CLUSTER_FLOORPLAN_DIR) TILE_VIEWS=$$(LP_$(1)_TILE_VIEWS) \
 	TILE_LEF=$$(LP_$(1)_TILE_VIEWS)/vtc_tile.lef TILE_LIB_SLOW=$$(LP_$(1)_TILE_VIEWS)/vtc_tile_slow.lib \

@@ -62,8 +62,8 @@ export POST_DETAIL_PLACE_TCL = $(CLUSTER_FLOW)/scripts/cluster_place_report.tcl
 # builder balances the top's own registers against it. The skew bound keeps it from trading
 # skew for slack, which would spoil the port budgets and the tile-to-tile hold.
 export PRE_CTS_TCL = $(CLUSTER_FLOW)/scripts/cluster_clock_wires.tcl
-export CTS_ARGS = -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-	-max_skew 40 -may_skew 0
+CLUSTER_TREE_BUFFERS ?= BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ARGS = -buf_list {$(CLUSTER_TREE_BUFFERS)} -max_skew 40 -may_skew 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CLUSTER_FLOW)/scripts/cluster_cts_repair.tcl
 export CLUSTER_SDC_FILE = $(CLUSTER_ROOT)/constraints/vtc_cluster.sdc
