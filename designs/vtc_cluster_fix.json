@@ -67,7 +67,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=passthrough",
+      "+test=passthrough +then=arbitration",
       "+test=ring_regs +cluster_id=1",
       "+test=ring_full +cluster_id=3",
       "+test=reset_core",
@@ -75,7 +75,7 @@
       "+test=reset_both",
       "+test=reset_sweep_core",
       "+test=reset_sweep_ring +cluster_id=1",
-      "+test=fabric_skew",
+      "+test=fabric_skew +then=stop_unequal,stop_late_block",
       "+test=stop_restart +cluster_id=3",
       "+test=columns"
     ]

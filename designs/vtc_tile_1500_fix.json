@@ -56,8 +56,8 @@
       "+test=hazards",
       "+test=conflicts",
       "+test=backpressure",
-      "+test=stop",
-      "+test=reset",
+      "+test=stop +then=arbitration",
+      "+test=reset +then=stopped_lands",
       "+test=skew",
       "+test=random1",
       "+test=random2",
