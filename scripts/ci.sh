@@ -45,13 +45,13 @@ step "sequencer proof fails on a bad input" make proof-sequencer-selftest
 # on one core each, so they run beside everything else and are counted at the
 # end.
 proof_steps() {
-    step "run control through a tile reset, proof on the 1.5 copy" make proof-run-reset RUN_RESET_COPIES=lp
+    step "run control through a tile reset, proof on the 1.6 copy" make proof-run-reset RUN_RESET_COPIES=fix
     step "run control proof fails on bad inputs" make proof-run-reset-selftest
     echo "$passed $failed" > build/ci/proof_counts
     printf '%s\n' "${failures[@]}" > build/ci/proof_failures
 }
 
-make eco-src metal-src lp-src > build/ci/sources.log 2>&1
+make eco-src metal-src lp-src fix-src > build/ci/sources.log 2>&1
 ( passed=0; failed=0; failures=(); proof_steps ) > build/ci/proof.log 2>&1 &
 proof_pid=$!
 
@@ -61,66 +61,54 @@ proof_pid=$!
 # and match real paths. A miss that signoff/pending lists leaves the verdict OPEN.
 routed_checks=placement,macros,grid,routing,parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions
 
-# function: lock, design, bench and mutants at both levels (the cluster's
-# mutants run on release 1.1 below, which holds the same cluster RTL)
+# function of release 1.0: lock, design and bench at both levels (the mutants
+# run on release 1.6 below)
 step "tile function" verdict build/ci/tile_function.log \
-    signoff run signoff/vtc_tile.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_tile_function
+    signoff run signoff/vtc_tile.toml --only lock,design,bench -j 8 --out build/signoff/ci_tile_function
 step "cluster function" verdict build/ci/cluster_function.log \
     signoff run signoff/vtc_cluster.toml --only lock,design,bench -j 8 --out build/signoff/ci_cluster_function
 
-# release 1.1: the patched sources and their function at both levels
-step "release 1.1 sources" make eco-src eco-faults
-step "tile 1.1 function" verdict build/ci/tile_eco_function.log \
-    signoff run signoff/vtc_tile_eco.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_tile_eco_function
-step "cluster 1.1 function" verdict build/ci/cluster_eco_function.log \
-    signoff run signoff/vtc_cluster_eco.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_cluster_eco_function
-
-# Release 1.5 at 1.50 GHz, both levels laid out again for power: its own
-# chain of steps, run beside the 1.0 and 1.1 layouts at four threads, since it
-# needs only the patched sources. The 1.4 layouts of the grade are built too,
-# as the 1.5 checks compare with them. The 1.41 GHz grade and releases 1.2 to
-# 1.4 as signed off are left to their make targets. Its verdicts are counted
-# once it has ended.
+# Release 1.6 at 1.50 GHz, both levels laid out again from the repaired RTL: its
+# own chain of steps, run beside the 1.0 layouts at four threads, since it
+# needs only the patched sources. The 1.5 layouts of the grade are built too,
+# as the 1.6 checks compare with them. The 1.41 GHz grade is left to its make
+# targets. Its verdicts are counted once it has ended.
 grade_steps() {
-    local lp_tile=build/vtc_tile/results/asap7/vtc_tile/1500_lp
-    local lp_cluster=build/vtc_cluster/results/asap7/vtc_cluster/1500_lp
-    step "1.5 sources and faults" make lp-src lp-faults
-    # the 1.4 layouts of the grade build beside the 1.5 steps, for the comparisons at the end
-    ( make metal-cluster-1500_metal NUM_CORES=4 CLUSTER_CORES=4 METAL_THREADS=4 > build/ci/metal_1500.log 2>&1
-      echo $? > build/ci/metal_1500.rc ) &
-    local metal_pid=$!
-    step "workload as in 1.4" make check-workload
-    step "workload check fails on a changed stimulus" make check-workload-selftest
-    step "1.5 RTL against 1.4, register by register" make proof-lp
-    step "1.5 proof fails on a dropped enable term" make proof-lp-selftest
-    step "tile 1.5 (1.50 GHz) function" verdict build/ci/tile_1500_lp_function.log \
-        signoff run signoff/vtc_tile_1500_lp.toml --only lock,design,bench,mutants -j 4 \
-        --out build/signoff/ci_tile_1500_lp_function
-    step "tile 1.5 (1.50 GHz) flow" make lp-tile-1500_lp build/vtc_tile/placed_1500_lp.def LP_THREADS=4
-    step "tile 1.5 (1.50 GHz) early" verdict build/ci/tile_1500_lp_early.log \
-        signoff run signoff/vtc_tile_1500_lp.toml --early build/vtc_tile/placed_1500_lp.def \
-        --out build/signoff/ci_tile_1500_lp_early
-    step "tile 1.5 (1.50 GHz) routed layout, power, equivalence and goals" verdict build/ci/tile_1500_lp_routed.log \
-        signoff run signoff/vtc_tile_1500_lp.toml --only frozen,$routed_checks,power,equiv,rtl,bench,goals -j 4
-    step "cluster 1.5 (1.50 GHz) function" verdict build/ci/cluster_1500_lp_function.log \
-        signoff run signoff/vtc_cluster_1500_lp.toml --only lock,design,bench -j 4 \
-        --out build/signoff/ci_cluster_1500_lp_function
-    step "cluster 1.5 (1.50 GHz) flow" make lp-cluster-1500_lp LP_THREADS=4
-    step "cluster 1.5 (1.50 GHz) early" verdict build/ci/cluster_1500_lp_early.log \
-        signoff run signoff/vtc_cluster_1500_lp.toml --early $lp_cluster/3_place.def \
-        --out build/signoff/ci_cluster_1500_lp_early
-    step "cluster 1.5 (1.50 GHz) routed layout, power and goals" verdict build/ci/cluster_1500_lp_routed.log \
-        signoff run signoff/vtc_cluster_1500_lp.toml --only frozen,$routed_checks,power,bench,goals -j 4 \
-        --out build/signoff/ci_cluster_1500_lp_routed
-    wait $metal_pid
-    step "1.4 (1.50 GHz) layouts, for comparison" grep -qx 0 build/ci/metal_1500.rc
-    step "1.5 (1.50 GHz) scan, reset, SLVT, skew, port registers and flat timing" make lp-own-checks-1500_lp
-    step "1.5 (1.50 GHz) floorplan targets" make lp-check-floorplan-1500_lp
-    step "1.5 (1.50 GHz) spare groups of the new mix" make lp-check-groups-1500_lp
-    step "spare group check fails on bad inputs" make check-spares-selftest SPARES_VARIANT=1500_lp SPARES_MIX=next
-    step "1.5 (1.50 GHz) SLVT cells no more than 1.4's" make lp-check-slvt-count-1500_lp
+    local fix_cluster=build/vtc_cluster/results/asap7/vtc_cluster/1500_fix
+    step "1.6 sources and faults" make fix-src fix-faults
+    # the 1.5 layouts of the grade build beside the 1.6 steps, for the comparisons at the end
+    ( make lp-cluster-1500_lp LP_THREADS=4 > build/ci/lp_1500.log 2>&1
+      echo $? > build/ci/lp_1500.rc ) &
+    local lp_pid=$!
+    step "swap-count invariant on the 1.6 copy" make proof-fix
+    step "tile 1.6 (1.50 GHz) function" verdict build/ci/tile_1500_fix_function.log \
+        signoff run signoff/vtc_tile_1500_fix.toml --only lock,design,bench,mutants -j 4 \
+        --out build/signoff/ci_tile_1500_fix_function
+    step "tile 1.6 (1.50 GHz) flow" make lp-tile-1500_fix build/vtc_tile/placed_1500_fix.def LP_THREADS=4
+    step "tile 1.6 (1.50 GHz) early" verdict build/ci/tile_1500_fix_early.log \
+        signoff run signoff/vtc_tile_1500_fix.toml --early build/vtc_tile/placed_1500_fix.def \
+        --out build/signoff/ci_tile_1500_fix_early
+    step "tile 1.6 (1.50 GHz) routed layout, power, equivalence and goals" verdict build/ci/tile_1500_fix_routed.log \
+        signoff run signoff/vtc_tile_1500_fix.toml --only frozen,$routed_checks,power,equiv,rtl,bench,goals -j 4
+    step "cluster 1.6 (1.50 GHz) function" verdict build/ci/cluster_1500_fix_function.log \
+        signoff run signoff/vtc_cluster_1500_fix.toml --only lock,design,bench,mutants -j 4 \
+        --out build/signoff/ci_cluster_1500_fix_function
+    step "cluster 1.6 (1.50 GHz) flow" make lp-cluster-1500_fix LP_THREADS=4
+    step "cluster 1.6 (1.50 GHz) early" verdict build/ci/cluster_1500_fix_early.log \
+        signoff run signoff/vtc_cluster_1500_fix.toml --early $fix_cluster/3_place.def \
+        --out build/signoff/ci_cluster_1500_fix_early
+    step "cluster 1.6 (1.50 GHz) routed layout, power and goals" verdict build/ci/cluster_1500_fix_routed.log \
+        signoff run signoff/vtc_cluster_1500_fix.toml --only frozen,$routed_checks,power,bench,goals -j 4 \
+        --out build/signoff/ci_cluster_1500_fix_routed
+    wait $lp_pid
+    step "1.5 (1.50 GHz) layouts, for comparison" grep -qx 0 build/ci/lp_1500.rc
+    step "1.6 (1.50 GHz) scan, reset, SLVT, skew, port registers and flat timing" make lp-own-checks-1500_fix
+    step "1.6 (1.50 GHz) floorplan targets" make lp-check-floorplan-1500_fix
+    step "1.6 (1.50 GHz) spare groups of the new mix" make lp-check-groups-1500_fix
+    step "spare group check fails on bad inputs" make check-spares-selftest SPARES_VARIANT=1500_fix SPARES_MIX=next
+    step "1.6 (1.50 GHz) SLVT cells no more than 1.5's" make lp-check-slvt-count-1500_fix
     step "SLVT count check fails on a bad input" make lp-check-slvt-count-selftest
-    step "1.5 (1.50 GHz) port-register clock arrival as in 1.4" make lp-check-port-arrival-1500_lp
+    step "1.6 (1.50 GHz) port-register clock arrival as in 1.5" make lp-check-port-arrival-1500_fix
     step "port arrival check fails on a bad input" make lp-check-port-arrival-selftest
     step "power table fails on bad inputs" make power-table-selftest
     echo "$passed $failed" > build/ci/grade_counts
@@ -143,14 +131,6 @@ step "floorplan check fails on a bad input" make check-floorplan-selftest
 step "tile equivalence" make equiv-tile
 step "equivalence check fails on a bad input" make equiv-selftest
 
-# release 1.1: the ECO on the routed tile, through routing and its views,
-# held against the 1.0 layout and proved against the patched RTL
-step "tile ECO" make eco-tile
-step "tile ECO routed layout" verdict build/ci/tile_eco_routed.log \
-    signoff run signoff/vtc_tile_eco.toml --only frozen,$routed_checks -j 8 --out build/signoff/ci_tile_eco_routed
-step "tile ECO equivalence" make equiv-tile-eco
-step "tile ECO scan and reset" make eco-checks-tile
-
 # cluster layout at full size, through routing and GDS
 step "cluster flow" make cluster-final
 step "cluster early" verdict build/ci/cluster_early.log \
@@ -168,15 +148,9 @@ step "cluster equivalence" make equiv-cluster EQUIV_CLUSTER_DB=$cluster_final_db
 step "cluster equivalence fails on a bad input" make equiv-cluster-selftest EQUIV_CLUSTER_DB=$cluster_final_db
 step "cluster equivalence fails on a deep fault" make equiv-cluster-deep-selftest EQUIV_CLUSTER_DB=$cluster_final_db
 
-# release 1.1 cluster: the 1.0 layout with the ECO tile's GDS and views
-step "cluster 1.1" make eco-cluster
-step "cluster 1.1 routed layout" verdict build/ci/cluster_eco_routed.log \
-    signoff run signoff/vtc_cluster_eco.toml --only frozen,$routed_checks -j 8 --out build/signoff/ci_cluster_eco_routed
-
 # flat timing across the hierarchy at SS and FF
 step "flat timing fails on bad inputs" make flat-timing-selftest
 step "flat timing" make flat-timing
-step "flat timing 1.1" make eco-flat-timing
 
 # the chains that ran beside this one
 collect() {
@@ -195,14 +169,14 @@ collect() {
         failures+=("$what ended without its counts")
     fi
 }
-collect grade "$grade_pid" "release 1.5 chain"
+collect grade "$grade_pid" "release 1.6 chain"
 collect proof "$proof_pid" "run control proofs"
 
-# hand-off views of both levels, of release 1.1 and of release 1.5 at 1.50 GHz (the layouts
-# that CI builds), read back and compared with flat timing, their abstracts held against 1.0's,
-# and 1.5's clock arrival and port arcs against 1.4's
-step "hand-off views" make handoff HANDOFF_RELEASES="eco 1500_lp"
-step "hand-off checks fail on bad inputs" make handoff-selftest HANDOFF_RELEASES="eco 1500_lp"
+# hand-off views of both levels of release 1.6 at 1.50 GHz (the layouts that CI
+# builds), read back and compared with flat timing, their abstracts held against
+# 1.0's, and their clock arrival and port arcs against 1.5's
+step "hand-off views" make handoff HANDOFF_RELEASES="1500_fix"
+step "hand-off checks fail on bad inputs" make handoff-selftest HANDOFF_RELEASES="1500_fix"
 
 for name in "${failures[@]}"; do
     echo "failed: $name"

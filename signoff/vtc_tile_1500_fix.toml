@@ -166,3 +166,7 @@ fails = "bench"
 [[fault]]
 patch = "build/fix/faults/stopped_lands_new_blocks.patch"
 fails = "bench"
+
+[[fault]]
+patch = "build/fix/faults/stopped_keeps_blocks.patch"
+fails = "bench"
