@@ -29,8 +29,7 @@ SIGNOFF_ARGS=--record`` from a clean checkout of ``409c0c1``, run alone,
 99 minutes) passed all four configurations: tile 7.457 and 8.030 mW,
 cluster 96.9 and 104.2 mW, against goals of 7.59, 8.30, 99.8 and 108.8 mW.
 The 1.0, 1.3 and 1.4 DEFs rebuilt with their recorded MD5s in that run.
-The figures of both grades are in the README until the next release. Run
-P6 (``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of the
+Run P6 (``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of the
 release commit ``fee4410``, run alone, 127 minutes) passed all four
 configurations with the release bars, with every recorded figure and every
 DEF checksum equal to P3's.
@@ -39,6 +38,89 @@ For a chip, release 1.5 of a grade takes the place of release 1.4 of that
 grade with the same floorplan, constraints and abstract, and the cluster's
 stream port registers keep their clock arrival within 10 ps of 1.4's
 (Integration notes, "Release 1.5").
+
+The figures of both grades, from P3 (DRC from runs P4 and P7, abstracts
+and port arcs from P6's hand-off):
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - 1.41 GHz, release 1.5
+     - 1.50 GHz, release 1.5
+   * - TT power on the bench workload
+     - at least 10% under 1.4: tile 7.59 and 8.30 mW, cluster 99.8 and 108.8 mW
+     - tile 7.457 mW (1.4: 8.438), cluster 96.9 mW (110.9)
+     - tile 8.030 mW (9.232), cluster 104.2 mW (120.9)
+   * - cluster's own logic
+     - 
+     - 7.433 mW (1.4: 9.607)
+     - 7.824 mW (10.113)
+   * - tile timing
+     - 709 or 666 ps at SS with OCV 5% and 21 ps setup uncertainty, hold at FF
+     - +39.3 ps setup at SS, +4.7 ps hold at FF
+     - +30.3 ps, +3.3 ps
+   * - cluster timing
+     - 
+     - +39.4 ps, +7.4 ps, tiles by their views
+     - +22.2 ps, +7.7 ps
+   * - flat timing, both netlists and SPEF
+     - 
+     - +32.3 ps setup at SS, +4.9 ps hold at FF; shift mode met
+     - +16.8 ps, +3.1 ps; shift mode met
+   * - store read into the operand registers
+     - every tile
+     - +348.5 ps, +34.5 ps in all twelve tiles
+     - +314.6 ps, +29.3 ps
+   * - worst tile-to-tile or buffer hop
+     - 
+     - +47.6 ps at SS, +33.1 ps hold at FF
+     - +17.2 ps, +36.7 ps
+   * - worst control-edge path
+     - 
+     - +144.3 ps, +24.2 ps
+     - +96.3 ps, +24.8 ps
+   * - clock arrival at the stream port registers
+     - within 10 ps of 1.4's
+     - +7.2 ps at SS, +4.4 ps at FF
+     - -1.5 ps, -1.2 ps
+   * - SLVT
+     - 28% of cells; count no more than 1.4's
+     - tile 134 cells (1.4: 336), cluster 7 (686)
+     - tile 943 (1,664), cluster 25 (842)
+   * - skew
+     - 60 ps tile, 120 ps cluster
+     - 23.8 ps, 27.3 ps (sign-off)
+     - 25.6 ps, 21.5 ps
+   * - IR drop
+     - 1% tile, 2% cluster
+     - 0.24%, 1.45%
+     - 0.27%, 1.56%
+   * - placed cells
+     - about 310,000
+     - 192,661 in the macro
+     - 192,504
+   * - equivalence
+     - netlists to the 1.5 RTL; 1.5 RTL to 1.4's register by register
+     - sign-off ``equiv`` and ``rtl``; ``make proof-lp``: tile 3,177 and cluster 44,554 bit pairs, swap-count invariant by induction
+     - the same
+   * - workload
+     - 1.4's stimulus, benches and power settings
+     - ``make check-workload``: every stimulus copy, bench and setting equal
+     - the same
+   * - coverage, mutants, faults
+     - 90%; 85% of 30, 70% of 20; each caught
+     - tile 100/100, 30/30, 20/20, 15 of 15; cluster 99.5/98.7, 30/30 (29/30 in P6, mutant 23 counted), 19/20, 27 of 27
+     - tile 100/100, 30/30, 20/20, 15 of 15; cluster 99.5/98.2, 30/30 (29/30 in P6), 19/20, 27 of 27
+   * - DRC
+     - no violation
+     - tile 49 of 49 windows (run P4), cluster 462 of 630 (runs P4, P7)
+     - tile 49 of 49, cluster 458 of 630
+   * - abstract
+     - equal to 1.0's
+     - tile and cluster LEF equal to 1.0's (``make handoff``)
+     - the same
 
 Release 1.4
 -----------

@@ -1160,3 +1160,48 @@ cluster's input buffers fell from 4.580 to 3.591 mW, its output buffers
 from 1.731 to 0.800 mW and its controller from 0.457 to 0.137 mW, while
 its tree kept 1.94 mW, since the top keeps its latency to the tiles'
 registers and its port-register arrival at release 1.4's.
+
+Release 1.6: east-channel turns and the cluster stop
+----------------------------------------------------
+
+Release 1.6 changes two rules of release 1.5 and nothing else in the
+function. An east channel now changes hands between the stream-out unit and
+pass-through at the end of each block while both have a beat waiting
+(Interface, "Switch and pass-through"), so a drain that always has a beat
+ready cannot hold back a pass-through stream. STOP raises ``ctl_stop`` on
+every tile at once and judges the columns west to east as before, and a
+stopped tile lands a late block of the old program (Stopping, and
+Interface, "Run, stop and restart" and "Cluster address map"), so a stop
+completes whatever numbers of blocks the two channels of a row were sent.
+The patch is ``eco/fix/rtl.patch``, which ``eco/fix.mk`` applies to a copy
+of the 1.5 RTL (``build/fix/src``).
+
+================== ============================================================
+module             change
+================== ============================================================
+``vtc_switch``     ``pass_turn_q`` for each east channel: set when the drain
+                   sends its beat with ``last`` while a pass-through beat waits
+                   for the channel, cleared by the next pass-through beat or
+                   when none waits; the drain does not take the channel while
+                   it is set
+``vtc_controller`` ``ctl_stop`` of every tile rises when the sequence reaches
+                   column 0 (it rose column by column)
+``vtc_sequencer``  a stopped tile with ``ctl_run`` and ``ctl_stop`` at 1 and a
+                   block at the head of a landing FIFO starts a pass in the
+                   stopping state without a swap, unless ``configured_q``
+                   records a configuration write taken since it stopped
+``vtc_tile_regs``, ``configured`` (a write to PROG, PLEN, LAND or DRAIN taken)
+``vtc_tile``       and the FIFO heads' valid bits go to the sequencer
+================== ============================================================
+
+Both levels of both grades are laid out again with the settings of
+release 1.5. The outlines, pins, pin order and abstracts of release 1.0,
+each grade's constraints and budgets and the power goals of release 1.5
+stay. A chip takes release 1.6 of a grade in place of 1.5, so the cluster's
+mean clock arrival at its stream port registers stays within 10 ps of 1.5's
+at SS and FF. Three tree settings keep it there: the top's tree keeps no
+round of tree repair (1.5's kept none), BUFx16f joins the top's list, and
+the 1.41 GHz tile's list takes BUFx10. The benches add tests of both rules
+and of a stopped tile's late block, the link model follows the new stop
+(Protocol models, "Link model"), and the run-control proofs and the
+swap-count invariant are proved again on the 1.6 copy.
