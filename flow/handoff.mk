@@ -2,7 +2,7 @@
 #
 # Included by the top Makefile after flow/tile.mk, flow/cluster.mk and scripts/flat.mk.
 
-.PHONY: handoff handoff-release handoff-selftest handoff-selftest-release
+.PHONY: handoff handoff-release handoff-selftest handoff-selftest-release handoff-selftest-compare
 
 # Releases and their settings
 # Each release is built into a folder of its own by a make of its own. A release named on the
@@ -365,6 +365,10 @@ handoff-selftest:
 	@for release in $(HANDOFF_RELEASES); do \
 		$(MAKE) --no-print-directory handoff-selftest-release HANDOFF_RELEASE=$$release || exit 1; \
 	done
+	@$(MAKE) --no-print-directory handoff-selftest-compare HANDOFF_RELEASE=$(firstword $(HANDOFF_RELEASES))
+
+# The abstract and release comparisons, on the first release built
+handoff-selftest-compare:
 	@mkdir -p $(HANDOFF_ROOT)/selftest
 	sed '0,/^ *RECT /s/^\( *RECT  *\)[0-9.]*/\10.5/' $(HANDOFF)/vtc_cluster/vtc_cluster.lef \
 		> $(HANDOFF_ROOT)/selftest/moved_pin.lef
