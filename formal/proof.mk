@@ -17,12 +17,13 @@ define proof_run
 	tail -4 $(PROOF_WORK)/$(1).log
 endef
 
-# Release 1.0's sequencer and release 1.1's copy. Only PASS counts: a
-# counterexample, a time-out or an error fails.
-proof-sequencer: eco-src
+# Release 1.0's sequencer and the copies of releases 1.1 and 1.6. Only PASS
+# counts: a counterexample, a time-out or an error fails.
+proof-sequencer: eco-src fix-src
 	$(call proof_run,sequencer_base,rtl/vtc_sequencer.sv)
 	$(call proof_run,sequencer_eco,$(ECO_SRC)/rtl/vtc_sequencer.sv)
-	@for name in sequencer_base sequencer_eco; do \
+	$(call proof_run,sequencer_fix,$(FIX_SRC)/rtl/vtc_sequencer.sv)
+	@for name in sequencer_base sequencer_eco sequencer_fix; do \
 		if [ "$$(cat $(PROOF_WORK)/$$name.rc)" = 0 ] && grep -q 'DONE (PASS' $(PROOF_WORK)/$$name.log; then \
 			echo "PASS $$name"; \
 		else \
