@@ -66,14 +66,14 @@ test ci:
 
 # Full sign-off of the newest release, 1.6 (the 1.5 layouts made again from
 # the repaired RTL): each grade's tile first, then its cluster, then the
-# project's own checks and the swap-count invariant on the 1.6 copy. The 1.0
-# databases are built first, since the frozen tables go back to them, and the
-# 1.5 layouts, which the own checks compare with. SIGNOFF_ARGS takes --release
-# or --record.
+# project's own checks and the swap-count invariant on the 1.6 copy, each run
+# even when an earlier one fails. The 1.0 databases are built first, since
+# the frozen tables go back to them, and the 1.5 layouts, which the own
+# checks compare with. SIGNOFF_ARGS takes --release or --record.
 SIGNOFF_ARGS ?=
 signoff: signoff-tile-1500-fix signoff-cluster-1500-fix signoff-tile-fix signoff-cluster-fix
 	$(MAKE) lp-cluster-1500_lp lp-cluster-lp
-	$(MAKE) lp-checks-1500_fix lp-checks-fix proof-fix
+	$(MAKE) --keep-going lp-checks-1500_fix lp-checks-fix proof-fix
 
 signoff-tile-1500-fix: lp-tile-1500_fix tile-final
 	signoff run signoff/vtc_tile_1500_fix.toml -j 8 $(SIGNOFF_ARGS)
