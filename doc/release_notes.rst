@@ -8,6 +8,33 @@ release commit, and its figures come from an earlier ``make signoff
 SIGNOFF_ARGS=--record`` run named in its section. The run records are in
 ``runs/``, with a table of all runs in ``runs/index.rst``.
 
+Release 1.6
+-----------
+
+Release 1.6 repairs two rules of release 1.5 (Specification, "Release 1.6:
+east-channel turns and the cluster stop"). A drain that always had a beat
+ready kept its east channel for as long as the passes went on, and a
+pass-through block behind it waited, with its sender stalled on credits:
+the channel now changes hands at the end of each block while both sources
+wait. STOP stopped the tiles one column at a time, and a column whose FIFOs
+could empty only into a tile that waited for a block on its other landing
+channel never reported stopped: every tile now gets ``ctl_stop`` at once,
+and a stopped tile lands, computes and drains a late block of the old
+program. The RTL patch and the bench patches are in ``eco/fix/``, applied by
+``eco/fix.mk`` to a copy of the 1.5 sources. Both levels of both grades are
+laid out again with the 1.5 settings, the outlines, pins, pin order and
+abstracts of 1.0 and 1.5's power goals, and with three clock-tree settings
+that keep the stream port registers' clock arrival within 10 ps of 1.5's
+(run F1's record).
+
+Run F1 (``make signoff SIGNOFF_ARGS=--record`` in the working tree at
+``0eb14e6``) passed all four configurations: tile 7.526 and 8.221 mW,
+cluster 97.5 and 106.4 mW, against goals of 7.59, 8.30, 99.8 and 108.8 mW.
+The figures of both grades are in the README until the next release. For a
+chip, release 1.6 of a grade takes the place of release 1.5 of that grade
+with the same floorplan, constraints and abstract (Integration notes,
+"Release 1.6").
+
 Release 1.5
 -----------
 

@@ -47,6 +47,7 @@ K1    flow         409c0c1   content keys    n/a     n/a    n/a          n/a    
 P5    CI           409c0c1   CI trial        n/a     n/a    n/a          n/a      n/a       60 passed, 4 failed and fixed, 56 min
 P6    all 1.5      fee4410   release PASS    +22.2   0      +7.7 (FF)    none     0         release 1.5, both grades, both levels
 P7    all 1.5      fee4410   DRC draws       n/a     n/a    n/a          n/a      0         clusters 462 and 458 of 630
+F1    all 1.6      0eb14e6   SIGNOFF PASS    +27.7   0      +3.0 (FF)    none     0         release 1.6, recorded, 4 configs
 ===== ============ ========= =============== ======= ====== ============ ======== ========= ===============================
 
 .. [#] Before the clock tree, with ideal clocks. The west inputs carry a -30 ps
@@ -144,3 +145,10 @@ the 1.50 GHz cluster's.
 
 P7 is five more DRC draws of each 1.5 cluster in P6's checkout, tallied
 with the windows that P4's record lists as not reached.
+
+F1 is release 1.6, the repairs of the east-channel turn and of the stop,
+laid out again at both grades and levels: one ``make signoff
+SIGNOFF_ARGS=--record`` in the working tree at ``0eb14e6``, with the
+layouts built from the same sources earlier in the session. Its slack
+figures are the 1.50 GHz tile's setup and hold. Its record gives the three
+tree settings that keep the stream port registers' clock arrival at 1.5's.
