@@ -30,8 +30,10 @@ that keep the stream port registers' clock arrival within 10 ps of 1.5's
 Run F1 (``make signoff SIGNOFF_ARGS=--record`` in the working tree at
 ``0eb14e6``) passed all four configurations: tile 7.526 and 8.221 mW,
 cluster 97.5 and 106.4 mW, against goals of 7.59, 8.30, 99.8 and 108.8 mW.
-The figures of both grades are in the README until the next release. For a
-chip, release 1.6 of a grade takes the place of release 1.5 of that grade
+Run F2 signed off the release commit ``657c23a`` with the release bars:
+the 1.50 GHz grade from a clean checkout, whose rebuilt DEFs equalled F1's,
+and the 1.41 GHz grade on F1's layouts. The figures of both grades are in
+the README until the next release. For a chip, release 1.6 of a grade takes the place of release 1.5 of that grade
 with the same floorplan, constraints and abstract (Integration notes,
 "Release 1.6").
 

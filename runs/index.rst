@@ -48,6 +48,7 @@ P5    CI           409c0c1   CI trial        n/a     n/a    n/a          n/a    
 P6    all 1.5      fee4410   release PASS    +22.2   0      +7.7 (FF)    none     0         release 1.5, both grades, both levels
 P7    all 1.5      fee4410   DRC draws       n/a     n/a    n/a          n/a      0         clusters 462 and 458 of 630
 F1    all 1.6      0eb14e6   SIGNOFF PASS    +27.7   0      +3.0 (FF)    none     0         release 1.6, recorded, 4 configs
+F2    all 1.6      657c23a   release PASS    +27.7   0      +3.0 (FF)    none     0         release 1.6, both grades, both levels
 ===== ============ ========= =============== ======= ====== ============ ======== ========= ===============================
 
 .. [#] Before the clock tree, with ideal clocks. The west inputs carry a -30 ps
@@ -152,3 +153,7 @@ SIGNOFF_ARGS=--record`` in the working tree at ``0eb14e6``, with the
 layouts built from the same sources earlier in the session. Its slack
 figures are the 1.50 GHz tile's setup and hold. Its record gives the three
 tree settings that keep the stream port registers' clock arrival at 1.5's.
+
+F2 is release 1.6, ``657c23a``, signed off with ``--release``: the
+1.50 GHz grade by ``make signoff`` from a clean checkout, the 1.41 GHz
+grade by ``signoff run`` in the working tree on F1's layouts.
