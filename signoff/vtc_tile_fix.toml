@@ -1,4 +1,4 @@
-# vtc_tile release 1.6, 1.41 GHz: the 1.5 layout settings on the 1.6 RTL
+# vtc_tile release 1.7, 1.41 GHz: the 1.5 layout settings on the 1.7 RTL
 include = "signoff/vtc_tile.limits.toml"
 name = "vtc_tile-fix"
 design = "designs/vtc_tile_fix.json"
