@@ -67,11 +67,11 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=passthrough +then=arbitration",
+      "+test=passthrough +then=arbitration,stop_producer",
       "+test=ring_regs +cluster_id=1",
       "+test=ring_full +cluster_id=3",
       "+test=reset_core",
-      "+test=reset_ring +cluster_id=0",
+      "+test=reset_ring +cluster_id=0 +then=stop_config_write",
       "+test=reset_both",
       "+test=reset_sweep_core",
       "+test=reset_sweep_ring +cluster_id=1",

@@ -136,7 +136,7 @@
    task automatic wait_taken();
      wait (u_ring.own_state == u_ring.OWN_TAKEN || u_ring.own_state == u_ring.OWN_ANSWERED
            || u_ring.own_state == u_ring.OWN_DROPPED);
-@@ -1775,26 +1876,432 @@
+@@ -1775,26 +1876,701 @@
        fail($sformatf("column %0d: %0d and %0d blocks without landing in the two rows", column, free_blocks[0], free_blocks[1]));
    endtask
  
@@ -252,8 +252,7 @@
 +    $display("cluster stopped %0d cycles after the STOP write", stopped_cycle - stop_cycle);
 +    if (data[15:4] != 12'hFFF)
 +      fail($sformatf("cluster stopped with tiles' ctl_stopped %h", data[15:4]));
- 
--    case (test_name)
++
 +    // Nothing is left in the row
 +    for (int c = 0; c < CHANNELS; c++)
 +      logged[c] = sout_log[c].size();
@@ -581,12 +580,282 @@
 +    check_credits_home();
 +  endtask
 +
++  // Tile STATUS by field
++  function automatic string tile_status_text(input logic [31:0] data);
++    return $sformatf("state %0d, compute buffer %s, input valid B/A %b, result valid B/A %b, ctl_stopped %b, %0d swaps",
++                     data[1:0], data[2] ? "B" : "A", data[4:3], data[6:5], data[7], data[15:8]);
++  endfunction
++
++  // Tile 1 lands sin_ 1 blocks and, with no program, drains each of them
++  // unchanged onto east 1 two passes later. Tile 3 lands sin_ 0 on channel 0
++  // into v0 to v3 and the blocks of tile 1 on channel 1 into v4 to v7,
++  // writes v_i * v_(4+i) into v_i and drains v0 to v3 onto east 0. Block j
++  // of sin_ 0 holds j in every lane and block j of sin_ 1 holds 10j, so
++  // result block j holds 10j^2 if tile 3 pairs the blocks in order.
++  task automatic test_stop_producer();
++    // STOP 20 cycles after the input buffers empty, then at once, then 60
++    // cycles later. Each time tile 3 still waits for the last sin_ 1 block,
++    // which tile 1 drains only once it is stopping.
++    int stop_delays [3] = '{20, 0, 60};
++    foreach (stop_delays[i]) begin
++      if (i > 0)
++        restart_bench();
++      stop_producer_run(stop_delays[i]);
++    end
++  endtask
++
++  task automatic stop_producer_run(input int delay);
++    localparam int STOP_LIMIT = 5000;
++    localparam int QUIET = 300;
++    localparam int BLOCKS_SENT = 4;
++    localparam int SWAPS_EXPECTED = 6;
++    logic [31:0] data;
++    longint stop_cycle;
++    int logged [CHANNELS];
++    int before_stop;
++    int blocks;
++    string values;
++
++    log_sout();
++    for (int i = 0; i < 4; i++)
++      ring_write(tile_address(3, 6'(i)), 32'h0000_4000 | 32'(i << 6) | 32'((4 + i) << 3) | 32'(i));
++    ring_write(tile_address(3, PLEN), 32'd4);
++    ring_write(tile_address(3, LAND0), 32'h0000_1084);
++    ring_write(tile_address(3, LAND1), 32'h0000_10C4);
++    ring_write(tile_address(3, DRAIN), 32'h0000_0084);
++    ring_write(tile_address(1, PLEN), 32'd0);
++    ring_write(tile_address(1, LAND0), 32'h0);
++    ring_write(tile_address(1, LAND1), 32'h0000_1084);
++    ring_write(tile_address(1, DRAIN), 32'h0000_1084);
++    ring_write(control_address(RUN_MASK), 32'h0000_000A);
++    start_cluster();
++
++    for (int j = 1; j <= BLOCKS_SENT; j++)
++      for (int k = 0; k < BLOCK_BEATS; k++) begin
++        source_push(0, k == BLOCK_BEATS - 1, {4{16'(j)}});
++        source_push(1, k == BLOCK_BEATS - 1, {4{16'(10 * j)}});
++      end
++    for (int c = 0; c < 2; c++)
++      while (!source_idle(c))
++        @(posedge clk);
++    wait_buffers_empty(4000);
++    wait_cycles(delay);
++
++    // STOP, and the fabric keeps taking beats
++    before_stop = sout_blocks_ended(0, 0);
++    stop_cycle = cycle;
++    ring_write(control_address(CTRL), 32'h2);
++    wait_cluster_stopped(stop_cycle, STOP_LIMIT, data);
++    if (data[1:0] != 2'd3) begin
++      fail($sformatf("STOP %0d cycles after the input buffers emptied: cluster STATUS %h %0d cycles after the STOP write, state %0d, tiles' ctl_stopped %h",
++                     delay, data, cycle - stop_cycle, data[1:0], data[15:4]));
++      return;
++    end
++    if (data[15:4] != 12'hFFF)
++      fail($sformatf("cluster stopped with tiles' ctl_stopped %h", data[15:4]));
++    for (int c = 0; c < CHANNELS; c++)
++      logged[c] = sout_log[c].size();
++    wait_cycles(QUIET);
++    for (int c = 0; c < CHANNELS; c++)
++      if (sout_log[c].size() != logged[c])
++        fail($sformatf("%0d beats on sout_ %0d in the %0d cycles after the cluster reported stopped",
++                       sout_log[c].size() - logged[c], c, QUIET));
++
++    // Result blocks, each with one value in every lane of every beat
++    blocks = 0;
++    values = "";
++    for (int i = 0; i + BLOCK_BEATS <= sout_log[0].size(); i += BLOCK_BEATS) begin
++      logic [15:0] value;
++      value = sout_log[0][i][15:0];
++      blocks++;
++      values = {values, $sformatf(" %0d", $signed(value))};
++      for (int k = 0; k < BLOCK_BEATS; k++) begin
++        if (sout_log[0][i + k][64] !== (k == BLOCK_BEATS - 1))
++          fail($sformatf("result block %0d on sout_ 0 has last %b on beat %0d", blocks, sout_log[0][i + k][64], k));
++        if (sout_log[0][i + k][63:0] !== {4{value}})
++          fail($sformatf("result block %0d on sout_ 0 holds %h in beat %0d, not one value in every lane",
++                         blocks, sout_log[0][i + k][63:0], k));
++      end
++      if (blocks <= BLOCKS_SENT && value !== 16'(10 * blocks * blocks))
++        fail($sformatf("STOP %0d cycles after the input buffers emptied: result block %0d on sout_ 0 holds %0d, expected %0d",
++                       delay, blocks, $signed(value), 10 * blocks * blocks));
++    end
++    $display("STOP %0d cycles after the input buffers emptied, with %0d result blocks out: %0d result blocks on sout_ 0, lanes%s",
++             delay, before_stop, blocks, values);
++    if (before_stop >= BLOCKS_SENT)
++      fail($sformatf("all %0d result blocks were out before the STOP, which then tests nothing", BLOCKS_SENT));
++    if (blocks != BLOCKS_SENT || sout_log[0].size() != BLOCKS_SENT * BLOCK_BEATS)
++      fail($sformatf("STOP %0d cycles after the input buffers emptied: %0d beats in %0d result blocks on sout_ 0, expected %0d blocks of %0d beats",
++                     delay, sout_log[0].size(), blocks, BLOCKS_SENT, BLOCK_BEATS));
++    for (int c = 1; c < CHANNELS; c++)
++      if (sout_log[c].size() != 0)
++        fail($sformatf("%0d beats on sout_ %0d, which carries nothing here", sout_log[c].size(), c));
++
++    // Tile 3 makes one pass for each pair of blocks and two more to compute
++    // and drain the last pair, and stops with both buffers empty
++    ring_read(tile_address(3, STATUS), data);
++    $display("tile 3 STATUS %h: %s", data, tile_status_text(data));
++    if (data[1:0] != 2'd3 || !data[7])
++      fail($sformatf("tile 3 is not stopped after the STOP: %s", tile_status_text(data)));
++    if (data[6:3] != 4'd0)
++      fail($sformatf("tile 3 stopped with input valid B/A %b and result valid B/A %b", data[4:3], data[6:5]));
++    if (data[15:8] != 8'(SWAPS_EXPECTED) || data[2] != 1'b0)
++      fail($sformatf("STOP %0d cycles after the input buffers emptied: tile 3 made %0d swaps and computes on %s, expected %0d swaps and A",
++                     delay, data[15:8], data[2] ? "B" : "A", SWAPS_EXPECTED));
++    check_no_errors();
++    check_credits_home();
++  endtask
++
++  // Every tile of row 0 lands the sin_ 0 blocks and drains them onto east 0,
++  // so each block passes the six tiles one after the other. The programs
++  // write only v4, which no drain names, so the blocks leave the row as they
++  // were sent. With two or three blocks each tile holds at most one at the
++  // STOP and passes it on only while stopping, so tile 5 stops well before
++  // the blocks reach it, and a configuration write can reach it in between.
++  task automatic test_stop_config_write();
++    localparam int LAST_DELAY = 98;
++    // Blocks, broadcast and delay step of each sweep
++    int sweeps [3][3] = '{'{2, 0, 7}, '{2, 1, 14}, '{3, 0, 14}};
++    int taken;
++    int dropped;
++    int trials;
++    bit hung;
++
++    // The write reaches tile 5 about 100 cycles after the STOP response and
++    // the stop takes about 200, so delays up to 98 cycles cover it. Steps of
++    // half a ring cycle put the write into each ring slot of the stop, and
++    // the phase of ring_clk against clk moves from one trial to the next.
++    // A hung stop ends its sweep, since only a reset clears it.
++    taken = 0;
++    dropped = 0;
++    trials = 0;
++    config_write_setup();
++    foreach (sweeps[i]) begin
++      hung = 1'b0;
++      for (int delay = 0; delay <= LAST_DELAY && !hung; delay += sweeps[i][2]) begin
++        config_write_trial(sweeps[i][0], delay, sweeps[i][1] == 1, taken, dropped, hung);
++        trials++;
++      end
++      if (hung && i < 2) begin
++        restart_bench();
++        config_write_setup();
++      end
++    end
++    $display("%0d stops: tile 5 took the PLEN write %0d times and dropped it %0d times", trials, taken, dropped);
++  endtask
+ 
+-    case (test_name)
++  task automatic config_write_setup();
++    localparam logic [31:0] MUL_V0_V1 = 32'h0000_5908;
++    for (int k = 0; k < 16; k++)
++      ring_write({BROADCAST, 6'b0, 6'(k)}, MUL_V0_V1);
++    ring_write({BROADCAST, 6'b0, PLEN}, 32'd16);
++    ring_write({BROADCAST, 6'b0, LAND0}, 32'h0000_1084);
++    ring_write({BROADCAST, 6'b0, DRAIN}, 32'h0000_0084);
++    ring_write(control_address(RUN_MASK), 32'h0000_003F);
++  endtask
++
++  task automatic config_write_trial(input int blocks, input int delay, input bit broadcast,
++                                    inout int taken, inout int dropped, output bit hung);
++    // A hung stop reads stopping for as long as the bench runs, and a
++    // finished one takes about 200 cycles
++    localparam int STOP_LIMIT = 5000;
++    localparam int QUIET = 200;
++    logic [64:0] sent [$];
++    logic [31:0] data;
++    logic [31:0] errors_read;
++    logic [31:0] allowed;
++    longint write_cycle;
++    longint stopped_cycle;
++    int logged [CHANNELS];
++    string trial;
++
++    if (broadcast)
++      trial = $sformatf("%0d blocks, broadcast PLEN write %0d cycles after the STOP response", blocks, delay);
++    else
++      trial = $sformatf("%0d blocks, tile 5 PLEN write %0d cycles after the STOP response", blocks, delay);
++    hung = 1'b0;
++    log_sout();
++    start_cluster();
++    for (int k = 0; k < blocks * BLOCK_BEATS; k++) begin
++      logic [64:0] beat;
++      beat = {k % BLOCK_BEATS == BLOCK_BEATS - 1, $urandom, $urandom};
++      sent.push_back(beat);
++      source_push(0, beat[64], beat[63:0]);
++    end
++    while (!source_idle(0))
++      @(posedge clk);
++    wait_buffers_empty(4000);
++
++    // STOP, then the write as soon as the STOP is answered
++    ring_write(control_address(CTRL), 32'h2);
++    wait_cycles(delay);
++    write_cycle = cycle;
++    ring_write(broadcast ? {BROADCAST, 6'b0, PLEN} : tile_address(5, PLEN), 32'd16);
++    wait_cluster_stopped(write_cycle, STOP_LIMIT, data);
++    if (data[1:0] != 2'd3) begin
++      hung = 1'b1;
++      ring_read(control_address(ERRORS), errors_read);
++      fail($sformatf("%s: cluster STATUS %h %0d cycles after the write, state %0d, tiles' ctl_stopped %h, ERRORS %h, %0d beats on sout_ 0",
++                     trial, data, cycle - write_cycle, data[1:0], data[15:4], errors_read, sout_log[0].size()));
++      for (int t = 4; t < 6; t++) begin
++        ring_read(tile_address(t, STATUS), data);
++        $display("tile %0d STATUS %h: %s", t, data, tile_status_text(data));
++      end
++      return;
++    end
++    stopped_cycle = cycle;
++    if (data[15:4] != 12'hFFF)
++      fail($sformatf("%s: cluster stopped with tiles' ctl_stopped %h", trial, data[15:4]));
++    for (int c = 0; c < CHANNELS; c++)
++      logged[c] = sout_log[c].size();
++    wait_cycles(QUIET);
++    for (int c = 0; c < CHANNELS; c++)
++      if (sout_log[c].size() != logged[c])
++        fail($sformatf("%s: %0d beats on sout_ %0d in the %0d cycles after the cluster reported stopped",
++                       trial, sout_log[c].size() - logged[c], c, QUIET));
++
++    // Every block comes out unchanged, in order
++    if (sout_log[0].size() != sent.size())
++      fail($sformatf("%s: %0d beats on sout_ 0, expected the %0d beats of %0d blocks", trial, sout_log[0].size(),
++                     sent.size(), blocks));
++    for (int i = 0; i < sout_log[0].size() && i < sent.size(); i++)
++      if (sout_log[0][i] !== sent[i]) begin
++        fail($sformatf("%s: beat %0d on sout_ 0 is %b/%h, expected %b/%h", trial, i, sout_log[0][i][64],
++                       sout_log[0][i][63:0], sent[i][64], sent[i][63:0]));
++        break;
++      end
++    for (int c = 1; c < CHANNELS; c++)
++      if (sout_log[c].size() != 0)
++        fail($sformatf("%s: %0d beats on sout_ %0d, which carries nothing here", trial, sout_log[c].size(), c));
++
++    // Taken, or dropped with ERROR bit 0. A broadcast also reaches the other
++    // tiles of row 0, which may still be stopping.
++    allowed = broadcast ? 32'h0000_003F : 32'h0000_0020;
++    ring_read(control_address(ERRORS), errors_read);
++    if ((errors_read & ~allowed) != 32'h0)
++      fail($sformatf("%s: ERRORS %h", trial, errors_read));
++    ring_expect(tile_address(5, ERROR), {31'h0, errors_read[5]}, 32'hFFFF_FFFF);
++    ring_expect(tile_address(5, PLEN), 32'd16, 32'hFFFF_FFFF);
++    if (errors_read[5]) begin
++      dropped++;
++      $display("%s: dropped, cluster stopped %0d cycles after the write", trial, stopped_cycle - write_cycle);
++    end else begin
++      taken++;
++      $display("%s: taken, cluster stopped %0d cycles after the write", trial, stopped_cycle - write_cycle);
++    end
++    if (errors_read != 32'h0) begin
++      ring_write(broadcast ? {BROADCAST, 6'b0, ERROR} : tile_address(5, ERROR), 32'h1);
++      check_no_errors();
++    end
++  endtask
++
 +  task automatic run_test(input string name);
 +    case (name)
        "workload": test_workload();
        "passthrough": test_passthrough();
        "ring_regs": test_ring_regs();
-@@ -1807,35 +2314,87 @@
+@@ -1807,35 +2583,89 @@
        "fabric_skew": test_fabric_skew();
        "stop_restart": test_stop_restart();
        "columns": test_columns();
@@ -594,6 +863,8 @@
 +      "stop_unequal": test_stop_unequal();
 +      "arbitration": test_arbitration();
 +      "stop_late_block": test_stop_late_block();
++      "stop_producer": test_stop_producer();
++      "stop_config_write": test_stop_config_write();
 +      default: fail($sformatf("unknown test %s", name));
      endcase
 -
