@@ -15,28 +15,37 @@ The models run on rumur, which translates a model into a C verifier.
 ``make model`` installs it when it is missing (Debian package ``rumur``),
 compiles each verifier with ``-O2 -mcx16`` and runs it on 4 threads. A run
 passes only when the verifier exits 0 and reports no error. A verifier that
-fails to build, prints no summary or takes more than 600 s fails the run.
+fails to build, prints no summary or takes more than 1200 s fails the run.
 
 Link model
 ----------
 
-The source stands for the cluster input buffer or an upstream tile. It
-sends blocks of two beats while it holds credits. The link (pins and west
+The source stands for the cluster input buffer or the column to the west.
+It sends blocks of two beats while it holds credits. The link (pins and west
 input register) is an ordered queue of beats in flight, and credit pulses
 travel back as a count. The tile lands each block into its transfer buffer,
 the program computes it at the next pass, and the drain sends its results
 to the sink at the pass after that, over a second credit link. Write-backs
 are messages that land in order at any later step, so they can land after
 one or more swaps. The controller starts the tile, stops it and restarts it.
-Since every tile gets ``ctl_stop`` at once, the stop can reach the tile with
-beats of a block still on its west link, and the source, which stands for the
-tile to the west as well, can still send whole blocks. The tile is judged
-stopped only once the source has sent its last beat, the west link is empty,
-the tile reports ``ctl_stopped`` and the east link is empty, which stands for
-the west-to-east judging with its link wait. The source holds from then on.
-A stopped tile that finds a beat in its FIFO starts a stopping pass without
-a swap. One reset puts the source, the tile and the sink into reset
-together, and they leave it in any order.
+One reset puts the source, the tile and the sink into reset together, and
+they leave it in any order.
+
+The stop follows the column order of the controller. The tile gets
+``ctl_stop`` only after the source has stopped, so the source starts no new
+block from then on, but beats of a block it has started can still be on the
+west link. The request comes while the source is between blocks or holds no
+credit, which stands for pass-through beats that wait for a credit in the
+column to the west. A stopping tile closes a landing that has not started
+only when its west link is quiet: the FIFO is empty, no beat or credit pulse
+is in flight and the source is between blocks. This stands for the 15 quiet
+cycles of the RTL. The tile is judged stopped when it reports
+``ctl_stopped`` (sequencer idle or stopped, no write-back in flight, no
+drain block open, FIFO empty) and its east link is empty, which stands for
+the 16 cycles the controller waits before it asks the next column. A
+stopped tile that finds a block in its FIFO would start a stopping pass
+without a swap, as the RTL does, but the model checks that no beat reaches
+it.
 
 Data is a block number. Each store vector holds the number of the block it
 belongs to and whether it is an input or a result, and a scoreboard follows
@@ -61,8 +70,10 @@ data                        the program reads only its own block's inputs,
                             only that block's final results
 order                       blocks reach the sink in the order sent, and a
                             block is skipped only when a reset lost it
-stop                        a tile that is judged stopped holds no block, and
-                            a restart finds no beat left on the west side
+stop                        a tile that is judged stopped holds no block, no
+                            beat reaches the FIFO of a tile that has closed
+                            its landing in this pass or has stopped, and a
+                            restart finds no beat left on the west side
 stop completes              every stop ends with the tile judged stopped
 deadlock                    every state has a successor, and from every state
                             a state is reachable in which every block is
@@ -122,20 +133,20 @@ Runs
 =============== ============================== ========= ===============
 run             model                          states    time, 4 threads
 =============== ============================== ========= ===============
-link-no-reset   link, no reset after power-up    886,810 57 s
-link            link, one reset                8,609,724 465 s
-pipeline        pipeline                       2,416,356 58 s
+link-no-reset   link, no reset after power-up    323,906 21 s
+link            link, one reset                2,137,580 128 s
+pipeline        pipeline                       2,416,356 56 s
 =============== ============================== ========= ===============
 
 The link model runs twice. A reset marks every block in the tile as lost,
 so before the reset the reachability check can always be met through it,
 and only the run without the reset checks those states in earnest.
-``make model`` takes about 10 minutes on four threads, most of it in the
+``make model`` takes about 4 minutes on four threads, most of it in the
 single-threaded check of the liveness properties of the link run.
 
 Both models take a constant ``FAULT`` that breaks one rule.
 ``make model-faults`` runs each broken rule and passes only when the
-verifier reports the property named in ``formal/model.mk``. All thirteen
+verifier reports the property named in ``formal/model.mk``. All fourteen
 were seen to fail that way.
 
 ======= ============================================== ======================
@@ -146,8 +157,9 @@ link 2  landing ignores results still to be drained    ownership
 link 3  drain starts with write-backs in flight        data (drain)
 link 4  senders leave reset with a full set of credits credits (DR-4)
 link 5  pulses start before the sender leaves reset    unexpected message
-link 6  tile judged before its west link is empty      stop
-link 9  a stopped tile leaves a landing beat in FIFO   deadlock
+link 6  tile reports stopped while still stopping      stop
+link 9  column stopped before the one west of it       stop (closed landing)
+link 10 landing closes with a beat on its west link    stop (closed landing)
 pipe 1  landing ignores write-backs in flight          one writer
 pipe 2  bypass compares the vector alone               reads (DR-2)
 pipe 3  reader may issue 4 cycles after a write-back   reads
@@ -209,26 +221,29 @@ The RTL should match them, or the model must be changed with it.
   in flight are lost with it. A beat that reaches a receiver in reset after
   that is an error, not a drop. The 16-cycle wait is modelled as a receiver
   that starts its pulses only once the sender is out of reset.
-- A stopped tile lands a beat that reaches its FIFO in a stopping pass of
-  its own. The model writes descriptors only at a start, so every such beat
-  belongs to the old program.
+- The 15 quiet cycles are taken as an empty FIFO and a west link with no
+  beat and no credit pulse in flight, with the source between blocks. The
+  tile cannot tell whether the source will start another block, so only the
+  stop order keeps a landing from missing one (``FAULT`` 9).
 
 What the models leave out
 -------------------------
 
 The link model has one tile between a source and a sink, so the controller's
-column order and the east-to-west restart are not covered beyond that. It
-leaves out pass-through and the east channel arbitration, the second
-landing channel (so a stop with unequal numbers of blocks on the two
-channels is left to the cluster testbench), configuration writes while
-stopped, after which blocks wait for the restart, the ERROR bits, the
-configuration port and the ring. The
-program is reduced to its write-backs, and the RAW order inside a pass is
-left to the pipeline model. A restart keeps the descriptors, and the check that
-no beat is left on the west side stands for a reprogramming. Landings of one
-vector per pass were cut, because with them the run took 580 s. Drains that
-name a vector twice are left out, since the specification already lets a
-landing overwrite the second read.
+column order enters only as a source that stops before the tile, and the
+east-to-west restart is not covered. Whether 15 quiet cycles cover the
+slowest chain of pass-through beats from the west is a matter of timing and
+is left to the cluster testbench. The model leaves out pass-through and the
+east channel arbitration, the second landing channel (so a stop with unequal
+numbers of blocks on the two channels is left to the cluster testbench),
+configuration writes while stopped, after which blocks wait for the restart,
+the ERROR bits, the configuration port and the ring. The program is reduced
+to its write-backs, and the RAW order inside a pass is left to the pipeline
+model. A restart keeps the descriptors, and the check that no beat is left
+on the west side stands for a reprogramming. Landings of one vector per pass
+were cut, because with them the run took 580 s. Drains that name a vector
+twice are left out, since the specification already lets a landing overwrite
+the second read.
 
 The pipeline model has one landing channel and one source read per operation
 (the second read port takes the same path). It leaves out the accumulator

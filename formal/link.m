@@ -8,15 +8,16 @@ const
   WRITEBACK_SLOTS : 4;
   CREDIT_MAX : 15;
 
-  -- broken rules (1 to 6, 9) and a literal reading of the specification (7)
+  -- broken rules (1 to 6, 9, 10) and a literal reading of the specification (7)
   --   1  landing ignores write-backs in flight
   --   2  landing ignores results still to be drained
   --   3  drain starts with write-backs in flight
   --   4  senders leave reset holding a full set of credits
   --   5  receivers pulse credits before the sender leaves reset
-  --   6  the tile is judged before the last beats on its west link are in
+  --   6  the tile reports stopped while its sequencer is still stopping
   --   7  drain protects its vectors in passes where it is skipped
-  --   9  a stopped tile leaves a landing beat in its FIFO
+  --   9  a column gets ctl_stop before the column west of it has stopped
+  --  10  a stopping landing closes while a beat is still on its west link
   FAULT : 0;
 
 type
@@ -166,8 +167,10 @@ end;
 
 function ctl_stopped() : boolean;
 begin
-  return (sequencer = SEQ_IDLE | sequencer = SEQ_STOPPED)
+  return (sequencer = SEQ_IDLE | sequencer = SEQ_STOPPED
+          | (FAULT = 6 & sequencer = SEQ_STOPPING))
        & writeback_count = 0
+       & (drained = 0 | drained = drain_count)
        & fifo_count = 0;
 end;
 
@@ -419,31 +422,32 @@ begin
   start();
 end;
 
--- ctl_stop reaches every tile at once, and the link wait in front of it
--- covers only the links into column 0. This tile can therefore get it with
--- beats of a block still on its west link.
+-- The source is the input buffer or the column west of this one. The
+-- controller stops the columns west to east and asks this one only after the
+-- source has reported stopped for 16 cycles, so the source starts no new
+-- block. Beats of a block it started can still be on the west link, or wait
+-- for a credit in the column to the west.
 rule "stop request"
   control = CTL_RUNNING
+  & (FAULT = 9 | source_beat = 0 | source_credits = 0)
 ==>
 begin
   if sequencer = SEQ_RUNNING then
     sequencer := SEQ_STOPPING;
   endif;
+  if FAULT != 9 then
+    source_hold := true;
+  endif;
   control := CTL_STOPPING;
 end;
 
--- The source is the input buffer or the tile west of this one, which can
--- still drain whole blocks here in its own stopping passes. The controller
--- judges the columns west to east, so this tile is judged only once its
--- source has sent its last beat and the link wait has let that beat in. The
--- source holds from then on.
+-- The column counts as stopped after 16 cycles of ctl_stopped, which lets the
+-- last drain beats reach the column to the east.
 rule "tile stopped"
   control = CTL_STOPPING & ctl_stopped() & east_wire_count = 0
-  & (FAULT = 6 | (source_beat = 0 & west_wire_count = 0))
 ==>
 begin
   assert !blocks_in_tile() "stopped tile still holds a landed block";
-  source_hold := true;
   control := CTL_STOPPED;
 end;
 
@@ -480,6 +484,7 @@ rule "beat reaches the west FIFO"
 begin
   assert receiver != RX_RESET "beat reached a receiver in reset";
   assert fifo_count < DEPTH "beat reached a full FIFO";
+  assert !landing_closed & sequencer != SEQ_STOPPED "beat reached a closed landing";
   fifo[fifo_count] := west_wire[0];
   fifo_count := fifo_count + 1;
   for i := 0 to DEPTH-2 do
@@ -533,18 +538,22 @@ begin
   west_pulses := west_pulses + 1;
 end;
 
+-- The tile closes a landing that has not started once its west link has
+-- been quiet for 15 cycles, which here means no beat and no credit in flight
+-- and the source between blocks.
 rule "close an idle landing"
   sequencer = SEQ_STOPPING & !landing_closed & landed = 0 & fifo_count = 0
+  & (FAULT = 10 | (west_wire_count = 0 & west_pulses = 0 & source_beat = 0))
 ==>
 begin
   landing_closed := true;
 end;
 
--- A block that reaches a stopped tile starts a stopping pass without a swap,
--- and the passes after it compute and drain the block. Descriptors are
--- written only at a start, so every such block belongs to the old program.
+-- A block that reaches a stopped tile starts a stopping pass without a swap.
+-- The stop order and the quiet link leave no such block, and the check at the
+-- west FIFO fails before this rule can fire.
 rule "relaunch"
-  sequencer = SEQ_STOPPED & fifo_count > 0 & FAULT != 9
+  sequencer = SEQ_STOPPED & fifo_count > 0
 ==>
 begin
   sequencer := SEQ_STOPPING;

@@ -29,7 +29,8 @@ model-faults: model-tools
 	$(FORMAL_RUN) $(FORMAL_DIR)/link.m link-fault-4 'credits conserved' RESETS=0 FAULT=4
 	$(FORMAL_RUN) $(FORMAL_DIR)/link.m link-fault-5 'credit pulse reached a' RESETS=0 FAULT=5
 	$(FORMAL_RUN) $(FORMAL_DIR)/link.m link-fault-6 'stopped tile still holds a landed block' RESETS=0 FAULT=6
-	$(FORMAL_RUN) $(FORMAL_DIR)/link.m link-fault-9 deadlock RESETS=0 FAULT=9
+	$(FORMAL_RUN) $(FORMAL_DIR)/link.m link-fault-9 'beat reached a closed landing' RESETS=0 FAULT=9
+	$(FORMAL_RUN) $(FORMAL_DIR)/link.m link-fault-10 'beat reached a closed landing' RESETS=0 FAULT=10
 	$(FORMAL_RUN) $(FORMAL_DIR)/pipeline.m pipeline-fault-1 'write-back and landing wrote one vector in the same cycle' FAULT=1
 	$(FORMAL_RUN) $(FORMAL_DIR)/pipeline.m pipeline-fault-2 'read did not return the newest write in program order' FAULT=2
 	$(FORMAL_RUN) $(FORMAL_DIR)/pipeline.m pipeline-fault-3 'read did not return the newest write in program order' FAULT=3
