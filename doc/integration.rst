@@ -499,7 +499,8 @@ the cluster runs:
    buffers hold new blocks meanwhile, and the frame fabric must keep taking
    results on ``sout_``. Every block that left the input buffers is landed,
    computed and drained, also when the two channels of a row were sent
-   different numbers of blocks.
+   different numbers of blocks, and a pass computes block j of one landing
+   channel with block j of the other as it would have without the stop.
 #. Write the new ``PROG``, ``PLEN``, ``LAND0``, ``LAND1`` and ``DRAIN`` of
    each tile, or of every tile at once through the broadcast target.
 #. Read ``ERRORS`` (0xD003). For a tile whose bit is set, read its ``ERROR``
@@ -508,6 +509,20 @@ the cluster runs:
 #. Write ``RUN_MASK`` (0xD001) if the set of running tiles changes.
 #. Write 0x1 (START) to ``CTRL``. The tiles are released east to west, then
    the input buffers, and the swap counts start again from 0.
+
+Configuration writes may also be sent while the stop is in progress. A tile
+that has stopped takes them, since the controller stops a column only once
+no block can still reach it, and a tile that is still running or stopping
+drops them and sets ERROR bit 0, so step 4 sends them again.
+
+A STOP waits for ever in one case, as in release 1.5: a tile that lands
+both channels waits for a block that a producer tile west of it drains only
+in its stopping passes, while the blocks of its other channel have backed up
+into the drain of a tile further west. The controller stops the columns
+west to east and cannot reach the producer before the tile west of it has
+drained. Both channels of the row must have been sent different numbers of
+blocks for this to happen, and the frame fabric should send them equal
+numbers where producers feed a tile that lands both channels.
 
 Scan
 ----

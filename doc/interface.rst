@@ -357,13 +357,18 @@ channels work in every state once the tile is out of reset.
 
 Raising ``ctl_stop`` while running starts a stop. A landing that has landed
 at least one beat in this pass finishes. A landing that has not started
-finishes at once if its FIFO is empty, as if it had landed nothing, and
-starts as usual otherwise. Passes go on, with their parts skipped as above,
-until neither buffer holds input or results still to be computed or drained.
-The tile is then stopped. ``ctl_stopped`` is 1 when the sequencer is idle or
-stopped, no write-back is in flight, every FIFO is empty and no east channel
-is in the middle of a block. A drain block cut short by a dropped pass
-counts as ended. Lowering ``ctl_stop`` restarts the tile if ``ctl_run`` is 1.
+finishes as if it had landed nothing once its FIFO is empty and its channel
+has been quiet for 15 cycles, with no beat entering the FIFO and no pulse on
+its ``w_credit``, and starts as usual if a beat comes first. Passes go on,
+with their parts skipped as above, until neither buffer holds input or
+results still to be computed or drained. The tile is then stopped.
+``ctl_stopped`` is 1 when the sequencer is idle or stopped, no write-back is
+in flight, no drain block is open, and each west channel either holds
+nothing, with no pass-through block open on its east side, or holds only a
+pass-through beat at the FIFO head that has no credit on ``e_credit`` to
+leave with. A beat at the head of a landing FIFO keeps ``ctl_stopped`` at 0.
+A drain block cut short by a dropped pass counts as ended. Lowering
+``ctl_stop`` restarts the tile if ``ctl_run`` is 1.
 ``ctl_run`` rising while ``ctl_stop`` is 1 starts the tile and a stop at
 once.
 
@@ -526,11 +531,15 @@ other tile ``ctl_run`` 0. It then releases the input buffers and clears the
 swap counts. STOP (while running) first holds every input buffer at a block
 boundary: it passes the rest of a block in progress and then holds. Once every
 input buffer holds, it waits 16 cycles for beats on the links into column 0.
-It then raises ``ctl_stop`` on every tile and waits for the columns west to
-east, one at a time: it waits until both tiles of the column report
-``ctl_stopped``, waits 16 more cycles for beats on the links, and goes to the
-next column. After the last column the state is stopped. START or STOP in
-any other state is ignored.
+It then stops the columns west to east, one at a time: it raises ``ctl_stop``
+on both tiles of the column, waits until both report ``ctl_stopped``, and
+then requires both to keep reporting it for 16 more cycles, going back to
+the wait if either drops it. Column 5 counts as stopped only while none of
+the four output buffers is full. It then goes to the next column. After the
+last column the state is stopped. START or STOP in any other state is
+ignored. STATUS bits 15:4 read the tiles' ``ctl_stopped`` as the controller
+sees it, so the bits of tiles (0, 5) and (1, 5) also read 0 while an output
+buffer of their row is full.
 
 The sequence has fixed timing once the request has crossed into ``clk``.
 With both synchronizers resolving in their first cycle, the first beat that
@@ -538,9 +547,10 @@ waits in an input buffer reaches ``sout_`` exactly 26 ``clk`` edges
 (counted to the ``clk`` edge that samples the beat on ``sout_``) after the
 ``ring_clk`` edge at which the endpoint takes the START write, through a row
 that passes it. After a STOP write is taken, the beat that tile (0, 0) drains
-once ``ctl_stop`` ends its empty landing reaches ``sout_`` exactly 40 ``clk``
-edges (counted to the ``clk`` edge that samples the beat on ``sout_``)
-later. A synchronizer that resolves one cycle late adds a cycle to both.
+once ``ctl_stop`` ends its empty landing, on a west link that has been quiet
+since before the STOP, reaches ``sout_`` exactly 40 ``clk`` edges (counted
+to the ``clk`` edge that samples the beat on ``sout_``) later. A
+synchronizer that resolves one cycle late adds a cycle to both.
 
 Configuration writes reach the tiles through a register pipeline along the
 strip. A write is posted: its ring response says OK once it has been sent to

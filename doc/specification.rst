@@ -225,19 +225,39 @@ A stop has to leave nothing behind that belongs to the old program. Once
 holds input or results still to be computed or drained, and only then
 reports ``ctl_stopped`` (Interface, "Run, stop and restart"). A consumer
 tile would otherwise wait forever for a block that its stopped producer will
-never send, so a landing that has not started and finds its FIFO empty
-finishes at once, as if it had landed nothing. A landing that has started
-always finishes its block, which the sender completes because blocks are
-never cut.
+never send, so a landing that has not started finishes as if it had landed
+nothing once its FIFO is empty and its west link has been quiet for 15
+cycles, with no beat entering the FIFO and no credit going back west. A
+landing that has started always finishes its block, which the sender
+completes because blocks are never cut.
 
-In the cluster every tile is asked to stop at once, so a block of the old
-program can still reach a tile after its landing on that channel finished.
-Such a block is landed in a later stopping pass or, once the tile has
-stopped, in a stopping pass of its own that starts without a swap. The tile
-computes and drains it as usual and then stops again. The tile cannot tell
-an old block from a new one by itself, so a configuration write while it is
-stopped marks the start of the new program, and blocks that arrive after it
-wait for the restart.
+The quiet time matters in the cluster, where a tile is asked to stop once
+every tile west of it has stopped (Controller and strip pipeline). No tile
+west of it starts a block after that, but beats of blocks that were already
+on their way can still wait in the FIFOs to the west. A stopped tile sends
+a waiting pass-through beat as soon as it holds a credit, so these beats
+form one queue that ends at the tile's own FIFO, and while the queue moves a
+beat reaches the FIFO at most four cycles after the credit that the tile
+returned for an earlier beat. A FIFO that has stayed empty for 15 cycles
+with no credit returned therefore has nothing more on its way, and a
+landing finished then cannot split the pairs of blocks that a pass computes
+together.
+
+A tile counts as stopped while its FIFOs still hold pass-through beats that
+wait for a credit from the east. Those beats belong to a tile further east,
+and a tile that waits for a block on one landing channel holds back the
+blocks of its other channel in the FIFOs of the columns to the west, which
+could otherwise never report stopped. A beat on a landing channel always
+keeps the tile from reporting stopped.
+
+A block that reaches the landing FIFO of a stopped tile starts a stopping
+pass of its own, without a swap, unless the tile has taken a configuration
+write since it stopped. The tile computes and drains the block as usual and
+then stops again. The tile cannot tell an old block from a new one by
+itself, so the write marks the start of the new program, and blocks that
+arrive after it wait for the restart. In the cluster no block reaches a
+stopped tile, because a column is asked to stop only when nothing can still
+reach it.
 
 Cluster
 -------
@@ -349,17 +369,21 @@ also pass through its column's stage, and so does the core reset.
 
 The START and STOP sequences are defined in Interface ("Cluster address
 map"). The order matters. STOP holds the input buffers first, so no new block
-enters, and then raises ``ctl_stop`` on every tile at once. A tile that waits
-for a block on one landing channel must learn that none will come, because
-the blocks of its other channel queue behind it in the FIFOs of the columns
-to the west, and those columns could otherwise never empty. The controller
-then judges the columns west to east, producers before consumers. The 16
-cycles that it waits after each column let the last beats on the links reach
-the next column before that column is judged, and a block that reaches a
-column after its tiles stopped is computed and drained there before they
-report stopped again (Stopping). START releases the tiles east to west,
-consumers first, and the input buffers last, so no beat sent under an old
-descriptor reaches a new one.
+enters, and then asks the columns to stop west to east, producers before
+consumers. A column is asked to stop only once the column west of it has
+reported stopped for 16 cycles in a row, so every block that a producer
+still had to drain has left it, and its tiles' stopping landings cannot
+finish ahead of a block that is still on its way. The 16 cycles also let
+the last beats on the links reach the column before it is judged, and a
+column whose pass-through beats start to move again, or that lands a beat
+after all, is judged again. A column counts as stopped while pass-through
+beats wait in its FIFOs for room further east (Stopping), so a tile that
+waits on one landing channel while the blocks of its other channel queue
+behind it is still reached and stopped. The last column counts as stopped
+only while its output buffers have room, so STATUS reads stopped only when
+no pass-through beat is left in a tile. START releases the tiles east to
+west, consumers first, and the input buffers last, so no beat sent under an
+old descriptor reaches a new one.
 
 Reset distribution
 ~~~~~~~~~~~~~~~~~~
@@ -1161,47 +1185,61 @@ from 1.731 to 0.800 mW and its controller from 0.457 to 0.137 mW, while
 its tree kept 1.94 mW, since the top keeps its latency to the tiles'
 registers and its port-register arrival at release 1.4's.
 
-Release 1.6: east-channel turns and the cluster stop
+Release 1.7: east-channel turns and the cluster stop
 ----------------------------------------------------
 
-Release 1.6 changes two rules of release 1.5 and nothing else in the
-function. An east channel now changes hands between the stream-out unit and
+Release 1.7 changes two rules of release 1.5 and nothing else in the
+function. An east channel changes hands between the stream-out unit and
 pass-through at the end of each block while both have a beat waiting
 (Interface, "Switch and pass-through"), so a drain that always has a beat
-ready cannot hold back a pass-through stream. STOP raises ``ctl_stop`` on
-every tile at once and judges the columns west to east as before, and a
-stopped tile lands a late block of the old program (Stopping, and
-Interface, "Run, stop and restart" and "Cluster address map"), so a stop
-completes whatever numbers of blocks the two channels of a row were sent.
-The patch is ``eco/fix/rtl.patch``, which ``eco/fix.mk`` applies to a copy
-of the 1.5 RTL (``build/fix/src``).
+ready cannot hold back a pass-through stream. STOP still stops the columns
+west to east, but a column counts as stopped while pass-through beats wait
+in its FIFOs for room further east, and a stopping landing finishes only
+once its FIFO is empty and its link has been quiet for 15 cycles (Stopping,
+Controller and strip pipeline). A stop therefore completes when the two
+channels of a row were sent different numbers of blocks, and a pass still
+computes the blocks that it would have computed together without the stop.
+Release 1.6 raised ``ctl_stop`` on every tile at once and is replaced by
+1.7. The patch is ``eco/fix/rtl.patch``, which ``eco/fix.mk`` applies to a
+copy of the 1.5 RTL (``build/fix/src``).
 
-================== ============================================================
-module             change
-================== ============================================================
-``vtc_switch``     ``pass_turn_q`` for each east channel: set when the drain
-                   sends its beat with ``last`` while a pass-through beat waits
-                   for the channel, cleared by the next pass-through beat or
-                   when none waits; the drain does not take the channel while
-                   it is set
-``vtc_controller`` ``ctl_stop`` of every tile rises when the sequence reaches
-                   column 0 (it rose column by column)
-``vtc_sequencer``  a stopped tile with ``ctl_run`` and ``ctl_stop`` at 1 and a
-                   block at the head of a landing FIFO starts a pass in the
-                   stopping state without a swap, unless ``configured_q``
-                   records a configuration write taken since it stopped
-``vtc_tile_regs``, ``configured`` (a write to PROG, PLEN, LAND or DRAIN taken)
-``vtc_tile``       and the FIFO heads' valid bits go to the sequencer
-================== ============================================================
+====================== ============================================================
+module                 change
+====================== ============================================================
+``vtc_switch``         ``pass_turn_q`` for each east channel: set when the drain
+                       sends its beat with ``last`` while a pass-through beat waits
+                       for the channel, cleared by the next pass-through beat or
+                       when none waits; the drain does not take the channel while
+                       it is set. ``quiet_q`` for each west channel counts cycles
+                       with the FIFO empty, no beat in and no credit out, up to 15
+                       (``west_quiet``). ``links_settled`` replaces ``links_idle``
+                       and also holds while a pass-through beat at a FIFO head has
+                       no credit
+``vtc_stream_in``      a stopping landing that has not started finishes only with
+                       ``west_quiet``
+``vtc_controller``     a column must keep reporting stopped through the 16-cycle
+                       wait after it, or it is judged again
+``vtc_out_buffer``,    ``full``, registered, from each output buffer's FIFO; column
+``vtc_buffer_fifo``,   5's stopped bits into the strip are low while an output
+``vtc_cluster``        buffer of their row is full
+``vtc_sequencer``      a stopped tile with ``ctl_run`` and ``ctl_stop`` at 1 and a
+                       block at the head of a landing FIFO starts a pass in the
+                       stopping state without a swap, unless ``configured_q``
+                       records a configuration write taken since it stopped
+``vtc_tile_regs``,     ``configured`` (a write to PROG, PLEN, LAND or DRAIN taken),
+``vtc_tile``           the FIFO heads' valid bits and ``west_quiet`` go to the
+                       sequencer and stream-in units
+====================== ============================================================
 
 Both levels of both grades are laid out again with the settings of
-release 1.5. The outlines, pins, pin order and abstracts of release 1.0,
+release 1.6. The outlines, pins, pin order and abstracts of release 1.0,
 each grade's constraints and budgets and the power goals of release 1.5
-stay. A chip takes release 1.6 of a grade in place of 1.5, so the cluster's
+stay. A chip takes release 1.7 of a grade in place of 1.5, so the cluster's
 mean clock arrival at its stream port registers stays within 10 ps of 1.5's
 at SS and FF. Three tree settings keep it there: the top's tree keeps no
 round of tree repair (1.5's kept none), BUFx16f joins the top's list, and
-the 1.41 GHz tile's list takes BUFx10. The benches add tests of both rules
-and of a stopped tile's late block, the link model follows the new stop
-(Protocol models, "Link model"), and the run-control proofs and the
-swap-count invariant are proved again on the 1.6 copy.
+the 1.41 GHz tile's list takes BUFx10. The benches add tests of both rules,
+of a stop with a producer's blocks still on their way and of configuration
+writes during a stop, the link model follows the stop (Protocol models,
+"Link model"), and the run-control proofs and the swap-count invariant are
+proved again on the copy.
