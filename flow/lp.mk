@@ -1,10 +1,10 @@
-# Releases 1.5 and 1.6: both grades laid out from a patched copy of the sources
+# Releases 1.5 and 1.7: both grades laid out from a patched copy of the sources
 #
 # The tile and the cluster are synthesized from the copy in build/lp/src
-# (release 1.5, variants lp and 1500_lp) or build/fix/src (release 1.6, fix
+# (release 1.5, variants lp and 1500_lp) or build/fix/src (release 1.7, fix
 # and 1500_fix) and laid out with the 1.0 floorplan, grid, pin, clock and scan
 # scripts, the spare groups of the next base-layer mix, and the power settings
-# below. Release 1.6 keeps every setting of 1.5.
+# below. Release 1.7 keeps every setting of 1.5 and the tree settings of 1.6.
 
 LP_TILE_RTL = $(addprefix $(LP_SRC)/,$(TILE_RTL))
 LP_SOURCE_INPUTS = $(CLUSTER_RTL) $(ECO_PATCHES) $(METAL_PATCHES) $(LP_PATCHES)
@@ -188,10 +188,10 @@ LP_CLUSTER_SYNTH_POWER_lp = 3
 LP_CLUSTER_SYNTH_POWER_1500_fix = 3
 LP_CLUSTER_SYNTH_POWER_fix = 3
 
-# Release 1.6 takes the place of 1.5 at the same clock arrival at the
+# Release 1.7 takes the place of 1.5 at the same clock arrival at the
 # stream port registers. The 1.5 trees kept none of the rounds that even the
 # top's tree out, and a round kept in a 1.6 tree moved that arrival by up to
-# 50 ps, so the 1.6 trees stay as built. The 1.6 netlists loaded the upper
+# 50 ps, so the 1.6 and 1.7 trees stay as built. The 1.6 netlists loaded the upper
 # levels of the top's tree more than 1.5's, up to 11 ps a level slower with
 # BUFx12f, so BUFx16f joins the list, which took the 1.50 GHz port registers
 # from 18 to 6 ps after 1.5's.
