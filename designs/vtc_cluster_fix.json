@@ -68,8 +68,8 @@
     "plusargs": [
       "+test=workload",
       "+test=passthrough +then=arbitration,stop_producer",
-      "+test=ring_regs +cluster_id=1",
-      "+test=ring_full +cluster_id=3",
+      "+test=ring_regs +cluster_id=1 +then=stop_backlog",
+      "+test=ring_full +cluster_id=3 +then=stop_fabric_held",
       "+test=reset_core",
       "+test=reset_ring +cluster_id=0 +then=stop_config_write",
       "+test=reset_both",

@@ -56,7 +56,7 @@
       "+test=hazards",
       "+test=conflicts",
       "+test=backpressure",
-      "+test=stop +then=arbitration",
+      "+test=stop +then=arbitration,quiet_window",
       "+test=reset +then=stopped_lands",
       "+test=skew",
       "+test=random1",

@@ -262,3 +262,7 @@ fails = "bench"
 [[fault]]
 patch = "build/fix/faults/stopped_ignores_east.patch"
 fails = "bench"
+
+[[fault]]
+patch = "build/fix/faults/output_full_ignored.patch"
+fails = "bench"

@@ -170,3 +170,11 @@ fails = "bench"
 [[fault]]
 patch = "build/fix/faults/stopped_keeps_blocks.patch"
 fails = "bench"
+
+[[fault]]
+patch = "build/fix/faults/landing_ends_unquiet.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/fix/faults/quiet_short.patch"
+fails = "bench"

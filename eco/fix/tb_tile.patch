@@ -8,7 +8,15 @@
    int unsigned tile_cycle = 0;
    int unsigned link_cycle = 0;
    logic tile_reset_before = 1'b1;
-@@ -186,6 +187,12 @@
+@@ -152,6 +153,7 @@
+   // West beats taken and credits returned since the tile left reset
+   int unsigned west_beats [2];
+   int unsigned west_credits [2];
++  int unsigned west_credit_cycle [2];
+ 
+   logic [64:0] east_held [2];
+   logic [64:0] expected_beats [2][2][$];
+@@ -186,6 +188,12 @@
    int unsigned landing_beats [2];
    int unsigned period_slots [8];
  
@@ -21,7 +29,7 @@
    // The Interface document pins an issue cycle to the pins only where a
    // dropped pass ends, so the script finds the cycle of one operation by
    // dropping passes at successive cycles and keeps it here for later waits.
-@@ -265,7 +272,7 @@
+@@ -265,7 +273,7 @@
    // Monitors, link ends and scoreboards, all at one edge
    always @(posedge clk) begin
      cycle++;
@@ -30,7 +38,15 @@
        note_error("watchdog");
        finish_run();
      end
-@@ -439,6 +446,9 @@
+@@ -361,6 +369,7 @@
+         end
+         if (w_credit[ch] === 1'b1) begin
+           west_credits[ch]++;
++          west_credit_cycle[ch] = cycle;
+         end
+         if (west_credits[ch] > west_beats[ch] + FIFO_DEPTH) begin
+           note_error($sformatf("west %0d returned %0d credits for %0d beats", ch, west_credits[ch], west_beats[ch]));
+@@ -439,6 +448,9 @@
  
      // Pass-through latency, west pin to east pin
      for (int ch = 0; ch < 2; ch++) begin
@@ -40,7 +56,7 @@
        if (latency_check[ch] && w_valid[ch] === 1'b1 && rst_n) begin
          west_beat_cycles[ch].push_back(cycle);
        end
-@@ -497,11 +507,17 @@
+@@ -497,11 +509,17 @@
              block_prompt[ch] = 1'b0;
            end
            received_block[ch].push_back({e_last[ch], e_data[64*ch +: 64]});
@@ -59,7 +75,7 @@
              received_block[ch].delete();
            end
          end
-@@ -566,6 +582,585 @@
+@@ -566,6 +584,764 @@
      return read_requests.size() == 0 && read_checks.size() == 0;
    endfunction
  
@@ -553,10 +569,189 @@
 +    end
 +  endtask
 +
++  // Lane products of two landed vectors, as the program writes them into v2
++  function automatic logic [63:0] vector_product(logic [63:0] a, logic [63:0] b, int shift);
++    logic [63:0] product;
++    for (int lane = 0; lane < 4; lane++) begin
++      product[16*lane +: 16] = product_written(a[16*lane +: 16], b[16*lane +: 16], shift);
++    end
++    return product;
++  endfunction
++
++  // Drained block n of a stop, from the first beat of the stop on east 0
++  function automatic logic [63:0] stop_beat(int first, int n, int k);
++    return east_log[0][first + 3*n + k][63:0];
++  endfunction
++
++  // West 0 lands v0 and west 1 lands v1, one vector a pass, and the drain
++  // sends v0, v1 and their product v2 onto east 0. A stop follows the first
++  // pass of a start, and the next pair reaches the pins at the end of the
++  // quiet window. After a credit pulse in cycle c the count reaches 15 in
++  // cycle c+16, and the landing finishes at its end unless a beat enters the
++  // FIFO in that cycle, which is a beat on the pins in c+15. The on-time
++  // channel sends in c+15 and the late one in c+16.
++  task automatic quiet_window_stop(int late, string what);
++    localparam int SHIFT = 12;
++    localparam int ON_TIME = 15;
++    localparam int DRAINED_LIMIT = 1000;
++    logic [63:0] first_pair [2];
++    logic [63:0] second_pair [2];
++    int unsigned target [2];
++    int unsigned credit_cycle [2];
++    int on_time;
++    int first;
++    int beats;
++    int west_first [2];
++    int waited;
++
++    on_time = 1 - late;
++    first = east_log[0].size();
++    for (int ch = 0; ch < 2; ch++) begin
++      first_pair[ch] = {$urandom, $urandom};
++      second_pair[ch] = {$urandom, $urandom};
++      west_first[ch] = west_log_cycles[ch].size();
++      send_queue[ch].push_back({1'b1, first_pair[ch]});
++    end
++
++    // First pair landed, then the stop at once
++    waited = 0;
++    while (waited < WAIT_LIMIT && (west_log_cycles[0].size() <= west_first[0] || west_log_cycles[1].size() <= west_first[1]
++           || west_credit_cycle[0] <= west_log_cycles[0][west_first[0]]
++           || west_credit_cycle[1] <= west_log_cycles[1][west_first[1]])) begin
++      @(negedge clk);
++      waited++;
++    end
++    if (waited >= WAIT_LIMIT) begin
++      note_error($sformatf("%s: the first pair was not landed", what));
++      return;
++    end
++    ctl_stop <= 1'b1;
++    for (int ch = 0; ch < 2; ch++) begin
++      credit_cycle[ch] = west_credit_cycle[ch];
++      target[ch] = credit_cycle[ch] + ON_TIME + (ch == late);
++    end
++    $display("cycle %0d: %s, last credits in cycles %0d and %0d, ctl_stop raised", cycle, what, credit_cycle[0],
++             credit_cycle[1]);
++
++    // A beat queued at the falling edge in cycle t is on the pins in cycle t+2
++    while (send_queue[0].size() + send_queue[1].size() > 0 || cycle + 2 <= target[0] || cycle + 2 <= target[1]) begin
++      for (int ch = 0; ch < 2; ch++) begin
++        if (cycle + 2 == target[ch]) begin
++          send_queue[ch].push_back({1'b1, second_pair[ch]});
++          if (west_credit_cycle[ch] != credit_cycle[ch]) begin
++            note_error($sformatf("%s: west %0d credit in cycle %0d, inside the quiet window", what, ch,
++                                 west_credit_cycle[ch]));
++          end
++        end
++      end
++      @(negedge clk);
++    end
++    repeat (2) @(negedge clk);
++    for (int ch = 0; ch < 2; ch++) begin
++      if (west_log_cycles[ch].size() != west_first[ch] + 2 || west_log_cycles[ch][west_first[ch] + 1] != target[ch]) begin
++        note_error($sformatf("%s: second beat on west %0d not on the pins in cycle %0d", what, ch, target[ch]));
++        return;
++      end
++    end
++
++    // Stopped with both beats taken and every block drained
++    waited = 0;
++    while (waited < DRAINED_LIMIT && (ctl_stopped !== 1'b1 || sender_credits[0] != FIFO_DEPTH
++           || sender_credits[1] != FIFO_DEPTH)) begin
++      @(negedge clk);
++      waited++;
++    end
++    repeat (8) @(negedge clk);
++    if (ctl_stopped !== 1'b1) begin
++      note_error($sformatf("%s: ctl_stopped still low %0d cycles after the second pair", what, DRAINED_LIMIT));
++    end
++
++    // The first pair is drained first. The on-time beat lands in the stopping
++    // pass, next to a stale vector, and the late one in the pass after it,
++    // next to the first pair's other beat.
++    beats = east_log[0].size() - first;
++    for (int i = 0; i < beats; i++) begin
++      if (east_log[0][first + i][64] !== (i % 3 == 2)) begin
++        note_error($sformatf("%s: drained block %0d has last on the wrong beat", what, i / 3));
++        break;
++      end
++    end
++    if (beats >= 3 && (stop_beat(first, 0, 0) !== first_pair[0] || stop_beat(first, 0, 1) !== first_pair[1]
++        || stop_beat(first, 0, 2) !== vector_product(first_pair[0], first_pair[1], SHIFT))) begin
++      note_error($sformatf("%s: first drained block %h %h %h, expected the first pair %h %h and its product", what,
++                           stop_beat(first, 0, 0), stop_beat(first, 0, 1), stop_beat(first, 0, 2), first_pair[0],
++                           first_pair[1]));
++    end
++    if (beats >= 6) begin
++      if (stop_beat(first, 1, on_time) !== second_pair[on_time]) begin
++        note_error($sformatf("%s: west %0d beat from cycle %0d, the last of the quiet window, not landed by the stopping pass",
++                             what, on_time, target[on_time]));
++      end else if (stop_beat(first, 1, late) === second_pair[late]) begin
++        note_error($sformatf("%s: west %0d beat from cycle %0d, the last of the quiet window, and west %0d beat from cycle %0d, a cycle later, landed in one pass",
++                             what, on_time, target[on_time], late, target[late]));
++      end
++    end
++    if (beats == 9) begin
++      if (stop_beat(first, 2, late) !== second_pair[late] || stop_beat(first, 2, on_time) !== first_pair[on_time]
++          || stop_beat(first, 2, 2) !== vector_product(stop_beat(first, 2, 0), stop_beat(first, 2, 1), SHIFT)) begin
++        note_error($sformatf("%s: third drained block %h %h %h, expected west %0d beat %h next to %h and their product",
++                             what, stop_beat(first, 2, 0), stop_beat(first, 2, 1), stop_beat(first, 2, 2), late,
++                             second_pair[late], first_pair[on_time]));
++      end
++    end else begin
++      note_error($sformatf("%s: %0d beats on east 0 after the stop, expected three drained blocks of 3", what, beats));
++      for (int i = first; i < east_log[0].size(); i++) begin
++        $display("  east 0 beat in cycle %0d: %h", east_log_cycles[0][i], east_log[0][i]);
++      end
++    end
++  endtask
++
++  task automatic test_quiet_window();
++    localparam logic [31:0] MUL_WRITEBACK = 32'h0000_5888;
++    localparam logic [31:0] LAND_V0 = 32'h0000_1081;
++    localparam logic [31:0] LAND_V1 = 32'h0000_1091;
++    localparam logic [31:0] DRAIN_THREE = 32'h0000_0083;
++
++    repeat (3) @(negedge clk);
++    rst_n <= 1'b1;
++    link_rst_n <= 1'b1;
++    for (int ch = 0; ch < 2; ch++) begin
++      credit_mode[ch] = CREDIT_PROMPT;
++      credit_delay[ch] = 2;
++    end
++    repeat (INITIAL_WAIT + FIFO_DEPTH + 4) @(negedge clk);
++
++    write_register(6'h00, MUL_WRITEBACK);
++    write_register(6'h10, 32'd1);
++    write_register(6'h11, LAND_V0);
++    write_register(6'h12, LAND_V1);
++    write_register(6'h13, DRAIN_THREE);
++    east_logged = 2'b11;
++
++    // West 0 late, then west 1 late after a restart
++    ctl_run <= 1'b1;
++    repeat (4) @(negedge clk);
++    quiet_window_stop(0, "west 0 late");
++    if (errors > 0) begin
++      return;
++    end
++    ctl_stop <= 1'b0;
++    repeat (4) @(negedge clk);
++    quiet_window_stop(1, "west 1 late");
++
++    if (east_log[1].size() != 0) begin
++      note_error($sformatf("%0d beats on east 1, which no source drives", east_log[1].size()));
++    end
++    if (ctl_error !== 1'b0) begin
++      note_error("ctl_error is set");
++    end
++  endtask
++
 +  task automatic run_written_test(string name);
 +    case (name)
 +      "arbitration": test_arbitration();
 +      "stopped_lands": test_stopped_lands();
++      "quiet_window": test_quiet_window();
 +      default: note_error($sformatf("no test %s in the bench", name));
 +    endcase
 +  endtask
@@ -645,11 +840,11 @@
    // Script interpreter. It acts at the falling edge so that its drives and
    // reads never race the monitors at the rising edge.
    initial begin
-@@ -578,6 +1173,14 @@
+@@ -578,6 +1354,14 @@
      if (!$value$plusargs("test=%s", test_name)) begin
        test_name = "workload";
      end
-+    if (test_name == "arbitration" || test_name == "stopped_lands") begin
++    if (test_name == "arbitration" || test_name == "stopped_lands" || test_name == "quiet_window") begin
 +      $display("test %s, clock period %0.3f ns", test_name, period_ns);
 +      run_written_test(test_name);
 +      run_following_tests();
@@ -660,7 +855,7 @@
      for (int i = 0; i < SCRIPT_WORDS; i++) begin
        script[i] = '0;
      end
-@@ -603,6 +1206,7 @@
+@@ -603,6 +1387,7 @@
            if (!traffic_done()) begin
              note_error("script ended with traffic outstanding");
            end
