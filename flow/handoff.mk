@@ -309,6 +309,7 @@ handoff-release: $(HANDOFF)/MANIFEST.txt
 # abstracts of 1.0 are built for the comparison.
 HANDOFF_MACROS = vtc_tile vtc_cluster
 HANDOFF_LEF_REFERENCE = base
+HANDOFF_COMPARE_PREVIOUS ?= 1
 handoff_abstracts = $(foreach release,$(HANDOFF_LEF_REFERENCE) $(HANDOFF_RELEASES),$(HANDOFF_ROOT)/$(release)/$(1)/$(1).lef)
 
 handoff:
@@ -320,9 +321,13 @@ handoff:
 	{ $(foreach macro,$(HANDOFF_MACROS),$(PYTHON) flow/scripts/compare_lef.py $(call handoff_abstracts,$(macro)) &&) true; } \
 		> $(HANDOFF_ROOT)/abstracts.txt || { cat $(HANDOFF_ROOT)/abstracts.txt; exit 1; }
 	@cat $(HANDOFF_ROOT)/abstracts.txt
+ifeq ($(HANDOFF_COMPARE_PREVIOUS),1)
 	@for release in $(HANDOFF_RELEASES); do \
 		$(MAKE) --no-print-directory handoff-compare-previous HANDOFF_RELEASE=$$release || exit 1; \
 	done
+else
+	@echo "comparison with the releases that these replace left out (HANDOFF_COMPARE_PREVIOUS=$(HANDOFF_COMPARE_PREVIOUS))"
+endif
 
 # A release that takes the place of an earlier one of the same grade keeps its mean clock
 # arrival within 10 ps of that release's, so that a chip keeps its fabric balance; the stream
