@@ -66,6 +66,7 @@ $(GRADE_TILE_REPORTS)/%_timing.rpt: $(GRADE_TILE_RESULTS)/%.odb \
 # Abstract and timing views for the cluster, in functional mode, one session
 # for each corner
 $(GRADE_TILE_RESULTS)/vtc_tile_views.sdc: $(call content,$(GRADE_TILE_SDC) constraints/vtc_tile_1500_func.sdc)
+	mkdir -p $(@D)
 	{ sed '/^set_driving_cell/d' $(GRADE_TILE_SDC); sed -n '/^set_case_analysis/p' constraints/vtc_tile_1500_func.sdc; } > $@
 
 $(GRADE_TILE_RESULTS)/vtc_tile_%.lib: $(GRADE_TILE_RESULTS)/6_final.odb $(GRADE_TILE_RESULTS)/vtc_tile_views.sdc \

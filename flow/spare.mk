@@ -62,6 +62,7 @@ $$(SPARE_$(1)_TILE_REPORTS)/%_timing.rpt: $$(SPARE_$(1)_TILE_RESULTS)/%.odb \
 # Abstract and timing views for the cluster, in functional mode, one session
 # for each corner
 $$(SPARE_$(1)_TILE_RESULTS)/vtc_tile_views.sdc: $$(call content,$(2) $(3))
+	mkdir -p $$(@D)
 	{ sed '/^set_driving_cell/d' $(2); sed -n '/^set_case_analysis/p' $(3); } > $$@
 
 $$(SPARE_$(1)_TILE_RESULTS)/vtc_tile_%.lib: $$(SPARE_$(1)_TILE_RESULTS)/6_final.odb \

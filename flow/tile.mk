@@ -95,6 +95,7 @@ TILE_CORNER_typical = TT
 TILE_CORNER_fast = FF
 
 $(TILE_VIEWS)/vtc_tile_views.sdc: $(call content,$(TILE_SDC) constraints/vtc_tile_func.sdc)
+	mkdir -p $(@D)
 	{ sed '/^set_driving_cell/d' $(TILE_SDC); sed -n '/^set_case_analysis/p' constraints/vtc_tile_func.sdc; } > $@
 
 $(TILE_VIEWS)/vtc_tile_%.lib: $(TILE_RESULTS)/6_final.odb $(TILE_VIEWS)/vtc_tile_views.sdc \
