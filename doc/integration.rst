@@ -172,29 +172,28 @@ The spare groups take the mix of 21 cells with x1 NAND2 and NOR2
 (Specification, "Spare mix for the next base-layer release"), placed by the
 same grid as in 1.3.
 
-Release 1.6
+Release 1.7
 -----------
 
-Release 1.6 changes two rules of release 1.5: an east channel changes hands
+Release 1.7 changes two rules of release 1.5: an east channel changes hands
 between the drain and pass-through at the end of each block while both wait
-(Interface, "Switch and pass-through"), and STOP raises ``ctl_stop`` on
-every tile at once, so it completes whatever numbers of blocks the two
-channels of a row were sent (Interface, "Cluster address map"). A fabric
-that met 1.5's rules meets 1.6's, and a stop or a shared east channel that
-hung under 1.5 now ends. Both levels of both grades are laid out again
-(folders ``fix`` at 1.41 GHz and ``1500_fix`` at 1.50 GHz) with the
-outlines, pins, pin order, abstracts, constraints and budgets of 1.5, so a
-chip that integrated a grade of 1.5 takes every view of 1.6 of that grade.
+(Interface, "Switch and pass-through"), and STOP stops the columns west to
+east with pass-through beats that wait for room counted as stopped and
+quiet stopping landings, so it completes whatever numbers of blocks the two
+channels of a row were sent, except in the one case under "Stop, reprogram
+and restart" (Interface, "Cluster address map"). A fabric that met 1.5's
+rules meets 1.7's. Both levels of both grades are laid out again (folders
+``fix`` at 1.41 GHz and ``1500_fix`` at 1.50 GHz) with the outlines, pins,
+pin order, abstracts, constraints and budgets of 1.5, so a chip that
+integrated a grade of 1.5 takes every view of 1.7 of that grade.
 
-``make handoff`` compares 1.6 with 1.5 of the same grade. In the hand-off
-of run F1's layouts the mean arrival of ``clk`` moved by -1.0 ps at SS and
--2.8 ps at FF at 1.41 GHz, and by +5.0 and +6.4 ps at 1.50 GHz, and that
-of ``ring_clk`` by at most 13.1 ps (SS, 1.50 GHz). The cluster's mean clock
-arrival at its stream port registers moved by -0.9 and -3.2 ps at 1.41 GHz
-and by +6.2 and +8.3 ps at 1.50 GHz. Single stream port arcs moved by up
-to 112.1 ps at 1.41 GHz (a ``sout_data`` setup arc at SS) and 85.6 ps at
-1.50 GHz (a ``sin_data`` setup arc at SS), within the specification's
-budgets, which sign-off holds.
+``make handoff`` compares 1.7 with 1.5 of the same grade. The mean arrival
+of ``clk`` misses its limit of 10 ps at both grades: in the hand-off of run
+H1's layouts it moved by +16.0 ps at SS and +13.4 ps at FF at 1.41 GHz, and
+by +9.6 and +12.4 ps at 1.50 GHz. A chip that balanced its fabric against
+1.5's arrival must therefore time the stream ports again with the 1.7
+views. The stream port arcs stay within the specification's budgets, which
+sign-off holds.
 
 Hand-off views
 --------------

@@ -8,11 +8,42 @@ release commit, and its figures come from an earlier ``make signoff
 SIGNOFF_ARGS=--record`` run named in its section. The run records are in
 ``runs/``, with a table of all runs in ``runs/index.rst``.
 
+Release 1.7
+-----------
+
+Release 1.7 repairs the cluster stop of release 1.6 and keeps its east-channel
+turn (Specification, "Release 1.7: east-channel turns and the cluster
+stop"). Release 1.6 raised ``ctl_stop`` on every tile at once, so a
+consumer's stopping landing could finish ahead of a block that a producer
+west of it still had to drain, and the pass then computed one channel's
+block against the other channel's stale vectors; a tile could also stop
+before a late block reached it, take a configuration write, and leave the
+block waiting for a restart while the stop hung. Release 1.7 stops the
+columns west to east again, as 1.5 did, but a column counts as stopped
+while pass-through beats wait in its FIFOs for room further east, which
+1.5 lacked, and a stopping landing finishes only after 15 quiet cycles on
+its link. The RTL patch and the bench patches are in ``eco/fix/``, applied
+by ``eco/fix.mk`` to a copy of the 1.5 sources. Both levels of both grades
+are laid out again with the settings of 1.6.
+
+Run H1 (``make signoff SIGNOFF_ARGS=--record`` in the working tree while
+the benches were being extended) recorded all four configurations: tile
+7.490 and 8.064 mW, cluster 97.3 and 104.5 mW, against goals of 7.59, 8.30,
+99.8 and 108.8 mW, with setup and hold slack of +23.3/+4.4 ps and
++27.8/+5.3 ps for the tiles and +35.2/+6.5 ps and +22.1/+8.4 ps for the
+clusters. Run H2 signed off the release commit with the release bars (run
+record). Three of the project's own checks fail: the stream port registers'
+clock arrival and the hand-off views' mean ``clk`` arrival against 1.5's
+(up to +15.5 and +16.0 ps against 10 ps), and the SLVT count against 1.5.
+For a chip, release 1.7 of a grade takes the place of release 1.5 or 1.6 of
+that grade with the same floorplan, constraints and abstract, but its stream
+ports must be timed again (Integration notes, "Release 1.7").
+
 Release 1.6
 -----------
 
-Release 1.6 repairs two rules of release 1.5 (Specification, "Release 1.6:
-east-channel turns and the cluster stop"). A drain that always had a beat
+Release 1.6 repaired two rules of release 1.5, and release 1.7 keeps the
+first and replaces the second. A drain that always had a beat
 ready kept its east channel for as long as the passes went on, and a
 pass-through block behind it waited, with its sender stalled on credits:
 the channel now changes hands at the end of each block while both sources
@@ -32,10 +63,9 @@ Run F1 (``make signoff SIGNOFF_ARGS=--record`` in the working tree at
 cluster 97.5 and 106.4 mW, against goals of 7.59, 8.30, 99.8 and 108.8 mW.
 Run F2 signed off the release commit ``657c23a`` with the release bars:
 the 1.50 GHz grade from a clean checkout, whose rebuilt DEFs equalled F1's,
-and the 1.41 GHz grade on F1's layouts. The figures of both grades are in
-the README until the next release. For a chip, release 1.6 of a grade takes the place of release 1.5 of that grade
-with the same floorplan, constraints and abstract (Integration notes,
-"Release 1.6").
+and the 1.41 GHz grade on F1's layouts. Its figures are in run F1's record.
+Release 1.7 replaces it, since its stop could compute a block against stale
+vectors or hang after a configuration write (release 1.7 above).
 
 Release 1.5
 -----------
