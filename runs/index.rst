@@ -49,6 +49,7 @@ P6    all 1.5      fee4410   release PASS    +22.2   0      +7.7 (FF)    none   
 P7    all 1.5      fee4410   DRC draws       n/a     n/a    n/a          n/a      0         clusters 462 and 458 of 630
 F1    all 1.6      0eb14e6   SIGNOFF PASS    +27.7   0      +3.0 (FF)    none     0         release 1.6, recorded, 4 configs
 F2    all 1.6      657c23a   release PASS    +27.7   0      +3.0 (FF)    none     0         release 1.6, both grades, both levels
+H1    all 1.7      d025356   recorded        +22.1   0      +4.4 (FF)    none     0         release 1.7, recorded, 4 configs
 ===== ============ ========= =============== ======= ====== ============ ======== ========= ===============================
 
 .. [#] Before the clock tree, with ideal clocks. The west inputs carry a -30 ps
@@ -157,3 +158,12 @@ tree settings that keep the stream port registers' clock arrival at 1.5's.
 F2 is release 1.6, ``657c23a``, signed off with ``--release``: the
 1.50 GHz grade by ``make signoff`` from a clean checkout, the 1.41 GHz
 grade by ``signoff run`` in the working tree on F1's layouts.
+
+H1 is release 1.7, the stop by columns with quiet landings, laid out again
+at both grades and levels: ``make signoff SIGNOFF_ARGS=--record`` in the
+working tree at ``d025356`` on layouts built earlier in the session, while
+the benches were extended. Two cluster configurations failed one fault each
+(a fault made equivalent by the repair, and a fault copy that the tree's
+changes had spoiled); each cluster's faults passed 30 of 30 when run again
+on the settled tree. Its slack figures are the 1.50 GHz cluster's setup and
+the 1.41 GHz tile's hold.
