@@ -31,8 +31,10 @@ the benches were being extended) recorded all four configurations: tile
 7.490 and 8.064 mW, cluster 97.3 and 104.5 mW, against goals of 7.59, 8.30,
 99.8 and 108.8 mW, with setup and hold slack of +23.3/+4.4 ps and
 +27.8/+5.3 ps for the tiles and +35.2/+6.5 ps and +22.1/+8.4 ps for the
-clusters. Run H2 signed off the release commit with the release bars (run
-record). Three of the project's own checks fail: the stream port registers'
+clusters. Run H2 signed off the release commit ``104da75`` with the
+release bars by ``make signoff`` from a clean checkout, whose rebuilt DEFs
+equalled H1's: all four configurations passed, with the new tests killing
+the tile and cluster mutants that H1's draws had left alive. Three of the project's own checks fail: the stream port registers'
 clock arrival and the hand-off views' mean ``clk`` arrival against 1.5's
 (up to +15.5 and +16.0 ps against 10 ps), and the SLVT count against 1.5.
 For a chip, release 1.7 of a grade takes the place of release 1.5 or 1.6 of

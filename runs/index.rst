@@ -50,6 +50,7 @@ P7    all 1.5      fee4410   DRC draws       n/a     n/a    n/a          n/a    
 F1    all 1.6      0eb14e6   SIGNOFF PASS    +27.7   0      +3.0 (FF)    none     0         release 1.6, recorded, 4 configs
 F2    all 1.6      657c23a   release PASS    +27.7   0      +3.0 (FF)    none     0         release 1.6, both grades, both levels
 H1    all 1.7      d025356   recorded        +22.1   0      +4.4 (FF)    none     0         release 1.7, recorded, 4 configs
+H2    all 1.7      104da75   release PASS    +22.1   0      +4.4 (FF)    none     0         release 1.7, both grades, both levels
 ===== ============ ========= =============== ======= ====== ============ ======== ========= ===============================
 
 .. [#] Before the clock tree, with ideal clocks. The west inputs carry a -30 ps
@@ -167,3 +168,7 @@ the benches were extended. Two cluster configurations failed one fault each
 changes had spoiled); each cluster's faults passed 30 of 30 when run again
 on the settled tree. Its slack figures are the 1.50 GHz cluster's setup and
 the 1.41 GHz tile's hold.
+
+H2 is release 1.7, ``104da75``, signed off with ``--release`` at both grades
+by ``make signoff`` from a clean checkout with an empty build folder, whose
+rebuilt DEFs equalled H1's.
