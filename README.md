@@ -164,10 +164,10 @@ earlier releases are left to the targets below. The ECO and metal-change
 flows of releases 1.1 and 1.4 (`make eco-tile`, `make metal-tile-VARIANT`
 and the rest), which the 1.7 layouts do not need, and the 1.5 workload
 check and register-matched proof stay in the tree outside CI; they last
-ran in CI at `1321485` and in `make signoff` at `fee4410` (run P6). The
-last trial of `.ci/run` by hand was on release 1.6 (`6ed0700`, 50 steps
-passed in 51 minutes, run F1); no trial ran on the 1.7 commits. A passing
-CI run removes its scratch build folder.
+ran in CI at `1321485` and in `make signoff` at `fee4410` (run P6). A
+clean clone of `16495a5` with an empty HOME ran `.ci/run` in 45 minutes
+after run H2 and passed all 49 steps. A passing CI run removes its scratch
+build folder.
 
 | target | what it does |
 |---|---|
