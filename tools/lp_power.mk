@@ -31,9 +31,11 @@ $(LP_POWER_DIR)/cluster_%_workload.vcd: $(call content,$(LP_SOURCE_INPUTS) $(LP_
 	tail -n 1 $(@D)/cluster_$*_workload.log | grep -qx 'BENCH PASS'
 	mv $@.part $@
 
-# The same records for the 1.6 layouts, from the 1.6 RTL and the same benches
+# The same records for the 1.8 layouts, from the 1.8 RTL. The tile's comes
+# from the 1.8 tile bench, whose west sender closes its links as the 1.8 rules
+# ask; the cluster's from the 1.4 cluster bench.
 FIX_TILE_RTL = $(addprefix $(FIX_SRC)/,$(TILE_RTL))
-FIX_TILE_SIM_FILES = tb/cells/ICGx1_ASAP7_75t_L.v $(FIX_TILE_RTL) $(METAL_SRC)/tb/vtc_tile_tb.sv
+FIX_TILE_SIM_FILES = tb/cells/ICGx1_ASAP7_75t_L.v $(FIX_TILE_RTL) $(FIX_SRC)/tb/vtc_tile_tb.sv
 FIX_CLUSTER_SIM_FILES = tb/cells/ICGx1_ASAP7_75t_L.v $(FIX_TILE_RTL) \
 	$(filter-out $(FIX_TILE_RTL),$(patsubst $(ROOT)/rtl/%,$(FIX_SRC)/rtl/%,$(CLUSTER_RTL))) \
 	$(addprefix $(METAL_SRC)/tb/,vtc_cluster_ring_master.sv vtc_cluster_stream_source.sv vtc_cluster_stream_sink.sv \
@@ -42,7 +44,7 @@ FIX_TILE_VCDS = $(LP_POWER_DIR)/tile_fix_workload.vcd $(LP_POWER_DIR)/tile_1500_
 FIX_CLUSTER_VCDS = $(LP_POWER_DIR)/cluster_fix_workload.vcd $(LP_POWER_DIR)/cluster_1500_fix_workload.vcd
 
 $(FIX_TILE_VCDS): $(LP_POWER_DIR)/tile_%_workload.vcd: \
-		$(call content,$(LP_INPUTS_fix) $(LP_BENCH_INPUTS)) | $(FIX_SRC)/.applied
+		$(call content,$(LP_INPUTS_fix) eco/fix/tb_tile.patch $(LP_BENCH_INPUTS)) | $(FIX_SRC)/.applied
 	mkdir -p $(@D)
 	printf '%s\n' $(FIX_TILE_SIM_FILES) > $(@D)/tile_$*.f
 	poppy sim -f $(@D)/tile_$*.f --top vtc_tile_tb --timescale 1ns/1ps --threads 4 --seed 1 \
