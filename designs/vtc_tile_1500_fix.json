@@ -56,7 +56,7 @@
       "+test=hazards",
       "+test=conflicts",
       "+test=backpressure",
-      "+test=stop +then=arbitration,quiet_window",
+      "+test=stop +then=arbitration,closed_link",
       "+test=reset +then=stopped_lands",
       "+test=skew",
       "+test=random1",

@@ -1,4 +1,4 @@
-# Lichingo-VTC cluster release 1.7, 1.50 GHz grade: the 1.5 layout settings on the 1.7 RTL and tiles
+# Lichingo-VTC cluster release 1.8, 1.50 GHz grade: the 1.5 layout settings on the 1.8 RTL and tiles
 include = ["signoff/vtc_cluster.limits.toml", "signoff/vtc_cluster_power.toml"]
 name = "vtc_cluster-1500-fix"
 design = "designs/vtc_cluster_1500_fix.json"
@@ -248,7 +248,7 @@ patch = "build/fix/faults/push_beat_on_bypass.patch"
 fails = "bench"
 
 # The fault that drops START from the swap counters' gate enable must fail
-# the invariant proof on the 1.7 copy (make proof-fix)
+# the invariant proof on the 1.8 copy (make proof-fix)
 [[fault]]
 patch = "build/fix/faults/swaps_gate_without_start.patch"
 command = "make proof-fix"
@@ -256,13 +256,21 @@ says = "FAIL lp_swaps_hold: counterexample to the swap-count invariant"
 
 # Faults of the repairs
 [[fault]]
-patch = "build/fix/faults/stop_at_once.patch"
+patch = "build/fix/faults/stop_by_columns.patch"
 fails = "bench"
 
 [[fault]]
-patch = "build/fix/faults/stopped_ignores_east.patch"
+patch = "build/fix/faults/landing_ignores_closure.patch"
 fails = "bench"
 
 [[fault]]
-patch = "build/fix/faults/output_full_ignored.patch"
+patch = "build/fix/faults/east_closes_before_drain.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/fix/faults/write_ignores_links.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/fix/faults/output_holding_ignored.patch"
 fails = "bench"

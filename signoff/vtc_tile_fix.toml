@@ -1,4 +1,4 @@
-# vtc_tile release 1.7, 1.41 GHz: the 1.5 layout settings on the 1.7 RTL
+# vtc_tile release 1.8, 1.41 GHz: the 1.5 layout settings on the 1.8 RTL
 include = "signoff/vtc_tile.limits.toml"
 name = "vtc_tile-fix"
 design = "designs/vtc_tile_fix.json"
@@ -167,9 +167,21 @@ patch = "build/fix/faults/stopped_keeps_blocks.patch"
 fails = "bench"
 
 [[fault]]
-patch = "build/fix/faults/landing_ends_unquiet.patch"
+patch = "build/fix/faults/landing_ignores_closure.patch"
 fails = "bench"
 
 [[fault]]
-patch = "build/fix/faults/quiet_short.patch"
+patch = "build/fix/faults/east_closes_with_beats.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/fix/faults/east_closes_before_drain.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/fix/faults/stopped_with_beats.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/fix/faults/write_ignores_links.patch"
 fails = "bench"

@@ -8,18 +8,41 @@
    int unsigned tile_cycle = 0;
    int unsigned link_cycle = 0;
    logic tile_reset_before = 1'b1;
-@@ -152,6 +153,7 @@
-   // West beats taken and credits returned since the tile left reset
+@@ -143,6 +144,8 @@
+ 
+   logic [64:0] send_queue [2][$];
+   logic [1:0] sent_last_log [2][$];
++  logic [1:0] west_hold = '0;
++  logic [1:0] west_in_block = '0;
+   int sender_credits [2];
+   int initial_credits_left [2];
+   logic lockstep = 1'b0;
+@@ -153,7 +156,7 @@
    int unsigned west_beats [2];
    int unsigned west_credits [2];
-+  int unsigned west_credit_cycle [2];
  
-   logic [64:0] east_held [2];
+-  logic [64:0] east_held [2];
++  logic [63:0] east_held [2];
    logic [64:0] expected_beats [2][2][$];
-@@ -186,6 +188,12 @@
+   logic [64:0] received_block [2][$];
+   int unsigned block_first_cycle [2];
+@@ -186,6 +189,25 @@
    int unsigned landing_beats [2];
    int unsigned period_slots [8];
  
++  // East closure. A closed channel may carry a beat again only after an
++  // event that lets it reopen: a start, a configuration write, a reset or a
++  // west link that the bench opened again.
++  logic [1:0] east_open_block = '0;
++  logic [1:0] east_closed_seen = '0;
++  logic [1:0] east_was_closed = '0;
++  int unsigned east_closed_cycle [2];
++  int unsigned reopen_cycle = 0;
++  logic [1:0] west_was_closed = '0;
++  logic run_before = 1'b0;
++  logic stop_before = 1'b0;
++  logic stopped_before = 1'b0;
++
 +  // Beats on channels that a test checks itself, with their cycles
 +  logic [1:0] east_logged = '0;
 +  logic [64:0] east_log [2][$];
@@ -29,7 +52,7 @@
    // The Interface document pins an issue cycle to the pins only where a
    // dropped pass ends, so the script finds the cycle of one operation by
    // dropping passes at successive cycles and keeps it here for later waits.
-@@ -265,7 +273,7 @@
+@@ -265,7 +287,7 @@
    // Monitors, link ends and scoreboards, all at one edge
    always @(posedge clk) begin
      cycle++;
@@ -38,15 +61,105 @@
        note_error("watchdog");
        finish_run();
      end
-@@ -361,6 +369,7 @@
+@@ -290,14 +312,72 @@
+       end
+     end
+ 
+-    // East last and data hold between beats, from the first cycle after reset
++    // East data holds between beats, from the first cycle after reset.
++    // Between beats e_last carries the channel's closure.
+     for (int ch = 0; ch < 2; ch++) begin
+-      if (reset_applied && tile_reset_before && e_valid[ch] !== 1'b1
+-          && {e_last[ch], e_data[64*ch +: 64]} !== east_held[ch]) begin
+-        note_error($sformatf("east %0d last or data changed without a beat", ch));
++      if (reset_applied && tile_reset_before && e_valid[ch] !== 1'b1 && e_data[64*ch +: 64] !== east_held[ch]) begin
++        note_error($sformatf("east %0d data changed without a beat", ch));
+       end
+-      east_held[ch] = {e_last[ch], e_data[64*ch +: 64]};
++      east_held[ch] = e_data[64*ch +: 64];
++    end
++
++    // Events that let a closed east channel carry beats again
++    if (!rst_n || !link_rst_n || (cfg_sel === 1'b1 && cfg_wr === 1'b1) || (ctl_run === 1'b1 && !run_before)
++        || (ctl_run === 1'b1 && stop_before && ctl_stop !== 1'b1)) begin
++      reopen_cycle = cycle;
++    end
++    for (int ch = 0; ch < 2; ch++) begin
++      logic west_closed;
++      west_closed = w_valid[ch] === 1'b0 && w_last[ch] === 1'b1;
++      if (west_was_closed[ch] && !west_closed) begin
++        reopen_cycle = cycle;
++      end
++      west_was_closed[ch] = west_closed;
++    end
++
++    // A dropped pass ends a drain block without its last beat
++    if ((run_before && ctl_run !== 1'b1) || (run_before && stop_before && ctl_stop !== 1'b1)) begin
++      east_open_block = '0;
++    end
++    run_before = ctl_run === 1'b1;
++    stop_before = ctl_stop === 1'b1;
++
++    // East closure: never inside a block, and no beat after it unless
++    // something reopened the channel. The window of 3 cycles covers the
++    // registered closure that still shows after a reopening.
++    for (int ch = 0; ch < 2; ch++) begin
++      if (!rst_n || !tile_reset_before) begin
++        east_open_block[ch] = 1'b0;
++        east_closed_seen[ch] = 1'b0;
++        east_was_closed[ch] = 1'b0;
++      end else if (e_valid[ch] === 1'b1) begin
++        if (east_closed_seen[ch] && reopen_cycle + 3 < east_closed_cycle[ch]) begin
++          note_error($sformatf("east %0d beat after the channel closed in cycle %0d with nothing to reopen it", ch,
++                               east_closed_cycle[ch]));
++        end
++        east_closed_seen[ch] = 1'b0;
++        east_was_closed[ch] = 1'b0;
++        east_open_block[ch] = e_last[ch] !== 1'b1;
++      end else if (e_last[ch] === 1'b1) begin
++        if (east_open_block[ch]) begin
++          note_error($sformatf("east %0d closed inside a block", ch));
++          east_open_block[ch] = 1'b0;
++        end
++        if (!east_was_closed[ch]) begin
++          east_closed_cycle[ch] = cycle;
++        end
++        east_closed_seen[ch] = 1'b1;
++        east_was_closed[ch] = 1'b1;
++      end else begin
++        east_was_closed[ch] = 1'b0;
++      end
++    end
++
++    // A stopped tile has nothing left to send on either channel
++    if (reset_applied && stopped_before && ctl_stopped === 1'b1 && (e_valid !== 2'b00 || e_last !== 2'b11)) begin
++      note_error($sformatf("ctl_stopped with e_valid %b and e_last %b, expected both channels closed", e_valid, e_last));
+     end
++    stopped_before = ctl_stopped === 1'b1;
+     tile_reset_before = rst_n;
+ 
+     // Configuration reads return in cycle t+2. Outputs mean nothing until
+@@ -426,12 +506,18 @@
+           beat = send_queue[ch].pop_front();
+           sender_credits[ch]--;
+           sent_last_log[ch].push_back({window_open, beat[64]});
++          west_in_block[ch] = !beat[64];
+           w_valid[ch] <= 1'b1;
+           w_last[ch] <= beat[64];
+           w_data[64*ch +: 64] <= beat[63:0];
+         end else begin
++          // Closed once nothing more is queued, unless a block is open or
++          // a test holds the channel open for late beats
++          if (!link_rst_n) begin
++            west_in_block[ch] = 1'b0;
++          end
+           w_valid[ch] <= 1'b0;
+-          w_last[ch] <= 1'b0;
++          w_last[ch] <= link_rst_n && send_queue[ch].size() == 0 && !west_in_block[ch] && !west_hold[ch];
          end
-         if (w_credit[ch] === 1'b1) begin
-           west_credits[ch]++;
-+          west_credit_cycle[ch] = cycle;
-         end
-         if (west_credits[ch] > west_beats[ch] + FIFO_DEPTH) begin
-           note_error($sformatf("west %0d returned %0d credits for %0d beats", ch, west_credits[ch], west_beats[ch]));
-@@ -439,6 +448,9 @@
+       end
+       raw_beat = '0;
+@@ -439,6 +525,9 @@
  
      // Pass-through latency, west pin to east pin
      for (int ch = 0; ch < 2; ch++) begin
@@ -56,7 +169,7 @@
        if (latency_check[ch] && w_valid[ch] === 1'b1 && rst_n) begin
          west_beat_cycles[ch].push_back(cycle);
        end
-@@ -497,11 +509,17 @@
+@@ -497,11 +586,17 @@
              block_prompt[ch] = 1'b0;
            end
            received_block[ch].push_back({e_last[ch], e_data[64*ch +: 64]});
@@ -75,7 +188,7 @@
              received_block[ch].delete();
            end
          end
-@@ -566,6 +584,764 @@
+@@ -566,6 +661,1026 @@
      return read_requests.size() == 0 && read_checks.size() == 0;
    endfunction
  
@@ -578,140 +691,370 @@
 +    return product;
 +  endfunction
 +
-+  // Drained block n of a stop, from the first beat of the stop on east 0
-+  function automatic logic [63:0] stop_beat(int first, int n, int k);
-+    return east_log[0][first + 3*n + k][63:0];
-+  endfunction
++  // A read whose value the test compares under a mask
++  task automatic expect_register(logic [5:0] address, logic [31:0] expected, logic [31:0] mask, string what);
++    logic [31:0] value;
++    read_register(address, value);
++    if ((value & mask) !== (expected & mask)) begin
++      note_error($sformatf("%s: address %h read %h, expected %h under mask %h", what, address, value, expected, mask));
++    end
++  endtask
 +
-+  // West 0 lands v0 and west 1 lands v1, one vector a pass, and the drain
-+  // sends v0, v1 and their product v2 onto east 0. A stop follows the first
-+  // pass of a start, and the next pair reaches the pins at the end of the
-+  // quiet window. After a credit pulse in cycle c the count reaches 15 in
-+  // cycle c+16, and the landing finishes at its end unless a beat enters the
-+  // FIFO in that cycle, which is a beat on the pins in c+15. The on-time
-+  // channel sends in c+15 and the late one in c+16.
-+  task automatic quiet_window_stop(int late, string what);
-+    localparam int SHIFT = 12;
-+    localparam int ON_TIME = 15;
-+    localparam int DRAINED_LIMIT = 1000;
-+    logic [63:0] first_pair [2];
-+    logic [63:0] second_pair [2];
-+    int unsigned target [2];
-+    int unsigned credit_cycle [2];
-+    int on_time;
-+    int first;
-+    int beats;
-+    int west_first [2];
++  // A start from idle, or a restart from stopped
++  task automatic start_tile();
++    if (ctl_run !== 1'b1) begin
++      ctl_run <= 1'b1;
++    end
++    ctl_stop <= 1'b0;
++    @(negedge clk);
++  endtask
++
++  task automatic wait_state(logic [1:0] state, int limit, string what);
++    logic [31:0] status;
 +    int waited;
++    waited = 0;
++    do begin
++      read_register(6'h14, status);
++      waited += 2;
++    end while (status[1:0] != state && waited < limit);
++    if (status[1:0] != state) begin
++      note_error($sformatf("%s: STATUS %h %0d cycles on, expected state %0d", what, status, waited, state));
++    end
++  endtask
 +
-+    on_time = 1 - late;
++  // The first pair lands in pass 1 of a start. The stop comes in pass 2,
++  // whose landings have not started, with both links open. West j sends its
++  // beat, and west k stays open and empty for OPEN_WAIT cycles before its
++  // beat comes. Pass 2 must wait for it and land the pair, so the stop
++  // drains both pairs and their products in 4 passes.
++  task automatic late_block(int k);
++    localparam int SHIFT = 12;
++    localparam int OPEN_WAIT = 250;
++    localparam int STOP_LIMIT = 300;
++    logic [63:0] pairs [2][2];
++    int unsigned first_swap;
++    int unsigned late_cycle;
++    int first;
++    int waited;
++    int j;
++
++    j = 1 - k;
 +    first = east_log[0].size();
-+    for (int ch = 0; ch < 2; ch++) begin
-+      first_pair[ch] = {$urandom, $urandom};
-+      second_pair[ch] = {$urandom, $urandom};
-+      west_first[ch] = west_log_cycles[ch].size();
-+      send_queue[ch].push_back({1'b1, first_pair[ch]});
++    first_swap = swap_count;
++    for (int n = 0; n < 2; n++) begin
++      for (int ch = 0; ch < 2; ch++) begin
++        pairs[n][ch] = {$urandom, $urandom};
++      end
 +    end
 +
-+    // First pair landed, then the stop at once
++    // First pair, then the stop in pass 2
++    west_hold = 2'b11;
++    start_tile();
++    send_queue[0].push_back({1'b1, pairs[0][0]});
++    send_queue[1].push_back({1'b1, pairs[0][1]});
++    wait_swaps(1, 100);
++    ctl_stop <= 1'b1;
++    repeat (20) @(negedge clk);
++    send_queue[j].push_back({1'b1, pairs[1][j]});
++    west_hold[j] = 1'b0;
++
++    // West k open and empty: no swap, not stopped, east 0 open for the
++    // drain and east 1 closed, since it lands and no drain uses it
 +    waited = 0;
-+    while (waited < WAIT_LIMIT && (west_log_cycles[0].size() <= west_first[0] || west_log_cycles[1].size() <= west_first[1]
-+           || west_credit_cycle[0] <= west_log_cycles[0][west_first[0]]
-+           || west_credit_cycle[1] <= west_log_cycles[1][west_first[1]])) begin
++    while (waited < OPEN_WAIT && !finished) begin
 +      @(negedge clk);
 +      waited++;
-+    end
-+    if (waited >= WAIT_LIMIT) begin
-+      note_error($sformatf("%s: the first pair was not landed", what));
-+      return;
-+    end
-+    ctl_stop <= 1'b1;
-+    for (int ch = 0; ch < 2; ch++) begin
-+      credit_cycle[ch] = west_credit_cycle[ch];
-+      target[ch] = credit_cycle[ch] + ON_TIME + (ch == late);
-+    end
-+    $display("cycle %0d: %s, last credits in cycles %0d and %0d, ctl_stop raised", cycle, what, credit_cycle[0],
-+             credit_cycle[1]);
-+
-+    // A beat queued at the falling edge in cycle t is on the pins in cycle t+2
-+    while (send_queue[0].size() + send_queue[1].size() > 0 || cycle + 2 <= target[0] || cycle + 2 <= target[1]) begin
-+      for (int ch = 0; ch < 2; ch++) begin
-+        if (cycle + 2 == target[ch]) begin
-+          send_queue[ch].push_back({1'b1, second_pair[ch]});
-+          if (west_credit_cycle[ch] != credit_cycle[ch]) begin
-+            note_error($sformatf("%s: west %0d credit in cycle %0d, inside the quiet window", what, ch,
-+                                 west_credit_cycle[ch]));
-+          end
-+        end
-+      end
-+      @(negedge clk);
-+    end
-+    repeat (2) @(negedge clk);
-+    for (int ch = 0; ch < 2; ch++) begin
-+      if (west_log_cycles[ch].size() != west_first[ch] + 2 || west_log_cycles[ch][west_first[ch] + 1] != target[ch]) begin
-+        note_error($sformatf("%s: second beat on west %0d not on the pins in cycle %0d", what, ch, target[ch]));
++      if (swap_count != first_swap + 1 || ctl_stopped !== 1'b0 || e_valid !== 2'b00 || e_last !== 2'b10) begin
++        note_error($sformatf("west %0d late: after %0d cycles open, %0d swaps, ctl_stopped %b, e_valid %b and e_last %b, expected 1 swap, 0, 00 and 10",
++                             k, waited, swap_count - first_swap, ctl_stopped, e_valid, e_last));
 +        return;
 +      end
 +    end
++    expect_register(6'h14, 32'h0000_0102, 32'h0000_FF83, $sformatf("west %0d late, link open", k));
++    if (sender_credits[k] != FIFO_DEPTH) begin
++      note_error($sformatf("west %0d late: sender holds %0d credits before its beat", k, sender_credits[k]));
++    end
 +
-+    // Stopped with both beats taken and every block drained
++    // The late beat, and the link closes behind it
++    late_cycle = cycle;
++    send_queue[k].push_back({1'b1, pairs[1][k]});
++    west_hold[k] = 1'b0;
 +    waited = 0;
-+    while (waited < DRAINED_LIMIT && (ctl_stopped !== 1'b1 || sender_credits[0] != FIFO_DEPTH
-+           || sender_credits[1] != FIFO_DEPTH)) begin
++    while ((ctl_stopped !== 1'b1 || east_log[0].size() < first + 6) && waited < STOP_LIMIT) begin
 +      @(negedge clk);
 +      waited++;
 +    end
-+    repeat (8) @(negedge clk);
 +    if (ctl_stopped !== 1'b1) begin
-+      note_error($sformatf("%s: ctl_stopped still low %0d cycles after the second pair", what, DRAINED_LIMIT));
++      note_error($sformatf("west %0d late: ctl_stopped still low %0d cycles after the late beat", k, STOP_LIMIT));
++    end
++    repeat (4) @(negedge clk);
++    expect_register(6'h14, 32'h0000_0483, 32'h0000_FFFF, $sformatf("west %0d late, stopped", k));
++    if (swap_count - first_swap != 4) begin
++      note_error($sformatf("west %0d late: %0d swaps, expected 4", k, swap_count - first_swap));
++    end else if (swap_cycles[first_swap + 1] <= late_cycle) begin
++      note_error($sformatf("west %0d late: pass 2 swapped in cycle %0d, before the late beat was queued in cycle %0d",
++                           k, swap_cycles[first_swap + 1], late_cycle));
 +    end
 +
-+    // The first pair is drained first. The on-time beat lands in the stopping
-+    // pass, next to a stale vector, and the late one in the pass after it,
-+    // next to the first pair's other beat.
-+    beats = east_log[0].size() - first;
-+    for (int i = 0; i < beats; i++) begin
-+      if (east_log[0][first + i][64] !== (i % 3 == 2)) begin
-+        note_error($sformatf("%s: drained block %0d has last on the wrong beat", what, i / 3));
-+        break;
-+      end
++    // Both pairs drained as without the stop
++    if (east_log[0].size() != first + 6) begin
++      note_error($sformatf("west %0d late: %0d beats on east 0 after the start, expected two drained blocks of 3", k,
++                           east_log[0].size() - first));
++      return;
 +    end
-+    if (beats >= 3 && (stop_beat(first, 0, 0) !== first_pair[0] || stop_beat(first, 0, 1) !== first_pair[1]
-+        || stop_beat(first, 0, 2) !== vector_product(first_pair[0], first_pair[1], SHIFT))) begin
-+      note_error($sformatf("%s: first drained block %h %h %h, expected the first pair %h %h and its product", what,
-+                           stop_beat(first, 0, 0), stop_beat(first, 0, 1), stop_beat(first, 0, 2), first_pair[0],
-+                           first_pair[1]));
-+    end
-+    if (beats >= 6) begin
-+      if (stop_beat(first, 1, on_time) !== second_pair[on_time]) begin
-+        note_error($sformatf("%s: west %0d beat from cycle %0d, the last of the quiet window, not landed by the stopping pass",
-+                             what, on_time, target[on_time]));
-+      end else if (stop_beat(first, 1, late) === second_pair[late]) begin
-+        note_error($sformatf("%s: west %0d beat from cycle %0d, the last of the quiet window, and west %0d beat from cycle %0d, a cycle later, landed in one pass",
-+                             what, on_time, target[on_time], late, target[late]));
-+      end
-+    end
-+    if (beats == 9) begin
-+      if (stop_beat(first, 2, late) !== second_pair[late] || stop_beat(first, 2, on_time) !== first_pair[on_time]
-+          || stop_beat(first, 2, 2) !== vector_product(stop_beat(first, 2, 0), stop_beat(first, 2, 1), SHIFT)) begin
-+        note_error($sformatf("%s: third drained block %h %h %h, expected west %0d beat %h next to %h and their product",
-+                             what, stop_beat(first, 2, 0), stop_beat(first, 2, 1), stop_beat(first, 2, 2), late,
-+                             second_pair[late], first_pair[on_time]));
-+      end
-+    end else begin
-+      note_error($sformatf("%s: %0d beats on east 0 after the stop, expected three drained blocks of 3", what, beats));
-+      for (int i = first; i < east_log[0].size(); i++) begin
-+        $display("  east 0 beat in cycle %0d: %h", east_log_cycles[0][i], east_log[0][i]);
++    for (int n = 0; n < 2; n++) begin
++      for (int i = 0; i < 3; i++) begin
++        logic [64:0] expected;
++        expected = {i == 2, i == 2 ? vector_product(pairs[n][0], pairs[n][1], SHIFT) : pairs[n][i]};
++        if (east_log[0][first + 3*n + i] !== expected) begin
++          note_error($sformatf("west %0d late: drained block %0d, beat %0d is %h, expected %h", k, n, i,
++                               east_log[0][first + 3*n + i], expected));
++        end
 +      end
 +    end
 +  endtask
 +
-+  task automatic test_quiet_window();
++  // As above, but west k closes with no beat after OPEN_WAIT cycles. The
++  // landing then finishes empty at once, and the tile stops after draining
++  // the first pair, in 3 passes.
++  task automatic closed_empty(int k);
++    localparam int SHIFT = 12;
++    localparam int OPEN_WAIT = 250;
++    localparam int SWAP_LIMIT = 8;
++    localparam int STOP_LIMIT = 60;
++    logic [63:0] pair [2];
++    int unsigned first_swap;
++    int unsigned close_cycle;
++    int first;
++    int waited;
++
++    first = east_log[0].size();
++    first_swap = swap_count;
++    pair[0] = {$urandom, $urandom};
++    pair[1] = {$urandom, $urandom};
++    west_hold = 2'b11;
++    start_tile();
++    send_queue[0].push_back({1'b1, pair[0]});
++    send_queue[1].push_back({1'b1, pair[1]});
++    wait_swaps(1, 100);
++    ctl_stop <= 1'b1;
++    repeat (20) @(negedge clk);
++    west_hold[1 - k] = 1'b0;
++
++    waited = 0;
++    while (waited < OPEN_WAIT && !finished) begin
++      @(negedge clk);
++      waited++;
++      if (swap_count != first_swap + 1 || ctl_stopped !== 1'b0) begin
++        note_error($sformatf("west %0d closes empty: after %0d cycles open, %0d swaps and ctl_stopped %b, expected 1 swap and 0",
++                             k, waited, swap_count - first_swap, ctl_stopped));
++        return;
++      end
++    end
++    expect_register(6'h14, 32'h0000_0102, 32'h0000_FF83, $sformatf("west %0d closes empty, link open", k));
++
++    // Closed with the FIFO empty
++    close_cycle = cycle;
++    west_hold[k] = 1'b0;
++    wait_swaps(1, SWAP_LIMIT);
++    wait_stopped(STOP_LIMIT, $sformatf("west %0d closed empty", k));
++    repeat (4) @(negedge clk);
++    $display("cycle %0d: west %0d closed in cycle %0d, landing finished with a swap in cycle %0d", cycle, k,
++             close_cycle, swap_cycles[first_swap + 1]);
++    expect_register(6'h14, 32'h0000_0387, 32'h0000_FFFF, $sformatf("west %0d closed empty, stopped", k));
++    if (swap_count - first_swap != 3) begin
++      note_error($sformatf("west %0d closed empty: %0d swaps, expected 3", k, swap_count - first_swap));
++    end
++    if (east_log[0].size() != first + 3 || east_log[0][first] !== {1'b0, pair[0]} || east_log[0][first + 1] !== {1'b0, pair[1]}
++        || east_log[0][first + 2] !== {1'b1, vector_product(pair[0], pair[1], SHIFT)}) begin
++      note_error($sformatf("west %0d closed empty: %0d beats on east 0 after the start, expected the pair and its product",
++                           k, east_log[0].size() - first));
++    end
++  endtask
++
++  // A configuration write that must be taken, or dropped with ERROR bit 0
++  // and the register left as it was
++  task automatic write_taken(logic [5:0] address, logic [31:0] value, logic [31:0] mask, string what);
++    write_register(address, value);
++    repeat (3) @(negedge clk);
++    expect_register(address, value, mask, what);
++    expect_register(6'h15, 32'h0, 32'h7, what);
++  endtask
++
++  task automatic write_dropped(logic [5:0] address, logic [31:0] value, logic [31:0] kept, logic [31:0] mask, string what);
++    write_register(address, value);
++    repeat (3) @(negedge clk);
++    if (ctl_error !== 1'b1) begin
++      note_error($sformatf("%s: ctl_error low after a write to address %h", what, address));
++    end
++    expect_register(6'h15, 32'h1, 32'h7, what);
++    expect_register(address, kept, mask, what);
++    write_register(6'h15, 32'h1);
++    repeat (3) @(negedge clk);
++  endtask
++
++  // PROG, PLEN, DRAIN and the LAND of a closed channel, with values that
++  // differ between the two variants
++  task automatic other_writes(logic [5:0] other_land, int variant, string what);
++    write_taken(6'h00, 32'h0000_8008 + 32'(variant), 32'h1FFFF, what);
++    write_taken(6'h10, 32'd2 + 32'(variant), 32'h1F, what);
++    write_taken(6'h13, 32'h0000_1090 + 32'(variant), 32'h1FFF, what);
++    write_taken(other_land, 32'h0000_0090 + 32'(variant), 32'h1FFF, what);
++  endtask
++
++  // An idle tile with west k open, then with a beat held in FIFO k for want
++  // of east credit. LANDk writes are dropped until the link is closed and the
++  // FIFO empty, while the other registers take theirs. West k must pass
++  // through, so the LAND values written for the other channel are
++  // pass-through ones.
++  task automatic idle_writes(int k, logic [31:0] landing);
++    localparam int STOP_LIMIT = 20;
++    logic [5:0] land;
++    logic [5:0] other_land;
++    logic [31:0] kept;
++    logic [64:0] beats [$];
++    string what;
++    int first;
++
++    land = 6'h11 + 6'(k);
++    other_land = 6'h12 - 6'(k);
++    read_register(land, kept);
++    first = east_log[k].size();
++
++    // Open and empty
++    what = $sformatf("idle, west %0d open", k);
++    west_hold[k] = 1'b1;
++    west_hold[1 - k] = 1'b0;
++    repeat (4) @(negedge clk);
++    expect_register(6'h14, 32'h0, 32'h83, what);
++    write_dropped(land, landing, kept, 32'h1FFF, what);
++    other_writes(other_land, 0, what);
++
++    // A block of 4 spends the receiver's credits, and the single beat after
++    // it waits in the FIFO behind a closed link
++    what = $sformatf("idle, west %0d holding a beat", k);
++    credit_mode[k] = CREDIT_WITHHOLD;
++    for (int i = 0; i < 5; i++) begin
++      beats.push_back({i >= 3, $urandom, $urandom});
++      send_queue[k].push_back(beats[i]);
++    end
++    west_hold[k] = 1'b0;
++    wait_until_sent();
++    repeat (8) @(negedge clk);
++    if (east_log[k].size() != first + 4) begin
++      note_error($sformatf("%s: %0d beats on east %0d, expected the block of 4", what, east_log[k].size() - first, k));
++    end
++    expect_register(6'h14, 32'h0, 32'h83, what);
++    write_dropped(land, landing, kept, 32'h1FFF, what);
++    other_writes(other_land, 1, what);
++    expect_register(6'h14, 32'h0, 32'h83, what);
++
++    // Closed and empty
++    what = $sformatf("idle, west %0d closed and empty", k);
++    credit_mode[k] = CREDIT_PROMPT;
++    wait_stopped(STOP_LIMIT, what);
++    if (east_log[k].size() != first + 5) begin
++      note_error($sformatf("%s: %0d beats on east %0d, expected 5", what, east_log[k].size() - first, k));
++    end
++    for (int i = 0; i < 5 && first + i < east_log[k].size(); i++) begin
++      if (east_log[k][first + i] !== beats[i]) begin
++        note_error($sformatf("%s: east %0d beat %0d is %h, expected %h", what, k, i, east_log[k][first + i], beats[i]));
++      end
++    end
++    expect_register(6'h14, 32'h80, 32'h83, what);
++    write_taken(land, landing, 32'h1FFF, what);
++  endtask
++
++  // A stopped tile with west k open (holding nothing) or holding a
++  // pass-through beat that east k has no credit for: LANDk writes are
++  // dropped, PLEN and the other LAND are taken, and STATUS bit 7 stays 0.
++  // Both channels pass through and the program runs every pass with no
++  // drain.
++  task automatic stopped_writes(int k, bit beats_held);
++    localparam int HOLD = 200;
++    localparam int STOP_LIMIT = 20;
++    logic [64:0] blocks [$];
++    logic [5:0] land;
++    logic [5:0] other_land;
++    string what;
++    int first;
++    int waited;
++
++    what = $sformatf("west %0d %s", k, beats_held ? "holding beats" : "open");
++    land = 6'h11 + 6'(k);
++    other_land = 6'h12 - 6'(k);
++    first = east_log[k].size();
++    if (beats_held) begin
++      credit_mode[k] = CREDIT_WITHHOLD;
++    end else begin
++      west_hold[k] = 1'b1;
++    end
++    start_tile();
++    repeat (40) @(negedge clk);
++
++    // Two blocks of 4: the first spends the receiver's credits and the
++    // second waits in the FIFO
++    if (beats_held) begin
++      for (int i = 0; i < 8; i++) begin
++        blocks.push_back({i % 4 == 3, $urandom, $urandom});
++        send_queue[k].push_back(blocks[i]);
++      end
++      wait_until_sent();
++      repeat (8) @(negedge clk);
++      if (east_log[k].size() != first + 4) begin
++        note_error($sformatf("%s: %0d beats on east %0d, expected the first block of 4", what, east_log[k].size() - first, k));
++      end
++    end
++    ctl_stop <= 1'b1;
++    wait_state(2'd3, 100, what);
++    waited = 0;
++    while (waited < HOLD && !finished) begin
++      @(negedge clk);
++      waited++;
++      if (ctl_stopped !== 1'b0 || e_valid !== 2'b00 || e_last[k] !== 1'b0 || e_last[1 - k] !== 1'b1) begin
++        note_error($sformatf("%s: ctl_stopped %b, e_valid %b and e_last %b while stopped, expected 0, 00 and only east %0d closed",
++                             what, ctl_stopped, e_valid, e_last, 1 - k));
++        return;
++      end
++    end
++    expect_register(6'h14, 32'h0000_0003, 32'h0000_0083, what);
++
++    // LANDk dropped, while PLEN and the closed channel's LAND are taken
++    write_dropped(land, 32'h0000_0005, 32'h0, 32'h1FFF, what);
++    write_taken(6'h10, 32'd2, 32'h1F, what);
++    write_taken(other_land, 32'h0000_0005, 32'h1FFF, what);
++    expect_register(6'h14, 32'h0000_0003, 32'h0000_0083, what);
++
++    // Closed and empty: stopped, and LANDk is taken
++    if (beats_held) begin
++      credit_mode[k] = CREDIT_PROMPT;
++    end else begin
++      west_hold[k] = 1'b0;
++    end
++    wait_stopped(STOP_LIMIT, $sformatf("%s, once closed and empty", what));
++    expect_register(6'h14, 32'h0000_0083, 32'h0000_0083, what);
++    if (beats_held && east_log[k].size() != first + 8) begin
++      note_error($sformatf("%s: %0d beats on east %0d, expected both blocks", what, east_log[k].size() - first, k));
++    end
++    for (int i = 0; i < blocks.size() && first + i < east_log[k].size(); i++) begin
++      if (east_log[k][first + i] !== blocks[i]) begin
++        note_error($sformatf("%s: east %0d beat %0d is %h, expected %h", what, k, i, east_log[k][first + i], blocks[i]));
++      end
++    end
++    write_taken(land, 32'h0000_0005, 32'h1FFF, what);
++    write_register(6'h10, 32'd1);
++    write_register(6'h11, 32'h0);
++    write_register(6'h12, 32'h0);
++  endtask
++
++  task automatic test_closed_link();
 +    localparam logic [31:0] MUL_WRITEBACK = 32'h0000_5888;
 +    localparam logic [31:0] LAND_V0 = 32'h0000_1081;
 +    localparam logic [31:0] LAND_V1 = 32'h0000_1091;
 +    localparam logic [31:0] DRAIN_THREE = 32'h0000_0083;
 +
++    // Both links open from reset
++    west_hold = 2'b11;
 +    repeat (3) @(negedge clk);
 +    rst_n <= 1'b1;
 +    link_rst_n <= 1'b1;
@@ -719,28 +1062,59 @@
 +      credit_mode[ch] = CREDIT_PROMPT;
 +      credit_delay[ch] = 2;
 +    end
-+    repeat (INITIAL_WAIT + FIFO_DEPTH + 4) @(negedge clk);
-+
-+    write_register(6'h00, MUL_WRITEBACK);
-+    write_register(6'h10, 32'd1);
-+    write_register(6'h11, LAND_V0);
-+    write_register(6'h12, LAND_V1);
-+    write_register(6'h13, DRAIN_THREE);
 +    east_logged = 2'b11;
++    repeat (INITIAL_WAIT + FIFO_DEPTH + 4) @(negedge clk);
++    expect_register(6'h14, 32'h0, 32'h83, "idle, links open");
++    write_dropped(6'h11, LAND_V0, 32'h0, 32'h1FFF, "idle, links open");
++    write_dropped(6'h12, LAND_V1, 32'h0, 32'h1FFF, "idle, links open");
 +
-+    // West 0 late, then west 1 late after a restart
-+    ctl_run <= 1'b1;
-+    repeat (4) @(negedge clk);
-+    quiet_window_stop(0, "west 0 late");
++    // Writes to the idle tile, one channel open at a time
++    idle_writes(0, LAND_V0);
++    idle_writes(1, LAND_V1);
 +    if (errors > 0) begin
 +      return;
 +    end
-+    ctl_stop <= 1'b0;
-+    repeat (4) @(negedge clk);
-+    quiet_window_stop(1, "west 1 late");
 +
++    // The program and descriptors for the stops, with both links closed
++    write_taken(6'h00, MUL_WRITEBACK, 32'h1FFFF, "idle, links closed");
++    write_taken(6'h10, 32'd1, 32'h1F, "idle, links closed");
++    write_taken(6'h11, LAND_V0, 32'h1FFF, "idle, links closed");
++    write_taken(6'h12, LAND_V1, 32'h1FFF, "idle, links closed");
++    write_taken(6'h13, DRAIN_THREE, 32'h1FFF, "idle, links closed");
++    wait_stopped(10, "the links closed on the idle tile");
++    expect_register(6'h14, 32'h80, 32'h83, "idle, links closed");
++    for (int ch = 0; ch < 2; ch++) begin
++      east_log[ch].delete();
++      east_log_cycles[ch].delete();
++    end
++
++    // Stopping with an open link, on each channel
++    for (int k = 0; k < 2 && errors == 0; k++) begin
++      late_block(k);
++    end
++    for (int k = 0; k < 2 && errors == 0; k++) begin
++      closed_empty(k);
++    end
 +    if (east_log[1].size() != 0) begin
-+      note_error($sformatf("%0d beats on east 1, which no source drives", east_log[1].size()));
++      note_error($sformatf("%0d beats on east 1, which lands and no drain uses", east_log[1].size()));
++    end
++    if (errors > 0) begin
++      return;
++    end
++
++    // Writes to a stopped tile, both channels in pass-through
++    write_register(6'h11, 32'h0);
++    write_register(6'h12, 32'h0);
++    write_register(6'h13, 32'h0);
++    repeat (3) @(negedge clk);
++    expect_register(6'h13, 32'h0, 32'h1FFF, "pass-through set up");
++    east_log[0].delete();
++    east_log_cycles[0].delete();
++    for (int k = 0; k < 2 && errors == 0; k++) begin
++      stopped_writes(k, 1'b0);
++    end
++    for (int k = 0; k < 2 && errors == 0; k++) begin
++      stopped_writes(k, 1'b1);
 +    end
 +    if (ctl_error !== 1'b0) begin
 +      note_error("ctl_error is set");
@@ -751,7 +1125,7 @@
 +    case (name)
 +      "arbitration": test_arbitration();
 +      "stopped_lands": test_stopped_lands();
-+      "quiet_window": test_quiet_window();
++      "closed_link": test_closed_link();
 +      default: note_error($sformatf("no test %s in the bench", name));
 +    endcase
 +  endtask
@@ -789,6 +1163,7 @@
 +    lockstep = 1'b0;
 +    raw_beat = '0;
 +    raw_data = '0;
++    west_hold = '0;
 +    latency_check = '0;
 +    east_logged = '0;
 +    read_requests.delete();
@@ -840,11 +1215,11 @@
    // Script interpreter. It acts at the falling edge so that its drives and
    // reads never race the monitors at the rising edge.
    initial begin
-@@ -578,6 +1354,14 @@
+@@ -578,6 +1693,14 @@
      if (!$value$plusargs("test=%s", test_name)) begin
        test_name = "workload";
      end
-+    if (test_name == "arbitration" || test_name == "stopped_lands" || test_name == "quiet_window") begin
++    if (test_name == "arbitration" || test_name == "stopped_lands" || test_name == "closed_link") begin
 +      $display("test %s, clock period %0.3f ns", test_name, period_ns);
 +      run_written_test(test_name);
 +      run_following_tests();
@@ -855,7 +1230,7 @@
      for (int i = 0; i < SCRIPT_WORDS; i++) begin
        script[i] = '0;
      end
-@@ -603,6 +1387,7 @@
+@@ -603,6 +1726,7 @@
            if (!traffic_done()) begin
              note_error("script ended with traffic outstanding");
            end
