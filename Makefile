@@ -64,9 +64,9 @@ lint-signoff:
 test ci:
 	bash scripts/ci.sh
 
-# Full sign-off of the newest release, 1.7 (the 1.5 layouts made again from
+# Full sign-off of the newest release, 1.8 (the 1.5 layouts made again from
 # the repaired RTL): each grade's tile first, then its cluster, then the
-# project's own checks and the swap-count invariant on the 1.7 copy, each run
+# project's own checks and the swap-count invariant on the 1.8 copy, each run
 # even when an earlier one fails. The 1.0 databases are built first, since
 # the frozen tables go back to them, and the 1.5 layouts, which the own
 # checks compare with. SIGNOFF_ARGS takes --release or --record.

@@ -1,4 +1,4 @@
-# Release 1.7: the release 1.5 sources with the repairs of eco/fix/
+# Release 1.8: the release 1.5 sources with the repairs of eco/fix/
 #
 # The copy holds the 1.5 RTL and the 1.4 model, benches and cases with the
 # patches applied, and the cases are generated again from the patched model.
@@ -25,7 +25,7 @@ $(FIX_SRC)/.applied: $(LP_SRC)/.applied $(METAL_SRC)/.applied $(call content,$(F
 	cd $(FIX_SRC) && $(PYTHON) -m model.gen_cases && $(PYTHON) -m model.gen_cluster_cases
 	touch $@
 
-# Faults for the 1.7 configurations: the 1.5 faults moved onto the copy, and
+# Faults for the 1.8 configurations: the 1.5 faults moved onto the copy, and
 # the faults of the repairs
 FIX_FAULTS := $(BUILD)/fix/faults
 FIX_STRIP := $(words a $(subst /, ,$(FIX_SRC)))

@@ -6,7 +6,7 @@
 
 # Releases and their settings
 # Each release is built into a folder of its own by a make of its own. A release named on the
-# command line is built alone, and otherwise both grades of release 1.7 (fix and 1500_fix)
+# command line is built alone, and otherwise both grades of release 1.8 (fix and 1500_fix)
 # are built. The abstracts of every release built must equal release 1.0's. HANDOFF_RELEASE=base
 # gives release 1.0's views, eco release 1.1's and 1500 release 1.2's.
 HANDOFF_ROOT := $(BUILD)/handoff

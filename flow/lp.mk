@@ -1,10 +1,10 @@
-# Releases 1.5 and 1.7: both grades laid out from a patched copy of the sources
+# Releases 1.5 and 1.8: both grades laid out from a patched copy of the sources
 #
 # The tile and the cluster are synthesized from the copy in build/lp/src
-# (release 1.5, variants lp and 1500_lp) or build/fix/src (release 1.7, fix
+# (release 1.5, variants lp and 1500_lp) or build/fix/src (release 1.8, fix
 # and 1500_fix) and laid out with the 1.0 floorplan, grid, pin, clock and scan
 # scripts, the spare groups of the next base-layer mix, and the power settings
-# below. Release 1.7 keeps every setting of 1.5 and the tree settings of 1.6.
+# below. Release 1.8 keeps every setting of 1.5 and the tree settings of 1.6.
 
 LP_TILE_RTL = $(addprefix $(LP_SRC)/,$(TILE_RTL))
 LP_SOURCE_INPUTS = $(CLUSTER_RTL) $(ECO_PATCHES) $(METAL_PATCHES) $(LP_PATCHES)
@@ -25,7 +25,9 @@ LP_INPUTS_1500_fix = $(LP_SOURCE_INPUTS) eco/fix/rtl.patch
 #
 # Synthesis prices switching on the workload: 1% of power is worth 3% of
 # area at 1.50 GHz and 5% at 1.41 GHz, where 3% left the tile 0.3% over its
-# goal (run P2). The tree aims at a slew of 60 ps at the registers in place of
+# goal (run P2). The 1.8 tile at 1.41 GHz takes 7%: at 5% its closure logic
+# and tree left it at 7.605 mW, 0.2% over the goal, and at 7% it spent
+# 7.483 mW, at 73.1% placed utilization in place of 72.6% (run J1). The tree aims at a slew of 60 ps at the registers in place of
 # the libraries' 33 ps, which takes a quarter of its buffers away. At
 # 1.41 GHz it is built from buffers up to BUFx8. At 1.50 GHz that tree came
 # 11 ps later than 1.4's, and the cluster's port registers 18 ps later with
@@ -38,7 +40,7 @@ LP_INPUTS_1500_fix = $(LP_SOURCE_INPUTS) eco/fix/rtl.patch
 LP_SYNTH_POWER_1500_lp = 3
 LP_SYNTH_POWER_lp = 5
 LP_SYNTH_POWER_1500_fix = 3
-LP_SYNTH_POWER_fix = 5
+LP_SYNTH_POWER_fix = 7
 LP_TILE_CTS_ARGS_lp = -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} -max_slew 60
 LP_TILE_CTS_ARGS_1500_lp = -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
 	-max_slew 60
@@ -189,10 +191,10 @@ LP_CLUSTER_SYNTH_POWER_lp = 3
 LP_CLUSTER_SYNTH_POWER_1500_fix = 3
 LP_CLUSTER_SYNTH_POWER_fix = 3
 
-# Release 1.7 takes the place of 1.5 at the same clock arrival at the
+# Release 1.8 takes the place of 1.5 at the same clock arrival at the
 # stream port registers. The 1.5 trees kept none of the rounds that even the
 # top's tree out, and a round kept in a 1.6 tree moved that arrival by up to
-# 50 ps, so the 1.6 and 1.7 trees stay as built. The 1.6 netlists loaded the upper
+# 50 ps, so the 1.6 to 1.8 trees stay as built. The 1.6 netlists loaded the upper
 # levels of the top's tree more than 1.5's, up to 11 ps a level slower with
 # BUFx12f, so BUFx16f joins the list, which took the 1.50 GHz port registers
 # from 18 to 6 ps after 1.5's.

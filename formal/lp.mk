@@ -1,5 +1,5 @@
 # Release 1.5 against release 1.4 (make proof-lp, make proof-lp-selftest), and the invariant on
-# the 1.7 copy (make proof-fix)
+# the 1.8 copy (make proof-fix)
 
 LP_PROOF_WORK ?= $(BUILD)/proof/lp
 LP_PROOF_RTL ?= $(LP_SRC)/rtl
@@ -96,7 +96,7 @@ proof-lp-selftest: lp-src metal-src
 		echo "FAIL gate_without_start: the proof did not find the planted fault, see $(LP_SELFTEST).log"; exit 1; \
 	fi
 
-# Release 1.7 keeps the swap counters of 1.5, so their invariant is proved again on the 1.7 copy
+# Release 1.8 keeps the swap counters of 1.5, so their invariant is proved again on the 1.8 copy
 FIX_PROOF_RTL ?= $(FIX_SRC)/rtl
 
 .PHONY: proof-fix

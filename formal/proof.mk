@@ -17,7 +17,7 @@ define proof_run
 	tail -4 $(PROOF_WORK)/$(1).log
 endef
 
-# Release 1.0's sequencer and the copies of releases 1.1 and 1.7. Only PASS
+# Release 1.0's sequencer and the copies of releases 1.1 and 1.8. Only PASS
 # counts: a counterexample, a time-out or an error fails.
 proof-sequencer: eco-src fix-src
 	$(call proof_run,sequencer_base,rtl/vtc_sequencer.sv)
@@ -113,7 +113,7 @@ define run_reset_tile
 	tail -4 $(PROOF_WORK)/$(1).log
 endef
 
-# Release 1.0's RTL and the copies of releases 1.1 to 1.3, 1.4, 1.5 and 1.7, or those that
+# Release 1.0's RTL and the copies of releases 1.1 to 1.3, 1.4, 1.5 and 1.8, or those that
 # RUN_RESET_COPIES names. Only PASS counts.
 RUN_RESET_COPIES ?= base eco metal lp fix
 RUN_RESET_RTL_base = rtl

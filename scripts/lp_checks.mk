@@ -1,4 +1,4 @@
-# Own checks of the release 1.5 and 1.7 layouts
+# Own checks of the release 1.5 and 1.8 layouts
 #
 # Every target here only reads the layouts, so no layout file is a
 # prerequisite and none of them starts a flow. A missing file fails the check.
@@ -20,7 +20,7 @@ lp_arrival = rm -f $(6); $(lp_arrival_env) $(PNR) scripts/port_arrival.tcl > $(b
 	grep ' port registers ' $(basename $(6)).log
 
 # The layouts that each variant's counts and arrivals are held against: release 1.4 of the grade
-# for 1.5, and 1.5 for 1.7
+# for 1.5, and 1.5 for 1.8
 LP_REF_TILE_lp = $(METAL_metal_TILE_RESULTS)
 LP_REF_CLUSTER_lp = $(METAL_metal_CLUSTER_RESULTS)
 LP_REF_TILE_1500_lp = $(METAL_1500_metal_TILE_RESULTS)
@@ -31,8 +31,8 @@ LP_REF_TILE_1500_fix = $(LP_1500_lp_TILE_RESULTS)
 LP_REF_CLUSTER_1500_fix = $(LP_1500_lp_CLUSTER_RESULTS)
 LP_RELEASE_lp = 1.5
 LP_RELEASE_1500_lp = 1.5
-LP_RELEASE_fix = 1.7
-LP_RELEASE_1500_fix = 1.7
+LP_RELEASE_fix = 1.8
+LP_RELEASE_1500_fix = 1.8
 LP_REF_RELEASE_lp = 1.4
 LP_REF_RELEASE_1500_lp = 1.4
 LP_REF_RELEASE_fix = 1.5
