@@ -69,10 +69,10 @@
       "+test=workload",
       "+test=passthrough +then=arbitration,stop_producer",
       "+test=ring_regs +cluster_id=1 +then=stop_backlog",
-      "+test=ring_full +cluster_id=3 +then=stop_fabric_held",
-      "+test=reset_core",
+      "+test=ring_full +cluster_id=3 +then=stop_fabric_held,stop_output_held",
+      "+test=reset_core +then=stop_two_producers",
       "+test=reset_ring +cluster_id=0 +then=stop_config_write",
-      "+test=reset_both",
+      "+test=reset_both +then=stop_land_write",
       "+test=reset_sweep_core",
       "+test=reset_sweep_ring +cluster_id=1",
       "+test=fabric_skew +then=stop_unequal,stop_late_block",
