@@ -8,7 +8,7 @@ const
   WRITEBACK_SLOTS : 4;
   CREDIT_MAX : 15;
 
-  -- broken rules (1 to 6, 9, 10) and a literal reading of the specification (7)
+  -- broken rules (1 to 6, 10) and a literal reading of the specification (7)
   --   1  landing ignores write-backs in flight
   --   2  landing ignores results still to be drained
   --   3  drain starts with write-backs in flight
@@ -16,8 +16,7 @@ const
   --   5  receivers pulse credits before the sender leaves reset
   --   6  the tile reports stopped while its sequencer is still stopping
   --   7  drain protects its vectors in passes where it is skipped
-  --   9  a column gets ctl_stop before the column west of it has stopped
-  --  10  a stopping landing closes while a beat is still on its west link
+  --  10  a stopping landing finishes on an empty FIFO without closure
   FAULT : 0;
 
 type
@@ -165,13 +164,20 @@ begin
   return input_valid[compute];
 end;
 
+-- The source closes its link once it holds at a block boundary. The
+-- closure follows the last beat, so the tile sees it only after that beat.
+function west_closed() : boolean;
+begin
+  return source_hold & source_beat = 0 & west_wire_count = 0;
+end;
+
 function ctl_stopped() : boolean;
 begin
   return (sequencer = SEQ_IDLE | sequencer = SEQ_STOPPED
           | (FAULT = 6 & sequencer = SEQ_STOPPING))
        & writeback_count = 0
        & (drained = 0 | drained = drain_count)
-       & fifo_count = 0;
+       & west_closed() & fifo_count = 0;
 end;
 
 function blocks_in_tile() : boolean;
@@ -422,27 +428,22 @@ begin
   start();
 end;
 
--- The source is the input buffer or the column west of this one. The
--- controller stops the columns west to east and asks this one only after the
--- source has reported stopped for 16 cycles, so the source starts no new
--- block. Beats of a block it started can still be on the west link, or wait
--- for a credit in the column to the west.
+-- The source is the input buffer. The 16 cycles between its hold and ctl_stop
+-- can be too short for it to finish a block that waits for credits, so here
+-- both come in one step and the source may still owe beats of that block.
 rule "stop request"
   control = CTL_RUNNING
-  & (FAULT = 9 | source_beat = 0 | source_credits = 0)
 ==>
 begin
   if sequencer = SEQ_RUNNING then
     sequencer := SEQ_STOPPING;
   endif;
-  if FAULT != 9 then
-    source_hold := true;
-  endif;
+  source_hold := true;
   control := CTL_STOPPING;
 end;
 
--- The column counts as stopped after 16 cycles of ctl_stopped, which lets the
--- last drain beats reach the column to the east.
+-- Beats still on the east link keep the stop open, as beats in an output
+-- buffer do.
 rule "tile stopped"
   control = CTL_STOPPING & ctl_stopped() & east_wire_count = 0
 ==>
@@ -538,20 +539,17 @@ begin
   west_pulses := west_pulses + 1;
 end;
 
--- The tile closes a landing that has not started once its west link has
--- been quiet for 15 cycles, which here means no beat and no credit in flight
--- and the source between blocks.
 rule "close an idle landing"
   sequencer = SEQ_STOPPING & !landing_closed & landed = 0 & fifo_count = 0
-  & (FAULT = 10 | (west_wire_count = 0 & west_pulses = 0 & source_beat = 0))
+  & (FAULT = 10 | west_closed())
 ==>
 begin
   landing_closed := true;
 end;
 
 -- A block that reaches a stopped tile starts a stopping pass without a swap.
--- The stop order and the quiet link leave no such block, and the check at the
--- west FIFO fails before this rule can fire.
+-- A stopped tile has seen its west link closed, so no such block comes, and
+-- the check at the west FIFO fails before this rule can fire.
 rule "relaunch"
   sequencer = SEQ_STOPPED & fifo_count > 0
 ==>

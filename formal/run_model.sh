@@ -45,7 +45,11 @@ error=$(awk '/error trace for the error:/ { found = 1; next }
     found && NF { print; exit }
     /liveness property ".*" violated/ { print; exit }' "$build/$name.log" | sed 's/^[[:space:]]*//')
 
+# the verifier counts a cover that was never reached as an error but still exits 0
+missed=$(grep -E 'cover ".*" not hit' "$build/$name.log" | head -n 1 | sed 's/^[[:space:]]*//')
+
 if [ "$expect" = pass ]; then
+    [ -z "$missed" ] || fail "$missed ($summary)"
     [ "$status" = 0 ] && [ -z "$error" ] && grep -q "No error found" "$build/$name.log" \
         || fail "expected no error, got '${error:-exit status $status}' ($summary)"
     echo "model $name: pass ($summary)"
