@@ -45,7 +45,7 @@ step "sequencer proof fails on a bad input" make proof-sequencer-selftest
 # on one core each, so they run beside everything else and are counted at the
 # end.
 proof_steps() {
-    step "run control through a tile reset, proof on the 1.7 copy" make proof-run-reset RUN_RESET_COPIES=fix
+    step "run control through a tile reset, proof on the 1.8 copy" make proof-run-reset RUN_RESET_COPIES=fix
     step "run control proof fails on bad inputs" make proof-run-reset-selftest
     echo "$passed $failed" > build/ci/proof_counts
     printf '%s\n' "${failures[@]}" > build/ci/proof_failures
@@ -62,55 +62,55 @@ proof_pid=$!
 routed_checks=placement,macros,grid,routing,parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions
 
 # function of release 1.0: lock, design and bench at both levels (the mutants
-# run on release 1.7 below)
+# run on release 1.8 below)
 step "tile function" verdict build/ci/tile_function.log \
     signoff run signoff/vtc_tile.toml --only lock,design,bench -j 8 --out build/signoff/ci_tile_function
 step "cluster function" verdict build/ci/cluster_function.log \
     signoff run signoff/vtc_cluster.toml --only lock,design,bench -j 8 --out build/signoff/ci_cluster_function
 
-# Release 1.7 at 1.50 GHz, both levels laid out again from the repaired RTL: its
+# Release 1.8 at 1.50 GHz, both levels laid out again from the repaired RTL: its
 # own chain of steps, run beside the 1.0 layouts at four threads, since it
 # needs only the patched sources. The 1.5 layouts of the grade are built too,
-# as the 1.7 checks compare with them. The 1.41 GHz grade is left to its make
+# as the 1.8 checks compare with them. The 1.41 GHz grade is left to its make
 # targets. Its verdicts are counted once it has ended.
 grade_steps() {
     local fix_cluster=build/vtc_cluster/results/asap7/vtc_cluster/1500_fix
-    step "1.7 sources and faults" make fix-src fix-faults
-    # the 1.5 layouts of the grade build beside the 1.7 steps, for the comparisons at the end
+    step "1.8 sources and faults" make fix-src fix-faults
+    # the 1.5 layouts of the grade build beside the 1.8 steps, for the comparisons at the end
     ( make lp-cluster-1500_lp LP_THREADS=4 > build/ci/lp_1500.log 2>&1
       echo $? > build/ci/lp_1500.rc ) &
     local lp_pid=$!
-    step "swap-count invariant on the 1.7 copy" make proof-fix
-    step "tile 1.7 (1.50 GHz) function" verdict build/ci/tile_1500_fix_function.log \
+    step "swap-count invariant on the 1.8 copy" make proof-fix
+    step "tile 1.8 (1.50 GHz) function" verdict build/ci/tile_1500_fix_function.log \
         signoff run signoff/vtc_tile_1500_fix.toml --only lock,design,bench,mutants -j 4 \
         --out build/signoff/ci_tile_1500_fix_function
-    step "tile 1.7 (1.50 GHz) flow" make lp-tile-1500_fix build/vtc_tile/placed_1500_fix.def LP_THREADS=4
-    step "tile 1.7 (1.50 GHz) early" verdict build/ci/tile_1500_fix_early.log \
+    step "tile 1.8 (1.50 GHz) flow" make lp-tile-1500_fix build/vtc_tile/placed_1500_fix.def LP_THREADS=4
+    step "tile 1.8 (1.50 GHz) early" verdict build/ci/tile_1500_fix_early.log \
         signoff run signoff/vtc_tile_1500_fix.toml --early build/vtc_tile/placed_1500_fix.def \
         --out build/signoff/ci_tile_1500_fix_early
-    step "tile 1.7 (1.50 GHz) routed layout, power, equivalence and goals" verdict build/ci/tile_1500_fix_routed.log \
+    step "tile 1.8 (1.50 GHz) routed layout, power, equivalence and goals" verdict build/ci/tile_1500_fix_routed.log \
         signoff run signoff/vtc_tile_1500_fix.toml --only frozen,$routed_checks,power,equiv,rtl,bench,goals -j 4
-    step "cluster 1.7 (1.50 GHz) function" verdict build/ci/cluster_1500_fix_function.log \
+    step "cluster 1.8 (1.50 GHz) function" verdict build/ci/cluster_1500_fix_function.log \
         signoff run signoff/vtc_cluster_1500_fix.toml --only lock,design,bench,mutants -j 4 \
         --out build/signoff/ci_cluster_1500_fix_function
-    step "cluster 1.7 (1.50 GHz) flow" make lp-cluster-1500_fix LP_THREADS=4
-    step "cluster 1.7 (1.50 GHz) early" verdict build/ci/cluster_1500_fix_early.log \
+    step "cluster 1.8 (1.50 GHz) flow" make lp-cluster-1500_fix LP_THREADS=4
+    step "cluster 1.8 (1.50 GHz) early" verdict build/ci/cluster_1500_fix_early.log \
         signoff run signoff/vtc_cluster_1500_fix.toml --early $fix_cluster/3_place.def \
         --out build/signoff/ci_cluster_1500_fix_early
-    step "cluster 1.7 (1.50 GHz) routed layout, power and goals" verdict build/ci/cluster_1500_fix_routed.log \
+    step "cluster 1.8 (1.50 GHz) routed layout, power and goals" verdict build/ci/cluster_1500_fix_routed.log \
         signoff run signoff/vtc_cluster_1500_fix.toml --only frozen,$routed_checks,power,bench,goals -j 4 \
         --out build/signoff/ci_cluster_1500_fix_routed
     wait $lp_pid
     step "1.5 (1.50 GHz) layouts, for comparison" grep -qx 0 build/ci/lp_1500.rc
-    step "1.7 (1.50 GHz) scan, reset, SLVT, skew, port registers and flat timing" make lp-own-checks-1500_fix
-    step "1.7 (1.50 GHz) floorplan targets" make lp-check-floorplan-1500_fix
-    step "1.7 (1.50 GHz) spare groups of the new mix" make lp-check-groups-1500_fix
+    step "1.8 (1.50 GHz) scan, reset, SLVT, skew, port registers and flat timing" make lp-own-checks-1500_fix
+    step "1.8 (1.50 GHz) floorplan targets" make lp-check-floorplan-1500_fix
+    step "1.8 (1.50 GHz) spare groups of the new mix" make lp-check-groups-1500_fix
     step "spare group check fails on bad inputs" make check-spares-selftest SPARES_VARIANT=1500_fix SPARES_MIX=next
-    # The SLVT count and the port-register clock arrival against 1.5 are known
-    # misses at this grade (signoff/pending), so CI runs only their self-tests;
-    # make lp-checks-1500_fix runs the checks.
-    step "SLVT count check fails on a bad input" make lp-check-slvt-count-selftest
+    step "1.8 (1.50 GHz) port-register clock arrival against 1.5" make lp-check-port-arrival-1500_fix
     step "port arrival check fails on a bad input" make lp-check-port-arrival-selftest
+    # The SLVT count against 1.5 is a known miss at this grade (signoff/pending),
+    # so CI runs only its self-test; make lp-checks-1500_fix runs the check.
+    step "SLVT count check fails on a bad input" make lp-check-slvt-count-selftest
     step "power table fails on bad inputs" make power-table-selftest
     echo "$passed $failed" > build/ci/grade_counts
     printf '%s\n' "${failures[@]}" > build/ci/grade_failures
@@ -170,10 +170,10 @@ collect() {
         failures+=("$what ended without its counts")
     fi
 }
-collect grade "$grade_pid" "release 1.7 chain"
+collect grade "$grade_pid" "release 1.8 chain"
 collect proof "$proof_pid" "run control proofs"
 
-# hand-off views of both levels of release 1.7 at 1.50 GHz (the layouts that CI
+# hand-off views of both levels of release 1.8 at 1.50 GHz (the layouts that CI
 # builds), read back and compared with flat timing, and their abstracts held
 # against 1.0's. Their mean clock arrival against 1.5's is a known miss
 # (README, Status), so CI leaves that comparison to make handoff and runs only
