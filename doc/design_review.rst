@@ -119,12 +119,14 @@ a run, named in the last column. A run marked planned does not exist yet. A name
        links, sent under the old descriptors. After reprogramming they landed
        under the new descriptors, or reached the next tile as the head of its
        stream.
-     - ``ctl_stopped`` requires an idle sequencer, no write-back in flight,
-       empty FIFOs and no east channel inside a block. The controller stops producers before
-       consumers and restarts them in the reverse order (made exact by
-       R2-2).
+     - ``ctl_stopped`` requires an idle or stopped sequencer, no write-back
+       in flight and no drain block open, and since release 1.8 both west
+       links closed with both FIFOs empty. The controller restarts the tiles
+       east to west (made exact by R2-2); since release 1.8 it asks them to
+       stop at once, and the closed links order the stop instead.
      - ``vtc_tile_tb +test=stop`` (stop_restart), ``vtc_cluster_tb
-       +test=stop_restart``
+       +test=stop_restart``; since 1.8 ``vtc_tile_tb`` closed_link and
+       ``vtc_cluster_tb`` stop_land_write and stop_output_held
    * - DR-10
      - medium
      - The tile was sized at 68% before the scan swap. About 3,400
@@ -198,11 +200,13 @@ or stated twice. Interface settles each of them.
        stopped only at a swap, and to reach its next swap it needed a new
        block from a producer that was already stopped.
      - The controller first holds the cluster input buffers at a block
-       boundary. With a stop pending, a landing that has not started and
-       whose FIFO is empty finishes at once, and passes go on until every
-       landed block has been computed and drained.
+       boundary. With a stop pending, a landing that has not started
+       finishes once its FIFO is empty (since release 1.8, only once its
+       west link is also closed), and passes go on until every landed block
+       has been computed and drained.
      - link model (``make model``), ``vtc_tile_tb +test=stop`` (stop_restart),
-       ``vtc_cluster_tb +test=stop_restart``
+       ``vtc_cluster_tb +test=stop_restart``; since 1.8 the row model and
+       ``vtc_cluster_tb`` stop_two_producers
    * - R2-3
      - high
      - With senders reset to 0, a receiver that left reset before its sender

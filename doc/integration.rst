@@ -172,28 +172,32 @@ The spare groups take the mix of 21 cells with x1 NAND2 and NOR2
 (Specification, "Spare mix for the next base-layer release"), placed by the
 same grid as in 1.3.
 
-Release 1.7
+Release 1.8
 -----------
 
-Release 1.7 changes two rules of release 1.5: an east channel changes hands
+Release 1.8 changes two rules of release 1.5: an east channel changes hands
 between the drain and pass-through at the end of each block while both wait
-(Interface, "Switch and pass-through"), and STOP stops the columns west to
-east with pass-through beats that wait for room counted as stopped and
-quiet stopping landings, so it completes whatever numbers of blocks the two
-channels of a row were sent, except in the one case under "Stop, reprogram
-and restart" (Interface, "Cluster address map"). A fabric that met 1.5's
-rules meets 1.7's. Both levels of both grades are laid out again (folders
-``fix`` at 1.41 GHz and ``1500_fix`` at 1.50 GHz) with the outlines, pins,
-pin order, abstracts, constraints and budgets of 1.5, so a chip that
-integrated a grade of 1.5 takes every view of 1.7 of that grade.
+(Interface, "Switch and pass-through"), and STOP asks every tile at once and
+completes on closed links, whatever numbers of blocks the channels of a row
+carried and whichever tiles produce them, once every beat has left on
+``sout_`` (Interface, "Cluster address map"). A fabric that met 1.5's rules
+meets 1.8's, and it must keep taking beats on ``sout_`` for a STOP to
+complete. A tile outside ``RUN_MASK`` drops a ``LANDk`` write while the
+streams of the running tiles pass through it on that channel ("Stop,
+reprogram and restart"). Both levels of both grades are laid out again
+(folders ``fix`` at 1.41 GHz and ``1500_fix`` at 1.50 GHz) with the
+outlines, pins, pin order, abstracts, constraints and budgets of 1.5, so a
+chip that integrated a grade of 1.5 takes every view of 1.8 of that grade.
 
-``make handoff`` compares 1.7 with 1.5 of the same grade. The mean arrival
-of ``clk`` misses its limit of 10 ps at both grades: in the hand-off of run
-H1's layouts it moved by +16.0 ps at SS and +13.4 ps at FF at 1.41 GHz, and
-by +9.6 and +12.4 ps at 1.50 GHz. A chip that balanced its fabric against
-1.5's arrival must therefore time the stream ports again with the 1.7
-views. The stream port arcs stay within the specification's budgets, which
-sign-off holds.
+``make handoff`` compares 1.8 with 1.5 of the same grade. The mean arrival
+of ``clk`` at the registers stays within its limit of 10 ps: in the
+hand-off of run J1's layouts it moved by +0.5 ps at SS and +1.4 ps at FF at
+1.41 GHz, and by -3.5 and +2.4 ps at 1.50 GHz. That of ``ring_clk``, listed
+without a limit, moved by up to 21.4 ps at SS against its period of 10 ns.
+Single stream port arcs moved as each layout buffers its ports in its own
+way, and every port still meets the specification's budgets, which
+sign-off holds, so a chip that balanced its fabric against 1.5 keeps that
+balance with 1.8.
 
 Hand-off views
 --------------
@@ -496,10 +500,12 @@ the cluster runs:
 #. Write 0x2 (STOP) to ``CTRL`` (0xD000).
 #. Read ``STATUS`` (0xD002) until bits 1:0 read 3 (stopped). The input
    buffers hold new blocks meanwhile, and the frame fabric must keep taking
-   results on ``sout_``. Every block that left the input buffers is landed,
-   computed and drained, also when the two channels of a row were sent
-   different numbers of blocks, and a pass computes block j of one landing
-   channel with block j of the other as it would have without the stop.
+   results on ``sout_``, since the stop completes only once every beat has
+   left on ``sout_``. Every block that left the input buffers is landed,
+   computed and drained, whatever numbers of blocks the two channels of a
+   row were sent and whichever tiles produce the blocks that a tile lands,
+   and a pass computes block j of one landing channel with block j of the
+   other as it would have without the stop.
 #. Write the new ``PROG``, ``PLEN``, ``LAND0``, ``LAND1`` and ``DRAIN`` of
    each tile, or of every tile at once through the broadcast target.
 #. Read ``ERRORS`` (0xD003). For a tile whose bit is set, read its ``ERROR``
@@ -510,18 +516,14 @@ the cluster runs:
    the input buffers, and the swap counts start again from 0.
 
 Configuration writes may also be sent while the stop is in progress. A tile
-that has stopped takes them, since the controller stops a column only once
-no block can still reach it, and a tile that is still running or stopping
-drops them and sets ERROR bit 0, so step 4 sends them again.
-
-A STOP waits for ever in one case, as in release 1.5: a tile that lands
-both channels waits for a block that a producer tile west of it drains only
-in its stopping passes, while the blocks of its other channel have backed up
-into the drain of a tile further west. The controller stops the columns
-west to east and cannot reach the producer before the tile west of it has
-drained. Both channels of the row must have been sent different numbers of
-blocks for this to happen, and the frame fabric should send them equal
-numbers where producers feed a tile that lands both channels.
+takes them once it has stopped, and a ``LAND0`` or ``LAND1`` write only once
+that channel's west link is closed with nothing left in its FIFO, so that no
+beat of the old program changes its way (Interface, "Registers"). A tile
+that is still running or stopping, or whose channel still holds or waits for
+such a beat, drops the write and sets ERROR bit 0, so step 4 sends it again.
+A tile outside ``RUN_MASK`` takes ``PROG``, ``PLEN`` and ``DRAIN`` writes
+while the cluster runs, as in every release, but drops a ``LANDk`` write
+while the streams of the running tiles pass through it on that channel.
 
 Scan
 ----

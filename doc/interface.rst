@@ -59,6 +59,17 @@ for each FIFO entry that it frees. Beats of one block (up to and including
 the beat with ``last``) are never interleaved with beats of another block on
 one channel.
 
+Inside the cluster, between beats, ``last`` tells the receiver whether the
+link is closed. A link is closed while ``valid`` is 0 and ``last`` is 1: its
+sender sends no further beat on it before the next START. A sender closes a
+link only between blocks, and opens it again by driving ``last`` 0 or by
+sending a beat. The closure is registered like a beat, so it reaches the
+receiver after the last beat before it. An input buffer closes its link to
+tile (r, 0) while it holds (Cluster address map). A tile closes its east
+channels as given in Switch and pass-through. The cluster's own ``sin_`` and
+``sout_`` ports carry no closure: ``sout_last`` is 0 between beats, and
+``sin_last`` is ignored without ``sin_valid``.
+
 Credit initialization is the same at every link, in the tiles and at the
 cluster ports:
 
@@ -118,10 +129,14 @@ cycle. While both have beats waiting, the two sources therefore alternate
 block by block. A pass-through beat that waits stays in its FIFO, so its
 credit is returned later.
 
-Between beats each east channel holds ``e_last`` and ``e_data`` at the
-values of its last beat, so the east wires toggle only when a beat is sent.
-Reset drives ``e_last`` low, and ``e_data`` has no defined value until the
-channel's first beat after reset.
+Between beats each east channel holds ``e_data`` at the value of its last
+beat, so the data wires toggle only when a beat is sent, and ``e_last``
+carries the channel's closure (Stream links). The tile closes east channel
+``k`` once neither source can send on it: its pass-through has nothing left,
+because ``LANDk`` lands or west link ``k`` is closed with its FIFO empty, and
+the drain drives the other channel or the tile is idle or stopped with no
+drain block open. Reset drives ``e_last`` low, and ``e_data`` has no defined
+value until the channel's first beat after reset.
 
 Registers
 ---------
@@ -182,8 +197,8 @@ STATUS bits  meaning
 =========== ==========================================================
 ERROR bits  meaning
 =========== ==========================================================
-0           a write to PROG, PLEN, LAND or DRAIN was dropped (tile
-            running or stopping)
+0           a write to PROG, PLEN, LAND or DRAIN was dropped (see
+            below)
 1           ``last`` disagreed with the count on landing channel 0
 2           ``last`` disagreed with the count on landing channel 1
 =========== ==========================================================
@@ -191,9 +206,13 @@ ERROR bits  meaning
 Writing 1 to an ERROR bit clears it. ``ctl_error`` is the OR of the three.
 
 The registers PROG, PLEN, LAND and DRAIN take a write only while the tile is
-idle or stopped (STATUS.state 0 or 3). A write in any other state is
-dropped and sets ERROR bit 0. ERROR can be cleared in any state, and an error
-in the same cycle as its clear wins.
+idle or stopped (STATUS.state 0 or 3). ``LANDk`` takes it only once west link
+``k`` is also closed (Stream links) and its FIFO empty: it is the one register
+that decides where a beat of channel ``k`` goes, so it does not change while a
+beat on that channel is still to come or still waits. A write in any other
+case is dropped and sets ERROR bit 0, and the register keeps its value. ERROR
+can be cleared in any state, and an error in the same cycle as its clear
+wins.
 
 SATURATE (new in release 1.1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -357,22 +376,22 @@ channels work in every state once the tile is out of reset.
 
 Raising ``ctl_stop`` while running starts a stop. A landing that has landed
 at least one beat in this pass finishes. A landing that has not started
-finishes as if it had landed nothing once its FIFO is empty and its channel
-has been quiet for 15 cycles, with no beat entering the FIFO and no pulse on
-its ``w_credit``, and starts as usual if a beat comes first. Passes go on,
-with their parts skipped as above, until neither buffer holds input or
-results still to be computed or drained. The tile is then stopped.
-``ctl_stopped`` is 1 when the sequencer is idle or stopped, no write-back is
-in flight, no drain block is open, and each west channel either holds
-nothing, with no pass-through block open on its east side, or holds only a
-pass-through beat at the FIFO head that has no credit on ``e_credit`` to
-leave with. A beat at the head of a landing FIFO keeps ``ctl_stopped`` at 0.
-A drain block cut short by a dropped pass counts as ended. Lowering
+finishes as if it had landed nothing once its FIFO is empty and its west
+link is closed (Stream links), and starts as usual if a beat comes first;
+on a link that stays open it waits. Passes go on, with their parts skipped
+as above, until neither buffer holds input or results still to be computed
+or drained. The tile is then stopped. ``ctl_stopped`` is 1 when the
+sequencer is idle or stopped, no write-back is in flight, no drain block is
+open, and both west links are closed with both west FIFOs empty, so a tile
+whose FIFOs still hold pass-through beats reads 0. A drain block cut short
+by a dropped pass counts as ended. Lowering
 ``ctl_stop`` restarts the tile if ``ctl_run`` is 1.
 ``ctl_run`` rising while ``ctl_stop`` is 1 starts the tile and a stop at
 once.
 
-A block that reaches the head of a landing FIFO of a stopped tile while
+A west neighbour that sends a block after closing its link breaks the
+rules of Stream links; the tile still takes it as follows. A block that
+reaches the head of a landing FIFO of a stopped tile while
 ``ctl_run`` and ``ctl_stop`` are 1 is landed if no write to PROG, PLEN, LAND
 or DRAIN has been taken since the tile stopped. The tile then starts a
 stopping pass without a swap, which lands the block as above, and the passes
@@ -529,17 +548,22 @@ RUN_MASK 0 serves them). START (from idle or stopped) releases the tiles east to
 first: each tile in RUN_MASK gets ``ctl_run`` 1 and ``ctl_stop`` 0, each
 other tile ``ctl_run`` 0. It then releases the input buffers and clears the
 swap counts. STOP (while running) first holds every input buffer at a block
-boundary: it passes the rest of a block in progress and then holds. Once every
-input buffer holds, it waits 16 cycles for beats on the links into column 0.
-It then stops the columns west to east, one at a time: it raises ``ctl_stop``
-on both tiles of the column, waits until both report ``ctl_stopped``, and
-then requires both to keep reporting it for 16 more cycles, going back to
-the wait if either drops it. Column 5 counts as stopped only while none of
-the four output buffers is full. It then goes to the next column. After the
-last column the state is stopped. START or STOP in any other state is
-ignored. STATUS bits 15:4 read the tiles' ``ctl_stopped`` as the controller
-sees it, so the bits of tiles (0, 5) and (1, 5) also read 0 while an output
-buffer of their row is full.
+boundary: it passes the rest of a block in progress and then holds, which
+closes its link into column 0. Once every input buffer holds, it waits 16
+cycles and then raises ``ctl_stop`` on all twelve tiles at once. Each tile
+lands, computes and drains what it still holds or still receives, finishes
+a landing empty only on a closed link, and closes its east channels once it
+can send nothing more on them, so the closure travels east along each row
+behind the last beats. The controller waits until every tile reports
+``ctl_stopped`` and no beat waits in an output buffer, and then requires
+that to hold for 16 more cycles, waiting again if it breaks. The state is
+then stopped: every block that left the input buffers has been landed,
+computed and drained, and every beat has left on ``sout_``, whatever numbers
+of blocks the channels of a row carried and whichever tiles produced them. A
+frame fabric that withholds ``sout_credit`` holds the stop back. START or
+STOP in any other state is ignored. STATUS bits 15:4 read the tiles'
+``ctl_stopped`` as the controller sees it, so the bits of tiles (0, 5) and
+(1, 5) also read 0 while a beat waits in an output buffer of their row.
 
 The sequence has fixed timing once the request has crossed into ``clk``.
 With both synchronizers resolving in their first cycle, the first beat that
@@ -547,7 +571,7 @@ waits in an input buffer reaches ``sout_`` exactly 26 ``clk`` edges
 (counted to the ``clk`` edge that samples the beat on ``sout_``) after the
 ``ring_clk`` edge at which the endpoint takes the START write, through a row
 that passes it. After a STOP write is taken, the beat that tile (0, 0) drains
-once ``ctl_stop`` ends its empty landing, on a west link that has been quiet
+once ``ctl_stop`` ends its empty landing, on a west link that has been idle
 since before the STOP, reaches ``sout_`` exactly 40 ``clk`` edges (counted
 to the ``clk`` edge that samples the beat on ``sout_``) later. A
 synchronizer that resolves one cycle late adds a cycle to both.

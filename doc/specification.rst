@@ -86,6 +86,14 @@ takes 1 cycle in the port register, 1 in the input buffer, 2 in each of six
 tiles and 1 in the output buffer, which is 1 + 1 + 6 x 2 + 1 = 15 cycles
 against a limit of 20.
 
+Between beats the ``last`` wire of a link inside the cluster tells the
+receiver whether its sender has finished: a closed link, ``last`` high with
+``valid`` low, carries no further beat before the next START (Interface,
+"Stream links"). The east output register drives the closure from the same
+flip-flop as a beat's ``last``, so closing a channel costs no logic on the
+hop, and the receiver reads it from its input registers. ``e_data`` still
+holds between beats.
+
 The FIFO depth follows from the credit round trip. A credit that a sender
 spends in cycle 0 comes back for use in cycle R at the earliest, so the
 sender needs R credits to send a beat in each of R cycles. The tile's round
@@ -224,40 +232,52 @@ A stop has to leave nothing behind that belongs to the old program. Once
 ``ctl_stop`` is raised the tile keeps making passes until neither buffer
 holds input or results still to be computed or drained, and only then
 reports ``ctl_stopped`` (Interface, "Run, stop and restart"). A consumer
-tile would otherwise wait forever for a block that its stopped producer will
-never send, so a landing that has not started finishes as if it had landed
-nothing once its FIFO is empty and its west link has been quiet for 15
-cycles, with no beat entering the FIFO and no credit going back west. A
+tile would otherwise wait forever for a block that its producers will never
+send, so a landing that has not started finishes as if it had landed
+nothing, but only once its FIFO is empty and its west link is closed. A
 landing that has started always finishes its block, which the sender
 completes because blocks are never cut.
 
-The quiet time matters in the cluster, where a tile is asked to stop once
-every tile west of it has stopped (Controller and strip pipeline). No tile
-west of it starts a block after that, but beats of blocks that were already
-on their way can still wait in the FIFOs to the west. A stopped tile sends
-a waiting pass-through beat as soon as it holds a credit, so these beats
-form one queue that ends at the tile's own FIFO, and while the queue moves a
-beat reaches the FIFO at most four cycles after the credit that the tile
-returned for an earlier beat. A FIFO that has stayed empty for 15 cycles
-with no credit returned therefore has nothing more on its way, and a
-landing finished then cannot split the pairs of blocks that a pass computes
-together.
+A closed link is the sender's promise that nothing more comes. The input
+buffers close their links when they hold. A tile closes east channel ``k``
+when both of its sources are done: the pass-through source once channel
+``k`` lands, or once west link ``k`` is closed and its FIFO empty; the drain
+once it drives the other channel, or once the tile is idle or stopped with
+no drain block open. The closure of a channel therefore depends only on the
+tiles west of it and on the sources that feed that channel, and it travels
+east behind the last beat on it. A stopping landing can thus finish empty
+only when no block can still reach it on that link, which keeps each pair of
+blocks that a pass computes together, whatever numbers of blocks the two
+channels carried and whichever tiles produced them.
 
-A tile counts as stopped while its FIFOs still hold pass-through beats that
-wait for a credit from the east. Those beats belong to a tile further east,
-and a tile that waits for a block on one landing channel holds back the
-blocks of its other channel in the FIFOs of the columns to the west, which
-could otherwise never report stopped. A beat on a landing channel always
-keeps the tile from reporting stopped.
+The argument that a stop ends runs as follows. A landing waits for a beat
+from the west or for its link to close, and the input buffers are closed. A
+drain block waits only for room to the east, and a pass-through beat only
+for room on its own channel or for the drain block that holds that channel,
+which in turn needs only room. Waits for beats therefore point west and
+waits for room point east, one channel at a time, and a pass-through
+channel never waits on the tile's own passes, so no chain of waits can
+close on itself; the rows end in the output buffers, which take every beat
+while the frame fabric returns its credits. The link model checks the same
+rules at message level for the rows that it covers (Protocol models, "Link
+model"), and the benches run the stops of Integration ("Stop, reprogram and
+restart").
+
+``ctl_stopped`` also requires both west links closed and both FIFOs empty, so
+a tile that still holds pass-through beats, for instance behind an east
+neighbour that has no room, reads not stopped, and the controller's STOP
+completes only when no beat of the old program is left in any tile. A
+stopped tile takes a ``LANDk`` write only once west link ``k`` is closed and
+its FIFO empty (Interface, "Registers"), so a configuration write cannot
+change where a beat of the old program goes. The same rule holds for a tile
+that is idle while its row runs.
 
 A block that reaches the landing FIFO of a stopped tile starts a stopping
 pass of its own, without a swap, unless the tile has taken a configuration
 write since it stopped. The tile computes and drains the block as usual and
-then stops again. The tile cannot tell an old block from a new one by
-itself, so the write marks the start of the new program, and blocks that
-arrive after it wait for the restart. In the cluster no block reaches a
-stopped tile, because a column is asked to stop only when nothing can still
-reach it.
+then stops again. Inside the cluster no block reaches a stopped tile, since
+a tile stops only on closed links, so this serves only a west neighbour that
+breaks the link rules.
 
 Cluster
 -------
@@ -368,22 +388,19 @@ Only one request is outstanding at a time. The ``ctl_`` signals of each tile
 also pass through its column's stage, and so does the core reset.
 
 The START and STOP sequences are defined in Interface ("Cluster address
-map"). The order matters. STOP holds the input buffers first, so no new block
-enters, and then asks the columns to stop west to east, producers before
-consumers. A column is asked to stop only once the column west of it has
-reported stopped for 16 cycles in a row, so every block that a producer
-still had to drain has left it, and its tiles' stopping landings cannot
-finish ahead of a block that is still on its way. The 16 cycles also let
-the last beats on the links reach the column before it is judged, and a
-column whose pass-through beats start to move again, or that lands a beat
-after all, is judged again. A column counts as stopped while pass-through
-beats wait in its FIFOs for room further east (Stopping), so a tile that
-waits on one landing channel while the blocks of its other channel queue
-behind it is still reached and stopped. The last column counts as stopped
-only while its output buffers have room, so STATUS reads stopped only when
-no pass-through beat is left in a tile. START releases the tiles east to
-west, consumers first, and the input buffers last, so no beat sent under an
-old descriptor reaches a new one.
+map"). STOP holds the input buffers first, so no new block enters and the
+links into column 0 close, waits 16 cycles, and then raises ``ctl_stop`` on
+every tile at once. It does not order the tiles: the closed links keep each
+stopping landing from finishing ahead of a block that is still to come
+(Stopping), and a tile west of a consumer may need the consumer to take its
+blocks before it can stop itself, as when two producers feed the two landing
+channels of one tile. The stop is complete once every tile reports stopped
+and no beat waits in an output buffer, for 16 cycles in a row; the last
+column's stopped bits into the strip are low while a beat waits in an output
+buffer of their row, so STATUS reads stopped only when every beat has left
+on ``sout_``. START releases the tiles east to west, consumers first, and
+the input buffers last, so no beat sent under an old descriptor reaches a
+new one.
 
 Reset distribution
 ~~~~~~~~~~~~~~~~~~
@@ -1185,23 +1202,25 @@ from 1.731 to 0.800 mW and its controller from 0.457 to 0.137 mW, while
 its tree kept 1.94 mW, since the top keeps its latency to the tiles'
 registers and its port-register arrival at release 1.4's.
 
-Release 1.7: east-channel turns and the cluster stop
-----------------------------------------------------
+Release 1.8: east-channel turns and the cluster stop on closed links
+--------------------------------------------------------------------
 
-Release 1.7 changes two rules of release 1.5 and nothing else in the
+Release 1.8 changes two rules of release 1.5 and nothing else in the
 function. An east channel changes hands between the stream-out unit and
 pass-through at the end of each block while both have a beat waiting
 (Interface, "Switch and pass-through"), so a drain that always has a beat
-ready cannot hold back a pass-through stream. STOP still stops the columns
-west to east, but a column counts as stopped while pass-through beats wait
-in its FIFOs for room further east, and a stopping landing finishes only
-once its FIFO is empty and its link has been quiet for 15 cycles (Stopping,
-Controller and strip pipeline). A stop therefore completes when the two
-channels of a row were sent different numbers of blocks, and a pass still
-computes the blocks that it would have computed together without the stop.
-Release 1.6 raised ``ctl_stop`` on every tile at once and is replaced by
-1.7. The patch is ``eco/fix/rtl.patch``, which ``eco/fix.mk`` applies to a
-copy of the 1.5 RTL (``build/fix/src``).
+ready cannot hold back a pass-through stream. STOP raises ``ctl_stop`` on
+every tile at once, and a stopping landing finishes empty only on a closed
+link: between beats the ``last`` wire of each link inside the cluster says
+whether its sender has finished (Stopping, Controller and strip pipeline).
+A stop therefore completes whatever numbers of blocks the two channels of a
+row carried and whichever tiles produced them, a pass still computes the
+blocks that it would have computed together without the stop, STATUS reads
+stopped only once every beat has left on ``sout_``, and a configuration
+write taken during a stop cannot change where a beat of the old program
+goes. Releases 1.6 and 1.7 are replaced by 1.8. The patch is
+``eco/fix/rtl.patch``, which ``eco/fix.mk`` applies to a copy of the 1.5 RTL
+(``build/fix/src``).
 
 ====================== ============================================================
 module                 change
@@ -1210,36 +1229,46 @@ module                 change
                        sends its beat with ``last`` while a pass-through beat waits
                        for the channel, cleared by the next pass-through beat or
                        when none waits; the drain does not take the channel while
-                       it is set. ``quiet_q`` for each west channel counts cycles
-                       with the FIFO empty, no beat in and no credit out, up to 15
-                       (``west_quiet``). ``links_settled`` replaces ``links_idle``
-                       and also holds while a pass-through beat at a FIFO head has
-                       no credit
+                       it is set. ``west_closed`` from the west input registers
+                       (``last`` without ``valid``). ``east_closed`` when the
+                       channel lands or its west link is closed with the FIFO
+                       empty, and the drain drives the other channel or
+                       ``drain_done``; the east ``last`` register, now clocked
+                       every cycle, carries it between beats.
+                       ``channel_closed`` (west link closed, FIFO empty) for
+                       each channel, and ``links_closed`` for both, which
+                       replaces ``links_idle``
 ``vtc_stream_in``      a stopping landing that has not started finishes only with
-                       ``west_quiet``
-``vtc_controller``     a column must keep reporting stopped through the 16-cycle
-                       wait after it, or it is judged again
-``vtc_out_buffer``,    ``full``, registered, from each output buffer's FIFO; column
-``vtc_buffer_fifo``,   5's stopped bits into the strip are low while an output
-``vtc_cluster``        buffer of their row is full
+                       ``west_closed`` and an empty FIFO
+``vtc_controller``     STOP raises ``ctl_stop`` on all twelve tiles after the
+                       16-cycle wait, and is complete once every tile reports
+                       stopped for 16 cycles in a row
+``vtc_in_buffer``      ``tile_last`` is 1 between beats while the buffer holds
+``vtc_out_buffer``,    ``holding``, registered, while a beat waits in the FIFO;
+``vtc_cluster``        column 5's stopped bits into the strip are low meanwhile
 ``vtc_sequencer``      a stopped tile with ``ctl_run`` and ``ctl_stop`` at 1 and a
                        block at the head of a landing FIFO starts a pass in the
                        stopping state without a swap, unless ``configured_q``
-                       records a configuration write taken since it stopped
-``vtc_tile_regs``,     ``configured`` (a write to PROG, PLEN, LAND or DRAIN taken),
-``vtc_tile``           the FIFO heads' valid bits and ``west_quiet`` go to the
-                       sequencer and stream-in units
+                       records a configuration write taken since it stopped;
+                       ``ctl_stopped`` takes ``links_closed``
+``vtc_tile_regs``,     ``configured`` (a write to PROG, PLEN, LAND or DRAIN taken);
+``vtc_tile``           a ``LANDk`` write is taken only with ``channel_closed[k]``
+                       (west link ``k`` closed, FIFO ``k`` empty);
+                       ``drain_done`` is the tile idle or stopped with no drain
+                       block open
 ====================== ============================================================
 
 Both levels of both grades are laid out again with the settings of
-release 1.6. The outlines, pins, pin order and abstracts of release 1.0,
+release 1.7. The outlines, pins, pin order and abstracts of release 1.0,
 each grade's constraints and budgets and the power goals of release 1.5
-stay. A chip takes release 1.7 of a grade in place of 1.5, so the cluster's
-mean clock arrival at its stream port registers stays within 10 ps of 1.5's
-at SS and FF. Three tree settings keep it there: the top's tree keeps no
-round of tree repair (1.5's kept none), BUFx16f joins the top's list, and
-the 1.41 GHz tile's list takes BUFx10. The benches add tests of both rules,
-of a stop with a producer's blocks still on their way and of configuration
-writes during a stop, the link model follows the stop (Protocol models,
-"Link model"), and the run-control proofs and the swap-count invariant are
-proved again on the copy.
+stay. The cluster's mean clock arrival at its stream port registers is
+within 10 ps of 1.5's at SS and FF at both grades (-1.6 and +0.2 ps at
+1.41 GHz, -2.5 and +3.7 ps at 1.50 GHz; ``make lp-checks-VARIANT`` in run
+J1), so a chip takes release 1.8 of a grade in place of 1.5 without timing
+its stream ports again. The 1.41 GHz tile's synthesis prices power at 7% of
+area in place of 5%. The benches test both rules, stops with one
+and with two producers whose blocks are still on their way, with unequal
+numbers of blocks, with ``sout_`` held, and configuration writes during a
+stop; the link model follows the stop (Protocol models, "Link model"); and
+the run-control proofs and the swap-count invariant are proved again on the
+copy.

@@ -174,11 +174,9 @@ collect grade "$grade_pid" "release 1.8 chain"
 collect proof "$proof_pid" "run control proofs"
 
 # hand-off views of both levels of release 1.8 at 1.50 GHz (the layouts that CI
-# builds), read back and compared with flat timing, and their abstracts held
-# against 1.0's. Their mean clock arrival against 1.5's is a known miss
-# (README, Status), so CI leaves that comparison to make handoff and runs only
-# its self-test.
-step "hand-off views" make handoff HANDOFF_RELEASES="1500_fix" HANDOFF_COMPARE_PREVIOUS=0
+# builds), read back and compared with flat timing, their abstracts held
+# against 1.0's and their mean clock arrival against 1.5's
+step "hand-off views" make handoff HANDOFF_RELEASES="1500_fix"
 step "hand-off checks fail on bad inputs" make handoff-selftest HANDOFF_RELEASES="1500_fix"
 
 for name in "${failures[@]}"; do
