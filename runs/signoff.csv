@@ -31,19 +31,19 @@ vtc_cluster-1500,timed_endpoints,30618
 vtc_cluster-1500,wire_length_um,251674
 vtc_cluster-1500-fix,bench_lane_busy_pct,94.1
 vtc_cluster-1500-fix,bench_link_busy_pct,100
-vtc_cluster-1500-fix,cell_area_um2,3936.99
+vtc_cluster-1500-fix,cell_area_um2,3929.89
 vtc_cluster-1500-fix,core_area_um2,60062.3
 vtc_cluster-1500-fix,die_area_um2,60062.3
 vtc_cluster-1500-fix,excepted_endpoints,328
 vtc_cluster-1500-fix,exceptions,10
-vtc_cluster-1500-fix,hold_slack_ns,0.008359
+vtc_cluster-1500-fix,hold_slack_ns,0.008425
 vtc_cluster-1500-fix,max_delays_ns,10.666
 vtc_cluster-1500-fix,period_ns,0.666
-vtc_cluster-1500-fix,power_mw,104.485
-vtc_cluster-1500-fix,setup_slack_ns,0.022118
-vtc_cluster-1500-fix,synth_cells,14050
+vtc_cluster-1500-fix,power_mw,105.718
+vtc_cluster-1500-fix,setup_slack_ns,0.029185
+vtc_cluster-1500-fix,synth_cells,14003
 vtc_cluster-1500-fix,timed_endpoints,30696
-vtc_cluster-1500-fix,wire_length_um,260019
+vtc_cluster-1500-fix,wire_length_um,255657
 vtc_cluster-1500-lp,bench_lane_busy_pct,94.1
 vtc_cluster-1500-lp,bench_link_busy_pct,100
 vtc_cluster-1500-lp,cell_area_um2,3923.35
@@ -106,19 +106,19 @@ vtc_cluster-eco,timed_endpoints,30618
 vtc_cluster-eco,wire_length_um,248489
 vtc_cluster-fix,bench_lane_busy_pct,94.11
 vtc_cluster-fix,bench_link_busy_pct,100
-vtc_cluster-fix,cell_area_um2,3943.79
+vtc_cluster-fix,cell_area_um2,3886.84
 vtc_cluster-fix,core_area_um2,60062.3
 vtc_cluster-fix,die_area_um2,60062.3
 vtc_cluster-fix,excepted_endpoints,328
 vtc_cluster-fix,exceptions,10
-vtc_cluster-fix,hold_slack_ns,0.006512
+vtc_cluster-fix,hold_slack_ns,0.009058
 vtc_cluster-fix,max_delays_ns,10.709
 vtc_cluster-fix,period_ns,0.709
-vtc_cluster-fix,power_mw,97.3059
-vtc_cluster-fix,setup_slack_ns,0.035197
-vtc_cluster-fix,synth_cells,13801
+vtc_cluster-fix,power_mw,96.9733
+vtc_cluster-fix,setup_slack_ns,0.024821
+vtc_cluster-fix,synth_cells,13931
 vtc_cluster-fix,timed_endpoints,30696
-vtc_cluster-fix,wire_length_um,256309
+vtc_cluster-fix,wire_length_um,250986
 vtc_cluster-lp,bench_lane_busy_pct,94.11
 vtc_cluster-lp,bench_link_busy_pct,100
 vtc_cluster-lp,cell_area_um2,3934.21
@@ -197,18 +197,18 @@ vtc_tile-1500,wire_length_um,92629.2
 vtc_tile-1500-fix,bench_cycles,1248
 vtc_tile-1500-fix,bench_lane_busy_pct,94.1
 vtc_tile-1500-fix,bench_link_busy_pct,100
-vtc_tile-1500-fix,cell_area_um2,2777.59
+vtc_tile-1500-fix,cell_area_um2,2765.11
 vtc_tile-1500-fix,core_area_um2,3625.24
 vtc_tile-1500-fix,die_area_um2,3756.46
 vtc_tile-1500-fix,excepted_endpoints,0
 vtc_tile-1500-fix,exceptions,2
-vtc_tile-1500-fix,hold_slack_ns,0.005296
+vtc_tile-1500-fix,hold_slack_ns,0.00465
 vtc_tile-1500-fix,period_ns,0.666
-vtc_tile-1500-fix,power_mw,8.06354
-vtc_tile-1500-fix,setup_slack_ns,0.027767
-vtc_tile-1500-fix,synth_cells,15293
-vtc_tile-1500-fix,timed_endpoints,13264
-vtc_tile-1500-fix,wire_length_um,92464.3
+vtc_tile-1500-fix,power_mw,8.15617
+vtc_tile-1500-fix,setup_slack_ns,0.024045
+vtc_tile-1500-fix,synth_cells,14995
+vtc_tile-1500-fix,timed_endpoints,13228
+vtc_tile-1500-fix,wire_length_um,93444.6
 vtc_tile-1500-lp,bench_cycles,1248
 vtc_tile-1500-lp,bench_lane_busy_pct,94.1
 vtc_tile-1500-lp,bench_link_busy_pct,100
@@ -272,18 +272,18 @@ vtc_tile-eco,wire_length_um,85648.3
 vtc_tile-fix,bench_cycles,1248
 vtc_tile-fix,bench_lane_busy_pct,94.1
 vtc_tile-fix,bench_link_busy_pct,100
-vtc_tile-fix,cell_area_um2,2765.18
+vtc_tile-fix,cell_area_um2,2790.09
 vtc_tile-fix,core_area_um2,3625.24
 vtc_tile-fix,die_area_um2,3756.46
 vtc_tile-fix,excepted_endpoints,0
 vtc_tile-fix,exceptions,2
-vtc_tile-fix,hold_slack_ns,0.004408
+vtc_tile-fix,hold_slack_ns,0.003405
 vtc_tile-fix,period_ns,0.709
-vtc_tile-fix,power_mw,7.48969
-vtc_tile-fix,setup_slack_ns,0.023327
-vtc_tile-fix,synth_cells,14973
-vtc_tile-fix,timed_endpoints,13264
-vtc_tile-fix,wire_length_um,90152.8
+vtc_tile-fix,power_mw,7.4831
+vtc_tile-fix,setup_slack_ns,0.038169
+vtc_tile-fix,synth_cells,15400
+vtc_tile-fix,timed_endpoints,13228
+vtc_tile-fix,wire_length_um,91975.5
 vtc_tile-lp,bench_cycles,1248
 vtc_tile-lp,bench_lane_busy_pct,94.1
 vtc_tile-lp,bench_link_busy_pct,100
