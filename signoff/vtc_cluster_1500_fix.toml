@@ -272,5 +272,9 @@ patch = "build/fix/faults/write_ignores_links.patch"
 fails = "bench"
 
 [[fault]]
+patch = "build/fix/faults/write_ignores_fifo.patch"
+fails = "bench"
+
+[[fault]]
 patch = "build/fix/faults/output_holding_ignored.patch"
 fails = "bench"

@@ -190,3 +190,7 @@ fails = "bench"
 [[fault]]
 patch = "build/fix/faults/write_ignores_links.patch"
 fails = "bench"
+
+[[fault]]
+patch = "build/fix/faults/write_ignores_fifo.patch"
+fails = "bench"
