@@ -8,12 +8,55 @@ release commit, and its figures come from an earlier ``make signoff
 SIGNOFF_ARGS=--record`` run named in its section. The run records are in
 ``runs/``, with a table of all runs in ``runs/index.rst``.
 
+Release 1.8
+-----------
+
+Release 1.8 repairs two stops of release 1.7 and keeps the east-channel turn
+of 1.6 (Specification, "Release 1.8: east-channel turns and the cluster stop
+on closed links"). With two producer tiles feeding the two landing channels
+of one tile, 1.7's STOP waited for ever: it asked a column to stop only once
+the column west of it had stopped, and the first producer could stop only
+after the consumer took its blocks, which waited for the second producer's
+block. And 1.7 counted a tile as stopped while pass-through beats waited in
+its FIFOs, so a LAND write during a stop could turn them into landing beats.
+Release 1.8 makes the end of each stream explicit: between beats the
+``last`` wire of each link inside the cluster says whether its sender has
+finished. STOP asks every tile at once, a stopping landing finishes empty
+only on a closed link, a tile reports stopped only with its west links
+closed and its FIFOs empty, a ``LANDk`` write is taken only with link ``k``
+closed and empty, and STATUS reads stopped only once every beat has left on
+``sout_``. The RTL patch and the bench patches are in ``eco/fix/``, applied
+by ``eco/fix.mk`` to a copy of the 1.5 sources. Both levels of both grades
+are laid out again with the settings of 1.7, except that synthesis of the
+1.41 GHz tile prices power at 7% of area in place of 5%.
+
+Run J1 (``make signoff SIGNOFF_ARGS=--record`` in the working tree at
+``e0b4175``) passed all four configurations: tile 7.483 and 8.156 mW,
+cluster 97.0 and 105.7 mW, against goals of 7.59, 8.30, 99.8 and 108.8 mW,
+with setup and hold slack of +38.2/+3.4 ps and +24.0/+4.6 ps for the tiles
+and +24.8/+9.1 ps and +29.2/+8.4 ps for the clusters. The stream port
+registers' mean clock arrival is within 10 ps of 1.5's again at both
+grades (-1.6/+0.2 ps and -2.5/+3.7 ps), and so is the hand-off views' mean
+``clk`` arrival (+0.5/+1.4 ps and -3.5/+2.4 ps), so a chip takes release 1.8
+of a grade in place of 1.5, 1.6 or 1.7 of that grade with the same
+floorplan, constraints, abstract and stream-port timing. The SLVT count
+against 1.5 still fails at both grades and stands in ``signoff/pending``.
+Run J2 signed off the release commit ``c832d25`` with the release bars by
+``make signoff SIGNOFF_ARGS=--release`` from a clean checkout with an empty
+build folder: all four configurations passed, and every rebuilt DEF equals
+J1's. Tiles: 100% line and branch coverage, mutants 30 of 30 and 20 of 20,
+faults 24 of 24 at both grades; clusters: 98.6% of lines and 97.9% and
+97.5% of branches, mutants 29 of 30 and 19 of 20 (24, the RD-stage buffer
+compare, and 99, the run-control reset, survive as before), faults 33 of
+33, with the new tests catching the LAND-write mutant that J1's draws had
+left alive.
+
 Release 1.7
 -----------
 
-Release 1.7 repairs the cluster stop of release 1.6 and keeps its east-channel
-turn (Specification, "Release 1.7: east-channel turns and the cluster
-stop"). Release 1.6 raised ``ctl_stop`` on every tile at once, so a
+Release 1.7 repaired the cluster stop of release 1.6 and kept its east-channel
+turn; release 1.8 replaces it (Specification, "Release 1.8: east-channel
+turns and the cluster stop on closed links"). Release 1.6 raised ``ctl_stop`` on every tile at once, so a
 consumer's stopping landing could finish ahead of a block that a producer
 west of it still had to drain, and the pass then computed one channel's
 block against the other channel's stale vectors; a tile could also stop
@@ -37,9 +80,10 @@ equalled H1's: all four configurations passed, with the new tests killing
 the tile and cluster mutants that H1's draws had left alive. Three of the project's own checks fail: the stream port registers'
 clock arrival and the hand-off views' mean ``clk`` arrival against 1.5's
 (up to +15.5 and +16.0 ps against 10 ps), and the SLVT count against 1.5.
-For a chip, release 1.7 of a grade takes the place of release 1.5 or 1.6 of
-that grade with the same floorplan, constraints and abstract, but its stream
-ports must be timed again (Integration notes, "Release 1.7").
+Release 1.8 replaces it: with two producer tiles that feed the two landing
+channels of one tile its STOP waited for ever, and a LAND write taken during
+a stop turned pass-through beats that still waited in a stopped tile into
+landing beats (release 1.8 above).
 
 Release 1.6
 -----------
@@ -768,6 +812,14 @@ Closed items
 
 These items were closed in the course of the releases, newest first. The
 items still open are listed in the README, under "Status".
+
+- Release 1.8 closes two items that release 1.7 left open. The STOP that
+  waited for ever, with a tile landing both channels from two producers west
+  of it, completes (cluster test ``stop_two_producers``, runs J1 and J2).
+  The stream port registers' mean clock arrival and the hand-off views'
+  mean ``clk`` arrival are within 10 ps of 1.5's again at both grades
+  (``make lp-checks-VARIANT`` and ``make handoff`` in run J1), and CI runs
+  both comparisons on the 1.50 GHz grade.
 
 - Cluster mutant 98 (a tile's ``run_q`` and ``stop_q`` keep no reset),
   which survived since run C4, is proved unobservable in mission mode by
