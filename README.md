@@ -159,8 +159,8 @@ ECO and metal-change flows of releases 1.1 and 1.4 (`make eco-tile`, `make
 metal-tile-VARIANT` and the rest), which the 1.8 layouts do not need, and
 the 1.5 workload check and register-matched proof stay in the tree outside
 CI; they last ran in CI at `1321485` and in `make signoff` at `fee4410`
-(run P6). A clean clone of `83f3c00` with an empty HOME ran `.ci/run` under
-`env -i` and passed all 50 steps in 37 minutes. A passing CI run removes its scratch build
+(run P6). A clean clone of `6ed54d5` with an empty HOME ran `.ci/run` under
+`env -i` and passed all 50 steps in 48 minutes. A passing CI run removes its scratch build
 folder.
 
 | target | what it does |
