@@ -31,7 +31,7 @@ are laid out again with the settings of 1.7, except that synthesis of the
 1.41 GHz tile prices power at 7% of area in place of 5%.
 
 Run J1 (``make signoff SIGNOFF_ARGS=--record`` in the working tree at
-``e0b4175``) passed all four configurations: tile 7.483 and 8.156 mW,
+``89a11d1``) passed all four configurations: tile 7.483 and 8.156 mW,
 cluster 97.0 and 105.7 mW, against goals of 7.59, 8.30, 99.8 and 108.8 mW,
 with setup and hold slack of +38.2/+3.4 ps and +24.0/+4.6 ps for the tiles
 and +24.8/+9.1 ps and +29.2/+8.4 ps for the clusters. The stream port
@@ -41,7 +41,7 @@ grades (-1.6/+0.2 ps and -2.5/+3.7 ps), and so is the hand-off views' mean
 of a grade in place of 1.5, 1.6 or 1.7 of that grade with the same
 floorplan, constraints, abstract and stream-port timing. The SLVT count
 against 1.5 still fails at both grades and stands in ``signoff/pending``.
-Run J2 signed off the release commit ``c832d25`` with the release bars by
+Run J2 signed off the release commit ``936dbbe`` with the release bars by
 ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout with an empty
 build folder: all four configurations passed, and every rebuilt DEF equals
 J1's. Tiles: 100% line and branch coverage, mutants 30 of 30 and 20 of 20,

@@ -2,7 +2,7 @@ J1: release 1.8 recorded
 ========================
 
 ``make signoff SIGNOFF_ARGS=--record`` ran in the working tree at
-``e0b4175``, on the layouts of both 1.8 grades built earlier in the session
+``89a11d1``, on the layouts of both 1.8 grades built earlier in the session
 from the same sources and settings, with the 1.0 and 1.5 layouts of the
 build folder. All four configurations passed:
 
@@ -72,7 +72,7 @@ power,slack,clocks`` and the own checks:
 #. Synthesis pricing 1% of power at 7% of area in place of 5% gave
    7.483 mW, +38.2 ps setup at SS and +3.4 ps hold at FF, at 73.1% placed
    utilization against 72.6%; the setting went into ``flow/lp.mk``
-   (``23e15fb``) and J1's 1.41 GHz tile is that layout.
+   (``5c34d1a``) and J1's 1.41 GHz tile is that layout.
 
 ``make handoff`` on the same layouts: abstracts equal to 1.0's, views read
 back, chip SDC passed, and the comparison with 1.5 passed at both grades:
@@ -85,7 +85,7 @@ back, chip SDC passed, and the comparison with 1.5 passed at both grades:
    slow     clk           341.7     338.2     -3.5
    RELEASE COMPARISON PASS (mean clock arrival within 10.0 ps, arcs listed)
 
-A clean clone of ``84122c7`` rebuilt all six layouts of 1.0 and 1.8 with
+A clean clone of ``9576ddf`` rebuilt all six layouts of 1.0 and 1.8 with
 ``make`` and an empty HOME while J1 ran; every DEF equals J1's.
 
 Figures
@@ -120,7 +120,7 @@ and ``make proof-fix`` passed. The tile's run-control proof failed its
 induction on the first write rule, whose condition took the registered
 ``ctl_stop`` that the proof's mutant may keep through a reset (a program
 gate's latch differed); the final rule does not read ``ctl_stop``, and
-the proof passes. A CI trial of ``83f3c00`` (clean clone, ``env -i``,
+the proof passes. A CI trial of ``c1a0335`` (clean clone, ``env -i``,
 empty HOME, ``.ci/run``) passed 50 of 50 steps in 37 minutes.
 
 Not run in J1: DRC draws beyond sign-off's.

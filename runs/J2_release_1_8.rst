@@ -1,9 +1,9 @@
 J2: release 1.8
 ===============
 
-Release 1.8 is commit ``c832d25``, which holds J1's record, the test that
+Release 1.8 is commit ``936dbbe``, which holds J1's record, the test that
 writes every tile during a stop and the layout pictures. A clean clone of
-``/work/main`` at ``c832d25``, with an empty build folder and an empty
+``/work/main`` at ``936dbbe``, with an empty build folder and an empty
 ``HOME``, made the sources and faults (``make eco-src metal-src lp-src
 fix-src fix-faults``) and built the 1.0 layouts, both 1.5 clusters and the
 four 1.8 layouts by three ``make`` calls side by side on disjoint targets
@@ -11,7 +11,12 @@ four 1.8 layouts by three ``make`` calls side by side on disjoint targets
 lp-cluster-lp``, ``make lp-cluster-1500_fix lp-cluster-fix``), in 29
 minutes. It then ran ``make signoff SIGNOFF_ARGS=--release`` (114 minutes).
 KLayout had written its settings folder into that ``HOME`` during the
-layouts' GDS step, before the sign-off started. Every DEF equals J1's:
+layouts' GDS step, before the sign-off started. The clone and the CI trial were
+made before the commits of release 1.8 were rewritten, still unpublished,
+to give a change under ``tools/`` a commit of its own. Every commit kept
+its tree, so the clone's commit had the tree of ``936dbbe``
+(``ddd61422``), and the CI trial's that of ``fe88d68``. Every DEF equals
+J1's:
 
 ============================ ============ ============
 layout                       1.41 GHz     1.50 GHz

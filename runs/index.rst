@@ -51,8 +51,8 @@ F1    all 1.6      0eb14e6   SIGNOFF PASS    +27.7   0      +3.0 (FF)    none   
 F2    all 1.6      657c23a   release PASS    +27.7   0      +3.0 (FF)    none     0         release 1.6, both grades, both levels
 H1    all 1.7      d025356   recorded        +22.1   0      +4.4 (FF)    none     0         release 1.7, recorded, 4 configs
 H2    all 1.7      104da75   release PASS    +22.1   0      +4.4 (FF)    none     0         release 1.7, both grades, both levels
-J1    all 1.8      e0b4175   SIGNOFF PASS    +24.0   0      +3.4 (FF)    none     0         release 1.8, recorded, 4 configs
-J2    all 1.8      c832d25   release PASS    +24.0   0      +3.4 (FF)    none     0         release 1.8, both grades, both levels
+J1    all 1.8      89a11d1   SIGNOFF PASS    +24.0   0      +3.4 (FF)    none     0         release 1.8, recorded, 4 configs
+J2    all 1.8      936dbbe   release PASS    +24.0   0      +3.4 (FF)    none     0         release 1.8, both grades, both levels
 ===== ============ ========= =============== ======= ====== ============ ======== ========= ===============================
 
 .. [#] Before the clock tree, with ideal clocks. The west inputs carry a -30 ps
@@ -177,12 +177,12 @@ rebuilt DEFs equalled H1's.
 
 J1 is release 1.8, the cluster stop on closed links, laid out again at both
 grades and levels: ``make signoff SIGNOFF_ARGS=--record`` in the working
-tree at ``e0b4175``. All four configurations passed; the SLVT count against
+tree at ``89a11d1``. All four configurations passed; the SLVT count against
 1.5 failed at both grades and stands in ``signoff/pending``. Its slack
 figures are the 1.50 GHz tile's setup and the 1.41 GHz tile's hold. Its
 record gives the layouts that came before it and the power setting of the
 1.41 GHz tile.
 
-J2 is release 1.8, ``c832d25``, signed off with ``--release`` at both grades
+J2 is release 1.8, ``936dbbe``, signed off with ``--release`` at both grades
 by ``make signoff`` from a clean checkout with an empty build folder, whose
 rebuilt DEFs equalled J1's.

@@ -30,7 +30,7 @@ closed links"). Both levels of both grades are laid out again from the
 repaired RTL with the settings of 1.7, the 1.41 GHz tile's synthesis
 pricing power higher. Figures come from run J1 (a `--record` sign-off in
 the working tree) and the function, coverage, mutant and fault figures
-from run J2, which signed off the release commit `c832d25` with the
+from run J2, which signed off the release commit `936dbbe` with the
 release bars by `make signoff` from a clean checkout.
 
 | target | specification | 1.41 GHz, release 1.8 | 1.50 GHz, release 1.8 |
@@ -60,7 +60,7 @@ release bars by `make signoff` from a clean checkout.
 
 | release | commit | signed off by | what changed |
 |---|---|---|---|
-| 1.8 | `c832d25` | J2 (recorded in J1) | the cluster stop on closed links, both grades and levels laid out again |
+| 1.8 | `936dbbe` | J2 (recorded in J1) | the cluster stop on closed links, both grades and levels laid out again |
 | 1.7 | `104da75` | H2 (recorded in H1) | the cluster stop by columns with quiet landings, replaced by 1.8 |
 | 1.6 | `657c23a` | F2 (recorded in F1) | east-channel turns and a stop at once on every tile, replaced by 1.7 |
 | 1.5 | `fee4410` | P6 (recorded in P3) | at least 10% less power at both grades and levels, laid out again |
@@ -76,7 +76,7 @@ closed items, are in [Release notes](doc/release_notes.rst).
 ## Status
 
 Release 1.8 is signed off at both grades and both levels with every goal of
-the sign-off met: run J2 passed `c832d25` with the release bars by
+the sign-off met: run J2 passed `936dbbe` with the release bars by
 `make signoff SIGNOFF_ARGS=--release` from a clean checkout, recorded in
 run J1. One of the project's own checks fails and stands in
 `signoff/pending` with its figures. Open items:
@@ -159,7 +159,7 @@ ECO and metal-change flows of releases 1.1 and 1.4 (`make eco-tile`, `make
 metal-tile-VARIANT` and the rest), which the 1.8 layouts do not need, and
 the 1.5 workload check and register-matched proof stay in the tree outside
 CI; they last ran in CI at `1321485` and in `make signoff` at `fee4410`
-(run P6). A clean clone of `6ed54d5` with an empty HOME ran `.ci/run` under
+(run P6). A clean clone of `fe88d68` with an empty HOME ran `.ci/run` under
 `env -i` and passed all 50 steps in 48 minutes. A passing CI run removes its scratch build
 folder.
 
